@@ -116,7 +116,7 @@ The compiler that drives the stream must keep the following rules. The unit does
 Control port protocol
 ---------------------
 
-An access starts at a rising edge of ``clk_cfg`` at which ``cfg_req`` is high and the port is idle. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be held until the access ends. The access ends in the cycle in which ``cfg_ack`` is high. The host must then drive ``cfg_req`` low for at least one cycle before the next access. Addresses 0x00 to 0x0F are answered by the control domain alone, so they are acknowledged in the cycle after they start. Every other address is carried across to the core domain and back, which takes a few cycles of each clock, and longer for a parameter access that waits for a free cycle of the gamma/beta SRAM.
+An access starts at a rising edge of ``clk_cfg`` at which ``cfg_req`` is high and the port is idle. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be held until the access ends. The access ends in the cycle in which ``cfg_ack`` is high. The host must then drive ``cfg_req`` low for at least one cycle before the next access, and the port starts no access until it has seen ``cfg_req`` low. Addresses 0x00 to 0x0F are answered by the control domain alone, so they are acknowledged in the cycle after they start. Every other address is carried across to the core domain and back, which takes a few cycles of each clock, and longer for a parameter access that waits for a free cycle of the gamma/beta SRAM.
 
 An unmapped address reads as zero and ignores writes. Reserved bits read as zero.
 
@@ -237,7 +237,9 @@ Writes of slices 0 to 2 are held in a staging register of the partition. A write
 Resets
 ------
 
-Each reset pin passes through a two-stage reset synchronizer of its own domain. The logic of a domain leaves reset after the second rising edge after its pin rises, and the third edge is the first at which the domain acts on its inputs. A reset of one domain leaves the other domain running.
+Each reset pin passes through a two-stage reset synchronizer of its own domain, so a domain enters and leaves reset two edges after its pin falls or rises. The third edge after the pin rises is the first at which the domain acts on its inputs. A reset of one domain leaves the other domain running.
+
+While a reset takes hold, work already in flight may still appear at the ports: results of pass-2 beats up to the sixth ``clk_core`` edge after ``rst_core_n`` falls, and an acknowledge up to the second ``clk_cfg`` edge after ``rst_cfg_n`` falls. Nothing appears after those edges until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,7 @@ Each reset pin passes through a two-stage reset synchronizer of its own domain. 
    * - ``rst_core_n`` low
      - Every core register returns to its reset value, including the pending and active sets and ``COMMIT``. The tile in progress is dropped, and the first beat sampled from the third ``clk_core`` edge after ``rst_core_n`` rises begins pass 1 of a new tile. ``out_valid`` is low and ``out_data`` zero until the first result of that tile. The SRAM contents are kept, so gamma and beta need not be loaded again. A staging register that holds part of a gamma/beta word is cleared. ``STATUS.CORE_RESET`` reads 1.
    * - Control access during a core reset
-     - An access to a core address is held without acknowledge until the core leaves reset, and is then performed and acknowledged. Addresses 0x00 to 0x0F are answered at once.
+     - An access to a core address is held without acknowledge until the core leaves reset, and is then performed against the reset values and acknowledged. An access that the reset caught in the core domain is performed again after it, so a ``PRM_DATA`` access then uses ``PRM_ADDR`` 0. Addresses 0x00 to 0x0F are answered at once. ``STATUS.CORE_RESET`` follows the core reset two ``clk_core`` edges and two ``clk_cfg`` edges late.
    * - ``rst_cfg_n`` low
      - The control domain returns to idle, ``cfg_ack`` and ``cfg_rdata`` are low, and no request is accepted. The core domain keeps its registers and its tile. An access that had already been carried to the core domain completes there, but is not acknowledged. The first request accepted is one sampled at the third ``clk_cfg`` edge after ``rst_cfg_n`` rises or later.
 

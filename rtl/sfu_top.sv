@@ -1,0 +1,428 @@
+module sfu_top (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic [255:0] in_data,
+  input  logic         in_valid,
+  input  logic         in_row_end,
+  output logic [255:0] out_data,
+  output logic         out_valid,
+  output logic         out_row_end,
+  input  logic         clk_cfg,
+  input  logic         rst_cfg_n,
+  input  logic         cfg_req,
+  input  logic         cfg_write,
+  input  logic [7:0]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+  input  logic         scan_en,
+  // chains 32 to 35 are stitched by the flow
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [35:0]  scan_out
+);
+
+  // resets
+  logic core_rst_n;
+  logic cfg_rst_n;
+
+  sfu_reset_sync core_reset_sync (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .rst_n     (core_rst_n)
+  );
+
+  sfu_reset_sync cfg_reset_sync (
+    .clk       (clk_cfg),
+    .rst_pin_n (rst_cfg_n),
+    .rst_n     (cfg_rst_n)
+  );
+
+  // One register per partition, so that each can be placed at its
+  // partition. Synthesis would merge them without the keep attribute.
+  logic [7:0] part_rst_n;
+
+  for (genvar part = 0; part < 8; part++) begin : part_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      part_rst_n[part] <= core_rst_n;
+    end
+  end
+
+  // sequencer
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        seq_valid;
+  logic        seq_row_end;
+  logic        seq_pass;
+  logic        seq_mode;
+  logic [6:0]  seq_row;
+  logic [8:0]  seq_beat;
+  logic [15:0] seq_k;
+  logic        identity_valid;
+  logic [63:0] identity_data;
+  logic        token_valid;
+  logic [63:0] token_data;
+  logic [6:0]  token_row;
+  logic        token_mode;
+  logic [13:0] token_count;
+  logic [15:0] token_k;
+  logic [31:0] epsilon;
+
+  sfu_seq seq (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .in_valid       (in_valid),
+    .in_row_end     (in_row_end),
+    .in_k           (in_data[159:144]),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .seq_valid      (seq_valid),
+    .seq_row_end    (seq_row_end),
+    .seq_pass       (seq_pass),
+    .seq_mode       (seq_mode),
+    .seq_row        (seq_row),
+    .seq_beat       (seq_beat),
+    .seq_k          (seq_k),
+    .identity_valid (identity_valid),
+    .identity_data  (identity_data),
+    .token_valid    (token_valid),
+    .token_row      (token_row),
+    .token_mode     (token_mode),
+    .token_count    (token_count),
+    .token_k        (token_k),
+    .epsilon        (epsilon),
+    .out_valid      (out_valid),
+    .out_row_end    (out_row_end)
+  );
+
+  // chain return from partition 7
+  logic [7:0]       chain_valid;
+  logic [7:0][63:0] chain_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      token_valid <= 1'b0;
+    end else begin
+      token_valid <= chain_valid[7];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (chain_valid[7]) begin
+      token_data <= chain_data[7];
+    end
+  end
+
+  // statistics evaluation and broadcast
+  logic             stats_valid;
+  logic [63:0]      stats_word;
+  logic [7:0]       bcast_valid;
+  logic [7:0][6:0]  bcast_row;
+  logic [7:0][63:0] bcast_data;
+
+  sfu_stats_eval stats_eval (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .token_valid (token_valid),
+    .token_data  (token_data),
+    .row_mode    (token_mode),
+    .row_count   (token_count),
+    .row_k       (token_k),
+    .epsilon     (epsilon),
+    .stats_valid (stats_valid),
+    .stats_word  (stats_word)
+  );
+
+  sfu_bcast bcast (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .token_valid (token_valid),
+    .token_row   (token_row),
+    .stats_valid (stats_valid),
+    .stats_word  (stats_word),
+    .bcast_valid (bcast_valid),
+    .bcast_row   (bcast_row),
+    .bcast_data  (bcast_data)
+  );
+
+  // control port
+  logic [7:0]       prm_valid;
+  logic             prm_write;
+  logic [9:0]       prm_addr;
+  logic [31:0]      prm_wdata;
+  logic [7:0]       prm_ack;
+  logic [7:0][31:0] prm_rdata;
+
+  sfu_cfg_port cfg_port (
+    .clk_cfg    (clk_cfg),
+    .cfg_rst_n  (cfg_rst_n),
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .prm_valid  (prm_valid),
+    .prm_write  (prm_write),
+    .prm_addr   (prm_addr),
+    .prm_wdata  (prm_wdata),
+    .prm_ack    (prm_ack),
+    .prm_rdata  (prm_rdata)
+  );
+
+  // partitions
+  assign scan_out[35:32] = '0;
+
+  sfu_part u_part_0 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[0]),
+    .in_data         (in_data[31:0]),
+    .out_data        (out_data[31:0]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (identity_valid),
+    .chain_in_data   (identity_data),
+    .chain_out_valid (chain_valid[0]),
+    .chain_out_data  (chain_data[0]),
+    .bcast_valid     (bcast_valid[0]),
+    .bcast_row       (bcast_row[0]),
+    .bcast_data      (bcast_data[0]),
+    .prm_valid       (prm_valid[0]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[0]),
+    .prm_ack         (prm_ack[0]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[3:0]),
+    .scan_out        (scan_out[3:0])
+  );
+
+  sfu_part u_part_1 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[1]),
+    .in_data         (in_data[63:32]),
+    .out_data        (out_data[63:32]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[0]),
+    .chain_in_data   (chain_data[0]),
+    .chain_out_valid (chain_valid[1]),
+    .chain_out_data  (chain_data[1]),
+    .bcast_valid     (bcast_valid[1]),
+    .bcast_row       (bcast_row[1]),
+    .bcast_data      (bcast_data[1]),
+    .prm_valid       (prm_valid[1]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[1]),
+    .prm_ack         (prm_ack[1]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[7:4]),
+    .scan_out        (scan_out[7:4])
+  );
+
+  sfu_part u_part_2 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[2]),
+    .in_data         (in_data[95:64]),
+    .out_data        (out_data[95:64]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[1]),
+    .chain_in_data   (chain_data[1]),
+    .chain_out_valid (chain_valid[2]),
+    .chain_out_data  (chain_data[2]),
+    .bcast_valid     (bcast_valid[2]),
+    .bcast_row       (bcast_row[2]),
+    .bcast_data      (bcast_data[2]),
+    .prm_valid       (prm_valid[2]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[2]),
+    .prm_ack         (prm_ack[2]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[11:8]),
+    .scan_out        (scan_out[11:8])
+  );
+
+  sfu_part u_part_3 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[3]),
+    .in_data         (in_data[127:96]),
+    .out_data        (out_data[127:96]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[2]),
+    .chain_in_data   (chain_data[2]),
+    .chain_out_valid (chain_valid[3]),
+    .chain_out_data  (chain_data[3]),
+    .bcast_valid     (bcast_valid[3]),
+    .bcast_row       (bcast_row[3]),
+    .bcast_data      (bcast_data[3]),
+    .prm_valid       (prm_valid[3]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[3]),
+    .prm_ack         (prm_ack[3]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[15:12]),
+    .scan_out        (scan_out[15:12])
+  );
+
+  sfu_part u_part_4 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[4]),
+    .in_data         (in_data[159:128]),
+    .out_data        (out_data[159:128]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[3]),
+    .chain_in_data   (chain_data[3]),
+    .chain_out_valid (chain_valid[4]),
+    .chain_out_data  (chain_data[4]),
+    .bcast_valid     (bcast_valid[4]),
+    .bcast_row       (bcast_row[4]),
+    .bcast_data      (bcast_data[4]),
+    .prm_valid       (prm_valid[4]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[4]),
+    .prm_ack         (prm_ack[4]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[19:16]),
+    .scan_out        (scan_out[19:16])
+  );
+
+  sfu_part u_part_5 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[5]),
+    .in_data         (in_data[191:160]),
+    .out_data        (out_data[191:160]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[4]),
+    .chain_in_data   (chain_data[4]),
+    .chain_out_valid (chain_valid[5]),
+    .chain_out_data  (chain_data[5]),
+    .bcast_valid     (bcast_valid[5]),
+    .bcast_row       (bcast_row[5]),
+    .bcast_data      (bcast_data[5]),
+    .prm_valid       (prm_valid[5]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[5]),
+    .prm_ack         (prm_ack[5]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[23:20]),
+    .scan_out        (scan_out[23:20])
+  );
+
+  sfu_part u_part_6 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[6]),
+    .in_data         (in_data[223:192]),
+    .out_data        (out_data[223:192]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[5]),
+    .chain_in_data   (chain_data[5]),
+    .chain_out_valid (chain_valid[6]),
+    .chain_out_data  (chain_data[6]),
+    .bcast_valid     (bcast_valid[6]),
+    .bcast_row       (bcast_row[6]),
+    .bcast_data      (bcast_data[6]),
+    .prm_valid       (prm_valid[6]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[6]),
+    .prm_ack         (prm_ack[6]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[27:24]),
+    .scan_out        (scan_out[27:24])
+  );
+
+  sfu_part u_part_7 (
+    .clk_core        (clk_core),
+    .rst_core_n      (part_rst_n[7]),
+    .in_data         (in_data[255:224]),
+    .out_data        (out_data[255:224]),
+    .seq_valid       (seq_valid),
+    .seq_row_end     (seq_row_end),
+    .seq_pass        (seq_pass),
+    .seq_mode        (seq_mode),
+    .seq_row         (seq_row),
+    .seq_beat        (seq_beat),
+    .seq_k           (seq_k),
+    .chain_in_valid  (chain_valid[6]),
+    .chain_in_data   (chain_data[6]),
+    .chain_out_valid (chain_valid[7]),
+    .chain_out_data  (chain_data[7]),
+    .bcast_valid     (bcast_valid[7]),
+    .bcast_row       (bcast_row[7]),
+    .bcast_data      (bcast_data[7]),
+    .prm_valid       (prm_valid[7]),
+    .prm_write       (prm_write),
+    .prm_addr        (prm_addr),
+    .prm_wdata       (prm_wdata),
+    .prm_rdata       (prm_rdata[7]),
+    .prm_ack         (prm_ack[7]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[31:28]),
+    .scan_out        (scan_out[31:28])
+  );
+
+endmodule
