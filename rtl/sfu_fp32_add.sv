@@ -1,0 +1,17 @@
+module sfu_fp32_add (
+  input  logic        clk,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  output logic [31:0] sum
+);
+
+  sfu_float_add #(
+    .FRACTION(23)
+  ) adder (
+    .clk(clk),
+    .a(a),
+    .b(b),
+    .sum(sum)
+  );
+
+endmodule
