@@ -241,14 +241,31 @@ def layernorm_values(codes, gamma_codes, beta_codes, eps_bits):
     return [y for _, y in layernorm_terms(codes, gamma_codes, beta_codes, eps_bits)]
 
 
+def layernorm_sum_floors(codes, gamma_codes, eps_bits):
+    """2^-8 |gamma| |mean - K| / sqrt(var + eps) for every element, the size of
+    the error that the FP32 row sums of x - K leave on a scaled value."""
+    values = [bf16_to_float(code) for code in codes]
+    count = len(values)
+    if count <= 9 or not all(math.isfinite(value) for value in values):
+        return [0.0] * count
+    mean = math.fsum(values) / count
+    variance = math.fsum((value - mean) ** 2 for value in values) / count
+    denominator = variance + fp32_to_float(eps_bits)
+    if not denominator > 0:
+        return [0.0] * count
+    offset = abs(mean - values[9]) / math.sqrt(denominator)
+    return [2.0 ** -8 * abs(bf16_to_float(code)) * offset for code in gamma_codes]
+
+
 def layernorm_row(codes, gamma_codes, beta_codes, eps_bits):
     intervals = []
     terms = layernorm_terms(codes, gamma_codes, beta_codes, eps_bits)
-    for (scaled, y), beta_code in zip(terms, beta_codes):
+    floors = layernorm_sum_floors(codes, gamma_codes, eps_bits)
+    for (scaled, y), floor, beta_code in zip(terms, floors, beta_codes):
         if math.isnan(y) or math.isinf(y):
             intervals.append(accept_interval(y, y))
             continue
-        reference = max(abs(scaled), abs(bf16_to_float(beta_code)), abs(y))
+        reference = max(abs(scaled), abs(bf16_to_float(beta_code)), abs(y), floor)
         intervals.append(accept_interval(y, reference))
     return intervals
 
@@ -443,10 +460,11 @@ def check_random_rows(test):
         gamma = [random_code(generator) for _ in range(256)]
         beta = [random_code(generator) for _ in range(256)]
         terms = layernorm_terms(row, gamma, beta, EPS_1E5)
+        floors = layernorm_sum_floors(row, gamma, EPS_1E5)
         intervals = layernorm_row(row, gamma, beta, EPS_1E5)
         exact = True
-        for interval, (scaled, y), beta_code in zip(intervals, terms, beta):
-            reference = max(abs(scaled), abs(bf16_to_float(beta_code)), abs(y))
+        for interval, (scaled, y), floor, beta_code in zip(intervals, terms, floors, beta):
+            reference = max(abs(scaled), abs(bf16_to_float(beta_code)), abs(y), floor)
             if math.isinf(y):
                 reference = y
             exact = exact and interval_is_exact(interval, y, reference)
