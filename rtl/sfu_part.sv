@@ -240,8 +240,9 @@ module sfu_part (
     gb_word <= gb_read_data;
   end
 
+  // read data follows prm_ack, which a reset clears
   always_ff @(posedge clk_core) begin
-    if (prm_read_q) begin
+    if (prm_read_q & rst_n) begin
       prm_rdata <= gb_read_data[32*prm_addr_q[1:0] +: 32];
     end else begin
       prm_rdata <= '0;
