@@ -203,9 +203,9 @@ Registers
 Pending and active configuration
 --------------------------------
 
-Mode, rows per tile and epsilon are written into a pending set. The active set, which the datapath uses, changes only at the start of a tile. At the edge that takes the first pass-1 beat of a tile, if ``COMMIT`` is 1, the pending set is copied into the active set and ``COMMIT`` is cleared. If ``COMMIT`` is 0, the active set is kept. A host therefore writes the settings in any order, writes ``COMMIT`` last, and then sees ``COMMIT`` read 0 once a tile has taken them.
+Mode, rows per tile and epsilon are written into a pending set. The active set, which the datapath uses, changes only at the start of a tile. At edge 1 of the first pass-1 beat of a tile, if ``COMMIT`` is 1, the pending set is copied into the active set and ``COMMIT`` is cleared. If ``COMMIT`` is 0, the active set is kept. A host therefore writes the settings in any order, writes ``COMMIT`` last, and then sees ``COMMIT`` read 0 once a tile has taken them.
 
-The registers are sampled at that edge as they stood before it. A write to ``MODE``, ``ROWS`` or ``EPSILON`` performed at the same edge is not copied, and applies at the next commit. A ``COMMIT`` write performed at the same edge leaves ``COMMIT`` at 1, so the pending set is taken again by the next tile. A ``COMMIT`` write that the host has seen acknowledged before the first beat of a tile reaches ``in_data`` is always taken by that tile.
+The registers are sampled at that edge as they stood before it, and the copied mode already applies to the tile's first beat. A write to ``MODE``, ``ROWS`` or ``EPSILON`` performed at the same edge is not copied, and applies at the next commit. A ``COMMIT`` write performed at the same edge leaves ``COMMIT`` at 1, so the pending set is taken again by the next tile. A ``COMMIT`` write that the host has seen acknowledged before the first beat of a tile reaches ``in_data`` is always taken by that tile.
 
 Gamma and beta parameters
 -------------------------

@@ -130,7 +130,7 @@ module sfu_seq (
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       seq_pass <= pass;
-      seq_mode <= mode_active;
+      seq_mode <= take_pending ? mode_pending : mode_active;
       seq_row <= row;
       seq_beat <= beat;
       seq_k <= beat_k;
@@ -171,11 +171,12 @@ module sfu_seq (
     end
   end
 
-  // The copy is decided at the edge that samples the first beat of a tile, so
-  // in_valid goes straight from the pin to the enables of the active set.
+  // The copy is made at edge 1 of a tile's first beat, from the sample register,
+  // so the pin has a whole cycle to the sequencer. That beat's own mode comes
+  // from the pending set through the spine mux.
   logic take_pending;
 
-  assign take_pending = in_valid && tile_start_next && commit;
+  assign take_pending = sample_valid && tile_first && commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
