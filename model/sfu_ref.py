@@ -232,9 +232,21 @@ def layernorm_terms(codes, gamma_codes, beta_codes, eps_bits):
 
     terms = []
     for value, gamma_code, beta_code in zip(values, gamma_codes, beta_codes):
-        scaled = bf16_to_float(gamma_code) * (value - mean) / root
+        scaled = fp32_range(bf16_to_float(gamma_code) * (value - mean) / root)
         terms.append((scaled, scaled + bf16_to_float(beta_code)))
     return terms
+
+
+def fp32_range(value):
+    """The scaled value is held in FP32 before beta is added: zero below 2^-126,
+    infinite beyond the largest FP32 value once rounded."""
+    if math.isnan(value) or value == 0.0:
+        return value
+    if abs(value) < 2.0 ** -126:
+        return math.copysign(0.0, value)
+    if abs(value) >= (2.0 - 2.0 ** -24) * 2.0 ** 127:
+        return math.copysign(math.inf, value)
+    return value
 
 
 def layernorm_values(codes, gamma_codes, beta_codes, eps_bits):
