@@ -1,0 +1,138 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES ?= 8
+RTL_DIR ?= $(CURDIR)/rtl
+BUILD := $(CURDIR)/build
+PYTHON ?= python3
+
+# masters banned by the coming kit update, on top of the platform's own list
+# make's command line wins over the platform's assignment
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  BUFx12_ASAP7* BUFx12f_ASAP7* BUFx16f_ASAP7* BUFx24_ASAP7* INVx11_ASAP7* INVx13_ASAP7* \
+  CKINVDCx11_ASAP7* CKINVDCx12_ASAP7* CKINVDCx14_ASAP7* CKINVDCx16_ASAP7* CKINVDCx20_ASAP7* \
+  DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+
+# block, stage, ORFS stage, previous stage, result, ORFS targets, further inputs
+stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh \
+  --stage $(3) --work $(BUILD)/$(1) --stamp $(BUILD)/$(1)/stamps/$(2) $(if $(4),--after $(BUILD)/$(1)/stamps/$(4)) \
+  --output $(call results,$(1))/$(5) --files $(7) \
+  --command "$(call orfs,$(1)) $(6)"
+
+# Tcl that the hooks source; the hooks themselves are hashed through the variables that name them
+floorplan_sources = flow/common/pins.tcl flow/$(1)/floorplan.tcl
+
+run_script = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) run
+
+# synthesis, then scan flops in the netlist, then the database
+synthesis = do-yosys-canonicalize do-yosys && $(call run_script,$(1),flow/common/scan_replace.tcl) && \
+  $(call orfs,$(1)) do-1_synth
+
+# block, database, instance groups to colour, picture width in pixels
+image = IMAGE_ODB=$(call results,$(1))/$(2) IMAGE_BOXES=$(call reports,$(1))/$(basename $(2)).boxes IMAGE_GROUPS='$(3)' \
+  openroad -exit -no_init -no_splash -threads 1 flow/common/layout_boxes.tcl && \
+  klayout -zz -rd boxes=$(call reports,$(1))/$(basename $(2)).boxes -rd dbu=1000 \
+  -rd image=$(call reports,$(1))/$(basename $(2)).png -rd width=$(4) -r flow/common/layout_image.py
+
+.PHONY: part-vars part-synth part-floorplan part-gpl part-place part-report part-abstract \
+  top-vars top-synth top-floorplan top-place top-report ci-flow check-floorplan-part \
+  check-floorplan-top
+
+# partition
+part-vars:
+	@$(call orfs,sfu_part) vars >/dev/null
+
+part-synth: part-vars
+	$(call stage,sfu_part,synth,synth,,1_synth.odb,$(call synthesis,sfu_part),flow/common/scan_replace.tcl flow/common/scan.tcl)
+
+part-floorplan: part-synth
+	$(call stage,sfu_part,floorplan,floorplan,synth,2_floorplan.odb,do-floorplan,$(call floorplan_sources,sfu_part))
+
+part-gpl: part-floorplan
+	$(call stage,sfu_part,gpl,place,floorplan,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,flow/common/scan.tcl flow/common/guides.tcl flow/sfu_part/guides.tcl)
+
+part-place: part-gpl
+	$(call stage,sfu_part,place,place,gpl,3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(MAKE) --no-print-directory part-report
+
+part-report:
+	PLACE_REPORT_ODB=3_place.odb $(call run_script,sfu_part,flow/common/report_place.tcl)
+	$(call image,sfu_part,3_place.odb,lanes*0*.lane/* lanes*1*.lane/* hop*,500)
+
+part-abstract: part-place
+	$(call stage,sfu_part,abstract_slow,place,place,sfu_part_slow.lib, \
+	  ABSTRACT_CORNER=slow RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run, \
+	  flow/common/abstract.tcl constraints/sfu_part.sdc)
+	$(call stage,sfu_part,abstract_fast,place,place,sfu_part_fast.lib, \
+	  ABSTRACT_CORNER=fast RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run, \
+	  flow/common/abstract.tcl constraints/sfu_part.sdc)
+
+# top, with the placed partition as a hardened macro
+# PART_VIEWS_TARGET= takes the partition views as they are, to iterate on the top alone
+PART_VIEWS_TARGET ?= part-abstract
+
+top-vars: $(PART_VIEWS_TARGET)
+	@$(call orfs,sfu_top) vars >/dev/null
+
+top-synth: top-vars
+	$(call stage,sfu_top,synth,synth,,1_synth.odb,$(call synthesis,sfu_top),flow/common/scan_replace.tcl flow/common/scan.tcl)
+
+top-floorplan: top-synth
+	$(call stage,sfu_top,floorplan,floorplan,synth,2_floorplan.odb,do-floorplan,$(call floorplan_sources,sfu_top))
+
+top-place: top-floorplan
+	$(call stage,sfu_top,gpl,place,floorplan,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,flow/common/scan.tcl flow/common/guides.tcl flow/sfu_top/guides.tcl)
+	$(call stage,sfu_top,place,place,gpl,3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(MAKE) --no-print-directory top-report
+
+top-report:
+	PLACE_REPORT_ODB=3_place.odb $(call run_script,sfu_top,flow/common/report_place.tcl)
+	$(call image,sfu_top,3_place.odb,seq[./]* stats_eval[./]* bcast[./]* cfg_port[./]*,1600)
+
+# continuous integration: the partition through global placement, then its checks
+# the placement and supply checks run with the functional constraints only
+ci-flow: part-gpl
+	CI_SDC=$(CURDIR)/constraints/sfu_part.sdc $(call run_script,sfu_part,flow/common/ci_checks.tcl)
+	CI_SDC=$(CURDIR)/constraints/sfu_part.shift.sdc $(call run_script,sfu_part,flow/common/ci_checks.tcl)
+
+# floorplan and scan targets on the placed databases
+check-floorplan-part:
+	CHECK_ODB=3_place.odb $(call run_script,sfu_part,scripts/check_floorplan.tcl)
+
+check-floorplan-top:
+	CHECK_ODB=3_place.odb $(call run_script,sfu_top,scripts/check_floorplan.tcl)
+
+# early partition views from global placement, so that CI can synthesize the top
+CI_VIEWS := $(BUILD)/sfu_part/ci_views
+
+ci-abstract: part-gpl
+	ABSTRACT_CORNER=slow ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
+	  $(call run_script,sfu_part,flow/common/abstract.tcl)
+
+# continuous integration, the README's test command
+SIGNOFF_CI := signoff run -j 4
+
+.PHONY: ci ci-model ci-function ci-early ci-abstract
+
+ci-model:
+	$(PYTHON) model/sfu_ref.py --self-test
+	$(PYTHON) model/gen_coeffs.py --check
+
+ci-function:
+	$(SIGNOFF_CI) signoff/sfu_part.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_sfu_part
+	$(SIGNOFF_CI) signoff/sfu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_sfu_top
+
+ci-early: ci-flow ci-abstract
+	CHECK_ODB=3_3_place_gp.odb $(call run_script,sfu_part,scripts/check_floorplan.tcl)
+	$(MAKE) --no-print-directory top-synth PART_VIEWS_TARGET= PART_VIEWS=$(CI_VIEWS)
+	$(SIGNOFF_CI) signoff/sfu_part.toml --early $(call results,sfu_part)/3_3_place_gp.odb --out $(BUILD)/signoff/early_sfu_part
+	$(SIGNOFF_CI) signoff/sfu_top.toml -D views=$(CI_VIEWS) --early $(call results,sfu_top)/1_2_yosys.v --out $(BUILD)/signoff/early_sfu_top
+
+ci: ci-model
+	$(MAKE) --no-print-directory -j 2 ci-function ci-early

@@ -1,0 +1,66 @@
+# clocks
+create_clock -name clk_core -period 937 [get_ports clk_core]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_cfg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan enable
+# functional sign-off holds scan_en low. The flow leaves it free so that shift paths get hold repair,
+# and times the clk_cfg chain's enable in shift only, where both clocks share one period.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en] -to [all_registers -clock clk_cfg]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set control [at_mean_arrival clk_cfg]
+
+# stream, clk_core
+set_input_delay {*}$core -max 420 [get_ports in_*]
+set_input_delay {*}$core -min 0 [get_ports in_*]
+set_output_delay {*}$core -max 375 [get_ports out_*]
+set_output_delay {*}$core -min 0 [get_ports out_*]
+
+# control port, clk_cfg
+set_input_delay {*}$control -max 5000 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$control -min 0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_output_delay {*}$control -max 5000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$control -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# scan, each chain against its own clock
+set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-4])\]}]
+set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-4])\]}]
+set_input_delay {*}$core -max 50 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 300 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$control -max 3000 [get_ports {scan_in[35]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$control -max 3000 [get_ports {scan_out[35]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[35]}]
+
+# resets
+# both reset pins are asynchronous and enter only through their synchronizers
+set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# crossings between clk_core and clk_cfg
+# every register path between the domains is bounded to one core cycle, clock latency left out
+set_max_delay 937 -ignore_clock_latency -from [all_registers -clock clk_cfg] -to [all_registers -clock clk_core]
+set_max_delay 937 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_cfg]
+
+# a synchronizer's first stage samples an asynchronous input, so it has no hold requirement
+# the wrappers (sfu_sync, sfu_reset_sync) are instances named *_sync and keep that stage in sync_stage
+set_false_path -hold -to [get_pins -hierarchical *_sync*sync_stage*/D]

@@ -1,0 +1,28 @@
+export PLATFORM = asap7
+
+# synthesis
+# the slow corner's Liberty drives mapping; the stock full-adder map is left out for speed
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE ?= 2000
+
+# repair corners
+# the SRAM views are typical only and stand in both lists
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 0
+
+# wire margin for repair
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc_margin.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,45 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export FLOW_BLOCK = $(PROJECT_ROOT)/flow/sfu_top
+export RTL_DIR ?= $(PROJECT_ROOT)/rtl
+include $(FLOW_COMMON)/platform.mk
+
+export DESIGN_NAME = sfu_top
+export DESIGN_NICKNAME = sfu_top
+
+# the placed partition, as written by its own flow
+export PART_VIEWS ?= $(WORK_HOME)/../sfu_part/results/asap7/sfu_part/base
+
+# synthesis, with the partition a black box
+# the partition module comes from its Liberty view; with its own file read too, the front end
+# gives the black box the parameters of the partition's generate loops
+export VERILOG_FILES = $(filter-out $(RTL_DIR)/sfu_part.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sfu_top.sdc
+export SYNTH_BLACKBOXES = sfu_part
+export ADDITIONAL_LEFS = $(PART_VIEWS)/sfu_part.lef
+# the SRAM views only let the front end accept the partition's own files, which it reads too
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(PART_VIEWS)/sfu_part_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/sfu_part_fast.lib $(SRAM_LIBS)
+
+# floorplan
+# partitions of 108.864 x 221.4 um in one row, 6.48 um below them for the port buffers and a 12.96 um
+# strip above; 8 um channels, and a gap between partitions 4 and 5 that puts the keep-out at 62% of
+# the width. The width is then held between 970.5 um (gap for the keep-out and two channels) and
+# 983.9 um (no east margin left).
+export DIE_AREA = 0 0 977.4 240.84
+export CORE_AREA = 1.08 1.08 976.32 239.76
+export FOOTPRINT_TCL = $(FLOW_BLOCK)/pins.tcl
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_BLOCK)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = clk_core {32 33 34} clk_cfg {35}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/post_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl

@@ -1,0 +1,51 @@
+Runs
+====
+
+Placement runs that decided something, at the slow corner with 5% OCV and the kit's wire
+capacitance ("update" adds 10% on M1 to M3 and 15% on M4 to M7). Hold is before any repair.
+Overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - WNS update (ps)
+     - Hold (ps)
+     - Cells placed
+     - Cell area (um2)
+     - Utilization
+   * - :doc:`sfu_part_place_1`
+     - placed
+     - -54.7
+     - -449.3
+     - -63.2
+     - -10.7
+     - 92,062
+     - 11,814
+     - 54.4%
+   * - :doc:`sfu_part_place_2`
+     - placed
+     - +16.2
+     - 0
+     - +3.1
+     - -10.5
+     - 82,599
+     - 10,728
+     - 49.4%
+   * - :doc:`sfu_top_place_1`
+     - placed
+     - -112.4
+     - -4,266.5
+     - -149.8
+     - +15.3
+     - 25,686
+     - 3,392
+     - 8.5%
+
+The second top run (guides for the sequencer and the control port) reached -96.1 ps, TNS
+-3,503.7 ps, -134.9 ps with the update's wires, 25,579 cells.
+
+:doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.

@@ -1,0 +1,38 @@
+include = "signoff/sfu_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+views = "build/sfu_part/results/asap7/sfu_part/base"
+
+[files]
+synth = "build/sfu_top/results/asap7/sfu_top/base/1_2_yosys.v"
+odb = "build/sfu_top/results/asap7/sfu_top/base/6_final.odb"
+gds = "build/sfu_top/results/asap7/sfu_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "sfu_part"
+lef = "$views/sfu_part.lef"
+gds = "build/sfu_part/results/asap7/sfu_part/base/6_final.gds"
+lib = { slow = "$views/sfu_part_slow.lib", fast = "$views/sfu_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after floorplan and global placement"
