@@ -1,10 +1,11 @@
 module sfu_csa_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int DROP = 0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  output logic [WIDTH-1:DROP]        sum,
+  output logic [WIDTH-1:DROP]        carry
 );
 
   // rows left after a number of 3:2 levels
@@ -58,11 +59,12 @@ module sfu_csa_tree #(
     end
   end
 
+  // a truncating user can leave out the low columns, whose carries still reach the kept ones
   if (rows_after(LEVELS) == 2) begin : two
-    assign sum = stage[LEVELS][0];
-    assign carry = stage[LEVELS][1];
+    assign sum = stage[LEVELS][0][WIDTH-1:DROP];
+    assign carry = stage[LEVELS][1][WIDTH-1:DROP];
   end else begin : one
-    assign sum = stage[LEVELS][0];
+    assign sum = stage[LEVELS][0][WIDTH-1:DROP];
     assign carry = '0;
   end
 

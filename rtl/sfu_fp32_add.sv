@@ -11,6 +11,10 @@ module sfu_fp32_add (
     .clk(clk),
     .a(a),
     .b(b),
+    .clear(1'b0),
+    .scale(8'h00),
+    .replace(1'b0),
+    .replacement(32'h0000_0000),
     .sum(sum)
   );
 

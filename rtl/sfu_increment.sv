@@ -6,17 +6,35 @@ module sfu_increment #(
   output logic [WIDTH:0]   sum
 );
 
-  // carry select on two halves, so the carry chain is half the width
-  localparam int LOW = (WIDTH + 1) / 2;
-  localparam int HIGH = WIDTH - LOW;
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    while ((1 << levels) < WIDTH) begin
+      levels++;
+    end
+    return levels;
+  endfunction
 
-  logic [LOW:0]  low_sum;
-  logic [HIGH:0] high_plain;
-  logic [HIGH:0] high_plus_one;
+  localparam int LEVELS = level_count();
 
-  assign low_sum = {1'b0, value[LOW-1:0]} + (LOW+1)'(carry_in);
-  assign high_plain = {1'b0, value[WIDTH-1:LOW]};
-  assign high_plus_one = {1'b0, value[WIDTH-1:LOW]} + (HIGH+1)'(1);
-  assign sum = {low_sum[LOW] ? high_plus_one : high_plain, low_sum[LOW-1:0]};
+  // prefix and of the bits below each place, spans doubling per level
+  logic [WIDTH-1:0] ones [LEVELS+1];
+
+  assign ones[0] = value;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : prefix
+    for (genvar i = 0; i < WIDTH; i++) begin : place
+      if (((i >> level) & 1) == 1) begin : pair
+        assign ones[level+1][i] = ones[level][i] & ones[level][((i >> level) << level) - 1];
+      end else begin : pass
+        assign ones[level+1][i] = ones[level][i];
+      end
+    end
+  end
+
+  logic [WIDTH:0] carry;
+
+  assign carry = {ones[LEVELS] & {WIDTH{carry_in}}, carry_in};
+  assign sum = {carry[WIDTH], value ^ carry[WIDTH-1:0]};
 
 endmodule

@@ -145,13 +145,13 @@ module sfu_lane (
   end
 
   // gamma and beta of the beat, taken at n+5 before the partition reloads them
-  logic [15:0] gamma [5:11];
+  logic [15:0] gamma [5:10];
   logic [15:0] beta [5:14];
 
   always_ff @(posedge output_clk) begin
     gamma[5] <= beat_odd[4] ? gb_word[47:32] : gb_word[15:0];
     beta[5] <= beat_odd[4] ? gb_word[63:48] : gb_word[31:16];
-    for (int i = 6; i <= 11; i++) begin
+    for (int i = 6; i <= 10; i++) begin
       gamma[i] <= gamma[i-1];
     end
     for (int i = 6; i <= 14; i++) begin
@@ -167,8 +167,8 @@ module sfu_lane (
   logic signed [15:0] floor_x [8:10];
   logic signed [15:0] ceil_x [8:9];
   logic [23:0]        fraction;
-  logic               not_finite [8:11];
-  logic               negative_inf [8:11];
+  logic               not_finite [8:10];
+  logic               negative_inf [8:10];
   logic [31:0]        power;
 
   sfu_lane_convert convert (
@@ -190,7 +190,7 @@ module sfu_lane (
       floor_x[i] <= floor_x[i-1];
     end
     ceil_x[9] <= ceil_x[8];
-    for (int i = 9; i <= 11; i++) begin
+    for (int i = 9; i <= 10; i++) begin
       not_finite[i] <= not_finite[i-1];
       negative_inf[i] <= negative_inf[i-1];
     end
@@ -199,13 +199,10 @@ module sfu_lane (
   sfu_lane_exp2 exp2 (
     .clk(exp_clk),
     .fraction(fraction),
+    .force_nan(not_finite[10]),
+    .force_zero(negative_inf[10]),
     .power(power)
   );
-
-  // a NaN or +inf element makes its term NaN, -inf makes it zero
-  logic [31:0] power_checked;
-
-  assign power_checked = not_finite[11] ? 32'h7fc0_0000 : (negative_inf[11] ? 32'h0000_0000 : power);
 
   // layer-norm front with x - K or x - mean at the width of the mean, and its product at n+11
   logic [31:0] difference;
@@ -218,6 +215,10 @@ module sfu_lane (
     .clk(center_clk),
     .a({element[5], 24'h000000}),
     .b({~subtrahend[39], subtrahend[38:0]}),
+    .clear(1'b0),
+    .scale(8'h00),
+    .replace(1'b0),
+    .replacement(32'h0000_0000),
     .sum(difference)
   );
 
@@ -238,7 +239,6 @@ module sfu_lane (
   logic signed [15:0] maximum_ring [10:12];
   logic signed [15:0] maximum_old;
   logic signed [15:0] maximum_new;
-  logic signed [15:0] previous_maximum;
   logic               moves_maximum;
   logic               slot_start_one;
 
@@ -251,21 +251,28 @@ module sfu_lane (
     maximum_ring[10] <= maximum_new;
     maximum_ring[11] <= maximum_ring[10];
     maximum_ring[12] <= maximum_ring[11];
-    previous_maximum <= maximum_old;
   end
 
-  // rescale of the slot sum and exponent offset of the new term
+  // the slot sum is rescaled by the rise of its maximum
+  // a slot that starts a row takes no rescale, so that the sum leaving it for the drain is unscaled
   logic signed [16:0] rise;
+  logic [7:0]         rescale;
+
+  assign rise = 17'(ceil_x[9]) - 17'(maximum_ring[12]);
+
+  always_ff @(posedge accumulate_clk) begin
+    if (slot_start_one | ~moves_maximum | (rise <= 17'sd0)) rescale <= 8'h00;
+    else if (rise > 17'sd255) rescale <= 8'hff;
+    else rescale <= rise[7:0];
+  end
+
+  // exponent offset of the new term
   logic signed [16:0] offset;
-  logic [7:0]         rescale [11:12];
   logic signed [8:0]  term_shift;
 
-  assign rise = 17'(maximum_ring[10]) - 17'(previous_maximum);
   assign offset = 17'(floor_x[10]) - 17'(maximum_ring[10]);
 
   always_ff @(posedge accumulate_clk) begin
-    rescale[11] <= (rise > 17'sd255) ? 8'hff : rise[7:0];
-    rescale[12] <= rescale[11];
     term_shift <= (offset < -17'sd255) ? -9'sd255 : offset[8:0];
   end
 
@@ -273,14 +280,14 @@ module sfu_lane (
   logic signed [9:0] term_exponent;
   logic [31:0]       term;
 
-  assign term_exponent = signed'({2'b00, power_checked[30:23]}) + 10'(term_shift);
+  assign term_exponent = signed'({2'b00, power[30:23]}) + 10'(term_shift);
 
   logic term_special;
   logic term_zero;
 
-  assign term_special = power_checked[30:23] == 8'hff;
-  assign term_zero = (power_checked[30:23] == 8'h00) | (term_exponent <= 10'sd0);
-  assign term = term_special ? power_checked : (term_zero ? 32'h0000_0000 : {1'b0, term_exponent[7:0], power_checked[22:0]});
+  assign term_special = power[30:23] == 8'hff;
+  assign term_zero = (power[30:23] == 8'h00) | (term_exponent <= 10'sd0);
+  assign term = term_special ? power : (term_zero ? 32'h0000_0000 : {1'b0, term_exponent[7:0], power[22:0]});
 
   // accumulator inputs, zero when no pass-1 beat is in the slot
   logic [31:0] addend_first;
@@ -294,59 +301,62 @@ module sfu_lane (
   end
 
   // interleaved sums, each adder and its feedback form a loop of three slots
-  logic [31:0]       sum_first;
-  logic [31:0]       sum_second;
-  logic [31:0]       rescaled;
-  logic signed [9:0] rescaled_exponent;
-  logic              slot_start_ring;
-  logic [31:0]       feedback_first;
-  logic [31:0]       feedback_second;
-
-  assign rescaled_exponent = signed'({2'b00, sum_first[30:23]}) - signed'({2'b00, rescale[12]});
-
-  // zeros, infinities and NaNs pass unscaled
-  logic rescale_bypass;
-  logic rescale_flush;
-
-  assign rescale_bypass = (sum_first[30:23] == 8'h00) | (sum_first[30:23] == 8'hff);
-  assign rescale_flush = rescaled_exponent <= 10'sd0;
-  assign rescaled = rescale_bypass ? sum_first : (rescale_flush ? {sum_first[31], 31'h00000000} : {sum_first[31], rescaled_exponent[7:0], sum_first[22:0]});
+  // the first adder applies the rescale to the sum it returns, and a slot start clears the fed-back sum inside the adders,
+  // so the loop holds only the adder's first stage
+  logic [31:0] sum_first;
+  logic [31:0] sum_second;
+  logic        slot_start_ring;
 
   always_ff @(posedge clk) begin
     if (!rst_n) slot_start_ring <= 1'b0;
     else slot_start_ring <= |row_start_one[13:11];
   end
 
-  assign feedback_first = slot_start_ring ? 32'h0000_0000 : rescaled;
-  assign feedback_second = slot_start_ring ? 32'h0000_0000 : sum_second;
-
-  sfu_fp32_add first_adder (
-    .clk(accumulate_clk),
-    .a(feedback_first),
-    .b(addend_first),
-    .sum(sum_first)
-  );
-
-  sfu_fp32_add second_adder (
-    .clk(accumulate_clk),
-    .a(feedback_second),
-    .b(addend_second),
-    .sum(sum_second)
-  );
-
   // maximum of each slot, aligned with its sum
-  logic signed [15:0] maximum_aligned [13:15];
+  logic signed [15:0] maximum_aligned [13:14];
 
   always_ff @(posedge accumulate_clk) begin
     maximum_aligned[13] <= maximum_ring[12];
     maximum_aligned[14] <= maximum_aligned[13];
-    maximum_aligned[15] <= maximum_aligned[14];
   end
+
+  // in softmax the second adder, which has no addend, returns the slot maximum in its high word instead
+  // the mode follows the row whose first sum leaves the adder next, which is after the drain of the row before
+  logic accumulate_layer_norm;
+
+  always_ff @(posedge accumulate_clk) begin
+    if (row_start_one[13]) accumulate_layer_norm <= layer_norm[13];
+  end
+
+  sfu_float_add #(
+    .FRACTION(23)
+  ) first_adder (
+    .clk(accumulate_clk),
+    .a(sum_first),
+    .b(addend_first),
+    .clear(slot_start_ring),
+    .scale(rescale),
+    .replace(1'b0),
+    .replacement(32'h0000_0000),
+    .sum(sum_first)
+  );
+
+  sfu_float_add #(
+    .FRACTION(23)
+  ) second_adder (
+    .clk(accumulate_clk),
+    .a(sum_second),
+    .b(addend_second),
+    .clear(slot_start_ring),
+    .scale(8'h00),
+    .replace(~accumulate_layer_norm),
+    .replacement({16'h0000, maximum_aligned[14]}),
+    .sum(sum_second)
+  );
 
   // at the row end the slots leave the adders at e+13, e+14 and e+15 and are merged in two steps
   logic        drain_layer_norm;
   logic        drain_first_merge;
-  logic [63:0] slot_pair;
   logic [63:0] held_pair;
   logic [63:0] merged;
 
@@ -359,17 +369,15 @@ module sfu_lane (
     else drain_first_merge <= pass_one[13] & row_last[13];
   end
 
-  assign slot_pair = drain_layer_norm ? {sum_second, sum_first} : {16'h0000, maximum_aligned[15], sum_first};
-
   always_ff @(posedge accumulate_clk) begin
-    if (drain_hold_load) held_pair <= slot_pair;
+    if (drain_hold_load) held_pair <= {sum_second, sum_first};
   end
 
   sfu_stat_merge slot_merge (
     .clk(accumulate_clk),
     .mode(drain_layer_norm),
     .a(held_pair),
-    .b(drain_first_merge ? slot_pair : merged),
+    .b(drain_first_merge ? {sum_second, sum_first} : merged),
     .merged(merged)
   );
 
@@ -396,13 +404,21 @@ module sfu_lane (
   end
 
   // p * R in softmax, (x - mean) * r * gamma + beta in layer norm
+  // the second factor is chosen a cycle early, taking R from the statistics word in the cycle it is loaded
+  logic [31:0] factor;
   logic [31:0] scaled;
   logic [31:0] shifted_result;
 
+  always_ff @(posedge output_clk) begin
+    if (layer_norm[10]) factor <= {gamma[10], 16'h0000};
+    else if (load_reciprocal) factor <= stats_word[47:16];
+    else factor <= row_reciprocal;
+  end
+
   sfu_fp32_mul output_multiplier (
     .clk(output_clk),
-    .a(layer_norm[11] ? product : power_checked),
-    .b(layer_norm[11] ? {gamma[11], 16'h0000} : row_reciprocal),
+    .a(layer_norm[11] ? product : power),
+    .b(factor),
     .product(scaled)
   );
 

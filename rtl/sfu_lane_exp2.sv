@@ -1,6 +1,8 @@
 module sfu_lane_exp2 (
   input  logic        clk,
   input  logic [23:0] fraction,
+  input  logic        force_nan,
+  input  logic        force_zero,
   output logic [31:0] power
 );
 
@@ -10,8 +12,8 @@ module sfu_lane_exp2 (
   logic signed [15:0] c2;
   logic [10:0]        t_high;
   logic [10:0][21:0]  square_rows;
-  logic [21:0]        square_sum;
-  logic [21:0]        square_carry;
+  logic [21:10]       square_sum;
+  logic [21:10]       square_carry;
 
   sfu_exp2_coeff coefficients (
     .segment(fraction[23:19]),
@@ -30,7 +32,8 @@ module sfu_lane_exp2 (
 
   sfu_csa_tree #(
     .ROWS(11),
-    .WIDTH(22)
+    .WIDTH(22),
+    .DROP(10)
   ) square_tree (
     .rows(square_rows),
     .sum(square_sum),
@@ -50,14 +53,14 @@ module sfu_lane_exp2 (
     lookup_c1 <= {~c1[23], c1[22:0]};
     lookup_c2 <= c2;
     lookup_t <= fraction[18:0];
-    lookup_square_sum <= square_sum[21:10];
-    lookup_square_carry <= square_carry[21:10];
+    lookup_square_sum <= square_sum;
+    lookup_square_carry <= square_carry;
   end
 
   // linear term in carry-save form, t squared in binary
   logic [18:0][42:0] linear_rows;
-  logic [42:0]       linear_sum;
-  logic [42:0]       linear_carry;
+  logic [42:18]      linear_sum;
+  logic [42:18]      linear_carry;
 
   always_comb begin
     for (int i = 0; i < 19; i++) begin
@@ -67,7 +70,8 @@ module sfu_lane_exp2 (
 
   sfu_csa_tree #(
     .ROWS(19),
-    .WIDTH(43)
+    .WIDTH(43),
+    .DROP(18)
   ) linear_tree (
     .rows(linear_rows),
     .sum(linear_sum),
@@ -86,8 +90,8 @@ module sfu_lane_exp2 (
     term_c2 <= lookup_c2;
     term_t <= lookup_t;
     term_square <= lookup_square_sum + lookup_square_carry;
-    term_linear_sum <= linear_sum[42:18];
-    term_linear_carry <= linear_carry[42:18];
+    term_linear_sum <= linear_sum;
+    term_linear_carry <= linear_carry;
   end
 
   // all terms in units of 2^-28, modulo 2^32
@@ -127,8 +131,11 @@ module sfu_lane_exp2 (
 
   assign value = 26'((result_sum + result_carry) >> 4);
 
+  // a NaN or +inf element gives NaN and -inf gives zero
   always_ff @(posedge clk) begin
-    if (value[25]) power <= {1'b0, 8'd128, value[24:2]};
+    if (force_nan) power <= 32'h7fc0_0000;
+    else if (force_zero) power <= 32'h0000_0000;
+    else if (value[25]) power <= {1'b0, 8'd128, value[24:2]};
     else if (value[24]) power <= {1'b0, 8'd127, value[23:1]};
     else power <= {1'b0, 8'd126, value[22:0]};
   end

@@ -127,16 +127,6 @@ module sfu_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      seq_pass <= pass;
-      seq_mode <= take_pending ? mode_pending : mode_active;
-      seq_row <= row;
-      seq_beat <= beat;
-      seq_k <= beat_k;
-    end
-  end
-
   // register file
   logic        mode_pending;
   logic [6:0]  rows_pending;
@@ -177,6 +167,17 @@ module sfu_seq (
   logic take_pending;
 
   assign take_pending = sample_valid && tile_first && commit;
+
+  // rest of the spine, edge 1
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      seq_pass <= pass;
+      seq_mode <= take_pending ? mode_pending : mode_active;
+      seq_row <= row;
+      seq_beat <= beat;
+      seq_k <= beat_k;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
