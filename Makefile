@@ -63,7 +63,7 @@ part-place: part-gpl
 
 part-report:
 	PLACE_REPORT_ODB=3_place.odb $(call run_script,sfu_part,flow/common/report_place.tcl)
-	$(call image,sfu_part,3_place.odb,lanes*0*.lane/* lanes*1*.lane/* hop*,500)
+	$(call image,sfu_part,3_place.odb,lanes*\[0* lanes*\[1* hop*,500)
 
 part-abstract: part-place
 	$(call stage,sfu_part,abstract_slow,place,place,sfu_part_slow.lib, \

@@ -16,6 +16,7 @@ foreach inst [find_macros] {
 }
 set split [expr {($left + $right - $sram_area / ($band_bottom - $bottom)) / 2.0}]
 
+# names may carry escaped brackets and slashes, so only the lane index is matched
 set guides [list \
-  {lanes*0*.lane/*} [list $left $bottom $split $band_bottom] \
-  {lanes*1*.lane/*} [list $split $bottom $right $band_bottom]]
+  {lanes*\[0*} [list $left $bottom $split $band_bottom] \
+  {lanes*\[1*} [list $split $bottom $right $band_bottom]]
