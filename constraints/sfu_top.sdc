@@ -38,8 +38,12 @@ set_output_delay {*}$control -max 5000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$control -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # scan, each chain against its own clock
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-4])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-4])\]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 50 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 300 $core_scan_in

@@ -17,8 +17,12 @@ set core [at_mean_arrival clk_core]
 set control [at_mean_arrival clk_cfg]
 
 # every port gets 3 ns of the shift period, against the clock of its logic
-set core_inputs [get_ports -regexp {in_.*|scan_en|scan_in\[([0-9]|[12][0-9]|3[0-4])\]}]
-set core_outputs [get_ports -regexp {out_.*|scan_out\[([0-9]|[12][0-9]|3[0-4])\]}]
+set core_inputs [get_ports {in_* scan_en}]
+set core_outputs [get_ports {out_*}]
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set control_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in[35]}]
 set control_outputs [get_ports {cfg_ack cfg_rdata* scan_out[35]}]
 set_input_delay {*}$core -max 3000 $core_inputs
