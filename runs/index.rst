@@ -35,6 +35,15 @@ Overflow and DRC are not measured before routing.
      - 82,599
      - 10,728
      - 49.4%
+   * - :doc:`sfu_part_place_3`
+     - placed
+     - +17.4
+     - 0
+     - +4.6
+     - -11.9
+     - 86,011
+     - 11,232
+     - 51.7%
    * - :doc:`sfu_top_place_1`
      - placed
      - -112.4
@@ -43,6 +52,15 @@ Overflow and DRC are not measured before routing.
      - +15.3
      - 25,686
      - 3,392
+     - 8.5%
+   * - :doc:`sfu_top_place_2`
+     - placed
+     - +17.2
+     - 0
+     - -13.0
+     - +15.3
+     - 25,822
+     - 3,412
      - 8.5%
 
 The second top run (guides for the sequencer and the control port) reached -96.1 ps, TNS
