@@ -12,7 +12,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   CKINVDCx11_ASAP7* CKINVDCx12_ASAP7* CKINVDCx14_ASAP7* CKINVDCx16_ASAP7* CKINVDCx20_ASAP7* \
   DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow's goals run in order, also under make ci's -j
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE)'
 
