@@ -115,6 +115,8 @@ CI_VIEWS := $(BUILD)/sfu_part/ci_views
 ci-abstract: part-gpl
 	ABSTRACT_CORNER=slow ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
 	  $(call run_script,sfu_part,flow/common/abstract.tcl)
+	ABSTRACT_CORNER=fast ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
+	  $(call run_script,sfu_part,flow/common/abstract.tcl)
 
 # continuous integration, the README's test command
 SIGNOFF_CI := signoff run -j 4
@@ -123,6 +125,8 @@ SIGNOFF_CI := signoff run -j 4
 
 ci-model:
 	$(PYTHON) model/sfu_ref.py --self-test
+	$(PYTHON) model/sfu_bits.py --self-test
+	$(PYTHON) tests/gen_cases.py --check
 	$(PYTHON) model/gen_coeffs.py --check
 
 ci-function:

@@ -63,6 +63,11 @@ with the reciprocal polynomial for 1/N and the rsqrt polynomial for r. The mean 
 
 Pass 2 subtracts the mean, multiplies by r, multiplies by gamma, adds beta and rounds. The scaled value gamma_i (x_i - mean) r is held in FP32 before beta is added, so it is zero below 2^-126 and infinite beyond the largest FP32 value, even where beta would bring the result back into range.
 
+Pass-1 order
+------------
+
+The order of the FP32 additions in pass 1 is fixed, so that the partition's chain sums can be checked bit for bit against ``model/sfu_bits.py``. Each lane accumulates a row in three interleaved slots, one for each stage of the adder. A beat belongs to slot 0, 1 or 2 by its distance from the row's last beat, counted in accumulator clock cycles modulo 3, so the last beat is in slot 0. Idle cycles between two beats count up to 13, after which the accumulator's clock gate closes and the slots hold. Each slot starts from +0 and adds its terms one at a time in stream order. In softmax an element that raises the slot's maximum M first shifts the slot's sum down by the rise (at most 255 places, zero below 2^-126), and its term is the FP32 value 2^f 2^(floor(x) - M) formed with the new M. In layer norm the terms are d = x - K and d d, each rounded to FP32. At the row end slot 2 is merged with slot 1, and slot 0 with that result. The partition merges lane 0 with lane 1, and each partition merges the token it receives with its own pair. A layer-norm merge adds S1 to S1 and S2 to S2. A softmax merge keeps the larger M, shifts the other sum down by the difference and adds the two sums. Every addition and product rounds to nearest even, reads subnormal inputs as zero and flushes a result below 2^-126 after rounding to zero of its sign. A softmax row that holds a NaN or +inf has S and R equal to NaN, which makes every output of the row NaN.
+
 Polynomials
 -----------
 

@@ -88,7 +88,7 @@ module sfu_part_tb;
   logic [335:0] expect_mem [EXPECT_DEPTH];
   logic [47:0] wide_mem [WIDE_DEPTH];
   logic [159:0] prm_mem [PRM_DEPTH];
-  logic [591:0] stats_mem [STATS_DEPTH];
+  logic [655:0] stats_mem [STATS_DEPTH];
   int tile_count;
   int prm_count;
 
@@ -179,7 +179,7 @@ module sfu_part_tb;
 
     $readmemh({base, ".stats.hex"}, stats_mem);
     count = int'(stats_mem[0][31:0]);
-    if (stats_mem[0][591:560] !== MAGIC || count + 2 > STATS_DEPTH || stats_mem[count + 1][591:560] !== MAGIC) begin
+    if (stats_mem[0][655:624] !== MAGIC || count + 2 > STATS_DEPTH || stats_mem[count + 1][655:624] !== MAGIC) begin
       fail({base, ".stats.hex is missing or damaged"});
     end
   endtask
@@ -302,6 +302,7 @@ module sfu_part_tb;
     longint sampled;
     bit mode;
     logic [63:0] token;
+    logic [63:0] expected;
     int row_first_line;
     int row_last_line;
     logic [15:0] k;
@@ -413,6 +414,7 @@ module sfu_part_tb;
         hop.sampled = plan.due;
         hop.mode = item.mode;
         hop.token = plan.data;
+        hop.expected = stats_mem[item.stats_line][80 + 64 * (partition + 1) +: 64];
         hop.row_first_line = row_first_line[item.row];
         hop.row_last_line = item.beat_line;
         hop.k = item.k;
@@ -482,6 +484,11 @@ module sfu_part_tb;
     if (latency != HOP) begin
       fail($sformatf("chain_out_valid for tile %0d row %0d came %0d edges after chain_in_valid, not %0d", hop.tile, hop.row, latency, HOP));
     end
+
+    // exact words from the bit-accurate model, then the sums against the row in real arithmetic
+    if (chain_out_data !== hop.expected) begin
+      fail($sformatf("chain data of tile %0d row %0d is %016h, expected %016h", hop.tile, hop.row, chain_out_data, hop.expected));
+    end
     for (int line = hop.row_first_line; line <= hop.row_last_line; line++) begin
       values.push_back(bf16_real(beat_mem[line][32 * partition +: 16]));
       values.push_back(bf16_real(beat_mem[line][32 * partition + 16 +: 16]));
@@ -495,16 +502,19 @@ module sfu_part_tb;
       int merged_max;
       real merged_sum;
       real got_sum = fp32_real(chain_out_data[31:0]);
+      bit not_finite = hop.token[30:23] == 8'hFF && hop.token[22:0] != '0;
 
-      // a -inf element adds nothing and leaves the maximum alone
+      // a -inf element adds nothing and leaves the maximum alone, and a NaN or +inf makes S a NaN
       foreach (values[index]) begin
-        if (values[index] >= -1.0e300 && clamp_logit(values[index]) > peak) begin
+        if (values[index] != values[index] || values[index] > 1.0e300) begin
+          not_finite = 1'b1;
+        end else if (values[index] >= -1.0e300 && clamp_logit(values[index]) > peak) begin
           peak = clamp_logit(values[index]);
         end
       end
       own_max = int'($ceil(peak));
       foreach (values[index]) begin
-        if (values[index] >= -1.0e300) begin
+        if (values[index] >= -1.0e300 && values[index] <= 1.0e300) begin
           own_sum += 2.0 ** (clamp_logit(values[index]) - real'(own_max));
         end
       end
@@ -513,7 +523,11 @@ module sfu_part_tb;
       if (chain_out_data[63:48] !== 16'h0 || int'($signed(chain_out_data[47:32])) != merged_max) begin
         fail($sformatf("chain M of tile %0d row %0d is %04h, expected %0d", hop.tile, hop.row, chain_out_data[47:32], merged_max));
       end
-      if (got_sum < merged_sum * (1.0 - SUM_TOLERANCE) || got_sum > merged_sum * (1.0 + SUM_TOLERANCE)) begin
+      if (not_finite) begin
+        if (chain_out_data[30:23] !== 8'hFF || chain_out_data[22:0] === '0) begin
+          fail($sformatf("chain S of tile %0d row %0d is %08h, expected a NaN", hop.tile, hop.row, chain_out_data[31:0]));
+        end
+      end else if (got_sum < merged_sum * (1.0 - SUM_TOLERANCE) || got_sum > merged_sum * (1.0 + SUM_TOLERANCE)) begin
         fail($sformatf("chain S of tile %0d row %0d is %g, expected %g", hop.tile, hop.row, got_sum, merged_sum));
       end
     end else begin

@@ -14,7 +14,7 @@ Closed so far:
 - Constraints for `func` and `shift` at both levels, and the flow through detailed placement, with both levels within 5% of the period at the slow corner with OCV.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Mutants: the benches catch 14 of 30 mutants of the partition's draw and MUTANTS_TOP of the top's, against 26. The survivors change low FP32 bits that a one-ulp BF16 check does not see.
+- Mutants: the partition bench catches 26 of 30 of its draw (the bar is 26), since it compares the chain sums bit for bit. The top bench catches 18 of 30 against 26, because it sees only the BF16 outputs, and the survivors change low FP32 bits in the lanes and the evaluator.
 - Size: the partition synthesizes to 82,934 cells and the top's own logic to about 22,600, so the unit places about 714,000 cells against the planning estimate of 204,000, and the partition exceeds the 72,000 cells that the locked 48,000 allows. The specification records the measured sizes.
 - Not started: scan stitching checks by simulation, the four-state reset simulation, clock trees, routing, GDS, hand-off views, flat timing across the hierarchy, IR drop, DRC and LVS, and the kit-update ECO.
 - The sequencer is placed above the keep-out rather than beside its stream pins below it.
@@ -63,7 +63,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file. SRAMs, clock gates and synchronizers sit behind `sfu_sram_*`, `sfu_clock_gate`, `sfu_sync` and `sfu_reset_sync`. |
 | `models/` | Simulation model of the `fakeregfile_128x64` macro, whose kit model has the wrong ports. |
-| `model/` | The double-precision reference model and the coefficient generator. |
+| `model/` | The double-precision reference model, the bit-accurate model of the pass-1 arithmetic that the partition bench compares chain sums with, and the coefficient generator. |
 | `tb/`, `tests/` | The top and partition testbenches, the case generator and its cases. |
 | `constraints/` | SDC for each level and mode (`func`, `shift`). |
 | `flow/` | Flow settings and scripts: `common/` and one folder for each level. |
