@@ -59,7 +59,7 @@ Pass 1 accumulates S1 = sum (x - K) and S2 = sum (x - K)^2 in FP32, where the sh
 
    mean = K + S1/N,  var = max(S2/N - (S1/N)^2, 0),  r = rsqrt(var + epsilon)
 
-with the reciprocal polynomial for 1/N and the rsqrt polynomial for r. The mean is formed and stored as a 40-bit float with a 31-bit fraction, and the pass-2 subtract x - mean is done at that width. An FP32 mean would not do. For a row of 6,144 elements of 256.0 with one of 258.0, S1/N is 3.255e-4, but the FP32 spacing at 256 is 3.05e-5, so an FP32 mean is off by 3% of x - mean and every output is off by about 6 BF16 ulp. r is stored with a 16-bit fraction, which is well inside the output's precision.
+with 1/N formed exactly by radix-4 division (N is 16 times a beat count from 16 to 512) and r from the rsqrt polynomial. The variance is computed without forming 1/N first: with N = 2^e m and m odd, the evaluator forms D = S2 m 2^-e - (S1 2^-e)^2, clamps it at zero, and takes r = m rsqrt(D + m^2 epsilon), which keeps the squares in range. The mean is formed and stored as a 40-bit float with a 31-bit fraction, and the pass-2 subtract x - mean is done at that width. An FP32 mean would not do. For a row of 6,144 elements of 256.0 with one of 258.0, S1/N is 3.255e-4, but the FP32 spacing at 256 is 3.05e-5, so an FP32 mean is off by 3% of x - mean and every output is off by about 6 BF16 ulp. r is stored with a 16-bit fraction, which is well inside the output's precision.
 
 Pass 2 subtracts the mean, multiplies by r, multiplies by gamma, adds beta and rounds. The scaled value gamma_i (x_i - mean) r is held in FP32 before beta is added, so it is zero below 2^-126 and infinite beyond the largest FP32 value, even where beta would bring the result back into range.
 
