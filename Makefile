@@ -73,6 +73,9 @@ part-abstract: part-place
 	$(call stage,sfu_part,abstract_fast,place,place,sfu_part_fast.lib, \
 	  ABSTRACT_CORNER=fast RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run, \
 	  flow/common/abstract.tcl constraints/sfu_part.sdc)
+	$(call stage,sfu_part,abstract_typical,place,place,sfu_part_typical.lib, \
+	  ABSTRACT_CORNER=typical RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run, \
+	  flow/common/abstract.tcl constraints/sfu_part.sdc)
 
 # top, with the placed partition as a hardened macro
 # PART_VIEWS_TARGET= takes the partition views as they are, to iterate on the top alone
@@ -116,6 +119,8 @@ ci-abstract: part-gpl
 	ABSTRACT_CORNER=slow ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
 	  $(call run_script,sfu_part,flow/common/abstract.tcl)
 	ABSTRACT_CORNER=fast ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
+	  $(call run_script,sfu_part,flow/common/abstract.tcl)
+	ABSTRACT_CORNER=typical ABSTRACT_ODB=3_3_place_gp.odb ABSTRACT_DIR=$(CI_VIEWS) \
 	  $(call run_script,sfu_part,flow/common/abstract.tcl)
 
 # continuous integration, the README's test command

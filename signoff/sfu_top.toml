@@ -29,7 +29,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "sfu_part"
 lef = "$views/sfu_part.lef"
 gds = "build/sfu_part/results/asap7/sfu_part/base/6_final.gds"
-lib = { slow = "$views/sfu_part_slow.lib", fast = "$views/sfu_part_fast.lib" }
+lib = { slow = "$views/sfu_part_slow.lib", typical = "$views/sfu_part_typical.lib", fast = "$views/sfu_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # one corner a session: with several loaded, every view would take the slow clock-to-output
 set corner $::env(ABSTRACT_CORNER)
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+# the typical view takes the platform's typical list, which the flow itself never loads
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libraries {
   read_liberty -corner $corner $lib
 }
 # the placed database by default; CI writes early views from global placement
