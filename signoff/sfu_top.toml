@@ -10,6 +10,15 @@ synth = "build/sfu_top/results/asap7/sfu_top/base/1_2_yosys.v"
 odb = "build/sfu_top/results/asap7/sfu_top/base/6_final.odb"
 gds = "build/sfu_top/results/asap7/sfu_top/base/6_final.gds"
 
+# scan ports in func, where the chains never shift: the flow's own budget of 300 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfu_top.sdc"]
