@@ -45,7 +45,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). About 35 minutes on 15 cores. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). About 40 minutes on 15 cores, above the 20 minutes aimed at, mostly the top's mutants and the partition's synthesis and placement. |
 | `make part-place` | `sfu_part` from RTL through detailed placement, with a report and a picture in `build/sfu_part/reports`. |
 | `make part-abstract` | LEF and Liberty views of the placed partition, one corner a session. |
 | `make top-place` | The partition views, then `sfu_top` through detailed placement. |
