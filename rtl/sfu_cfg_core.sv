@@ -34,15 +34,32 @@ module sfu_cfg_core (
   logic        prm_done;
   logic [31:0] prm_read_data;
 
+  // The answers are registered beside each partition before they are merged, because the merge
+  // spans the whole partition row and takes more than a cycle after a partition's output.
+  logic [7:0]       prm_ack_q;
+  logic [7:0][31:0] prm_rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prm_ack_q <= '0;
+    end else begin
+      prm_ack_q <= prm_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prm_rdata_q <= prm_rdata;
+  end
+
   // only the addressed partition answers, and the others hold zero
   always_comb begin
     prm_read_data = '0;
     for (int part = 0; part < 8; part++) begin
-      prm_read_data = prm_read_data | prm_rdata[part];
+      prm_read_data = prm_read_data | prm_rdata_q[part];
     end
   end
 
-  assign prm_done = |prm_ack;
+  assign prm_done = |prm_ack_q;
 
   // An access whose request level falls before it is answered is still
   // completed, but not acknowledged, because the other side was reset.
