@@ -143,14 +143,19 @@ $(call reports,sfu_top)/3_place.png: $(call results,sfu_top)/3_place.odb
 	$(MAKE) --no-print-directory top-report
 
 top-cts: top-place
-	$(call stage,sfu_top,cts,cts,place,4_cts.odb,do-cts,$(call back_end_files,sfu_top) flow/sfu_top/clock_trunk.tcl)
+	$(call stage,sfu_top,cts,cts,place,4_cts.odb,do-cts,$(call back_end_files,sfu_top) flow/sfu_top/clock_trunk.tcl \
+	  flow/sfu_top/clock_groups.tcl flow/sfu_top/partition_clock.tcl)
 
 # the chain outputs of the last partition leave its east edge into a margin of about 1.5 um, which global
-# routing leaves a few gcells over; detailed routing settles them. Repair after global routing stops on
-# that overflow, so the top is repaired after the tree only (global_route.env).
+# routing leaves a few gcells over; detailed routing settles them. The stock repair after global routing
+# stops on that overflow (global_route.env), so post_grt.tcl repairs instead, after setting the clock
+# trims and group chains again from the global routes.
 top-grt: top-cts
 	$(call stage,sfu_top,grt,grt,cts,5_1_grt.odb,GLOBAL_ROUTE_ARGS='$(file <flow/sfu_top/global_route.args)' \
-	  $(file <flow/sfu_top/global_route.env) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sfu_top/pre_grt.tcl do-5_1_grt, flow/sfu_top/global_route.args flow/sfu_top/global_route.env flow/sfu_top/pre_grt.tcl)
+	  $(file <flow/sfu_top/global_route.env) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sfu_top/pre_grt.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sfu_top/post_grt.tcl do-5_1_grt, flow/sfu_top/global_route.args \
+	  flow/sfu_top/global_route.env flow/sfu_top/pre_grt.tcl flow/sfu_top/post_grt.tcl flow/sfu_top/partition_clock.tcl \
+	  flow/common/clock_leaves.tcl)
 
 top-route: top-grt
 	$(call stage,sfu_top,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

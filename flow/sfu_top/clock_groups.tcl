@@ -1,28 +1,15 @@
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_COMMON)/clock_leaves.tcl
+source $::env(FLOW_BLOCK)/partition_clock.tcl
 
-# each group of top registers takes its partition's clock pin arrival plus the partition's own insertion
-# delay, through a chain of buffers between the trunk and the group's root
+# each group of top registers takes its partition's clock pin arrival plus the arrival of the partition's
+# port registers behind that pin, through a chain of buffers between the trunk and the group's root
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_L
 set trunk_cell BUFx10_ASAP7_75t_L
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-
-proc view_insertion_delay {} {
-  foreach lib $::env(ADDITIONAL_LIBS) {
-    if {![string match *sfu_part_slow.lib $lib]} { continue }
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      error "clock_groups: no max_clock_tree_path in $lib"
-    }
-    return $value
-  }
-  error "clock_groups: no slow partition view among ADDITIONAL_LIBS"
-}
 
 # {group {pin arrival, register mean}} at the slow corner, in ps; a register belongs to the group of the
 # partition pin nearest in x, as clock_trunk.tcl assigned it
@@ -105,7 +92,7 @@ dict for {name arrival} [pin_arrivals] {
   puts [format "clock_groups: %s clock pin %.1f ps" $name $arrival]
 }
 
-set insertion [view_insertion_delay]
+set insertion $::part_port_latency
 foreach index [array names ::group_partitions] { set ::group_stages($index) 0 }
 set arrivals [group_arrivals]
 for {set round 0} {$round < 60} {incr round} {
