@@ -3,12 +3,14 @@ design = "design.json"
 patience = 4
 
 [vars]
+top = "build/sfu_top/results/asap7/sfu_top/base"
+part = "build/sfu_part/results/asap7/sfu_part/base"
 views = "build/sfu_part/results/asap7/sfu_part/base"
 
 [files]
-synth = "build/sfu_top/results/asap7/sfu_top/base/1_2_yosys.v"
-odb = "build/sfu_top/results/asap7/sfu_top/base/6_final.odb"
-gds = "build/sfu_top/results/asap7/sfu_top/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # scan ports in func, where the chains never shift: the flow's own budget of 300 ps
 [[timing.port]]
@@ -37,7 +39,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "sfu_part"
 lef = "$views/sfu_part.lef"
-gds = "build/sfu_part/results/asap7/sfu_part/base/6_final.gds"
+gds = "$part/6_final.gds"
 lib = { slow = "$views/sfu_part_slow.lib", typical = "$views/sfu_part_typical.lib", fast = "$views/sfu_part_fast.lib" }
 
 [[inserted]]
