@@ -83,15 +83,16 @@ part-grt: part-cts
 part-route: part-grt
 	$(call stage,sfu_part,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+part-final: part-route
+	$(call stage,sfu_part,final,final,route,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
+
 # repair on the extracted routed database: the late clock leaves split, slew, hold, then the changed nets
-# routed again
+# routed again. Not part of the chain yet: the router, run again on the routed database, reports about
+# 897,000 violations in its first iteration however few nets it is given (runs/sfu_part_eco_1).
 part-eco: part-route
 	$(call stage,sfu_part,eco,route,route,5_route.odb,ECO_EDITS_TCL=$(CURDIR)/flow/sfu_part/eco_clock.tcl \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run, \
 	  flow/common/eco.tcl flow/sfu_part/eco_clock.tcl flow/common/clock_leaves.tcl)
-
-part-final: part-eco
-	$(call stage,sfu_part,final,final,eco,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
 
 # views of the partition with its clock tree, one corner a session, from which the top is built while
 # the partition is routed; sign-off times the top with the routed partition's views
