@@ -90,7 +90,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - -3.0
      - 26,697
      - 388,268
-     - no verdict yet (drc running); failed so far: crossings (since listed), electrical, slack, rtl; mutants open
+     - OPEN (every miss pending): electrical, slack, rtl, mutants, levels; drc and lvs pass
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

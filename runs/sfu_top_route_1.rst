@@ -55,9 +55,21 @@ Sign-off
    PASS  size, placement, design, structure, grid, parasitics, corners, equiv, macros, bench, clocks, constrained,
          exceptions, routing, sdc, gatesim, power, coverage, ir
    PASS  lvs          7 of 7 items passed (metal and vias traced to the cells' and partitions' pins)
-   drc                still running over its windows when this record was written (126 windows done, none judged yet)
+   drc                (stopped in this run; see below)
 
-Because ``drc`` had not finished, the run had no verdict and wrote no figures to ``runs/signoff.csv`` when this record was written. The crossings were listed in ``signoff/sfu_top.toml`` after this run, from the drafts it wrote (the control port's four-phase handshake and the two reset synchronizers), and ``signoff run --only crossings`` then passed with 8 of 8 items. The other misses are in ``signoff/pending``:
+That first run was stopped in ``drc`` with no verdict. The crossings were then listed in ``signoff/sfu_top.toml`` from the drafts it wrote (the control port's four-phase handshake and the two reset synchronizers), and the whole run was made again on a copy of the same results (``build/snapshot/route_1``, named by ``-D top=... -D part=... -D views=...``), with ``signoff run -j 6 --record`` and its own ``--out``. It took 3 h 0 min, of which ``drc`` over 490 of the die's 2,450 windows of 10 um took all but the first 37 min:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 1104 s
+   PASS  lvs          7 of 7 items passed, 2230 s
+   PASS  drc          3 of 3 items passed, 10821 s
+           note: the deck ran on 490 of the die's 2450 windows; --seed draws others
+           note: 222796 markers lie in 20 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN sfu_top (not signed off): 24 passed; open: mutants, rtl, slack, electrical, levels
+
+Every miss is on the pending list, so the verdict is OPEN, and the run wrote the top's figures to ``runs/signoff.csv``. Output hold was -2.9 ps at SS, -13.7 ps at TT and -21.7 ps at FF (3, 43 and 89 of 327 outputs). The other misses are in ``signoff/pending``:
 
 - The worst setup paths run from ``in_data[146]`` and ``in_data[150]`` (the row's K in lane 9) to ``seq.sample_k``, whose nets carry slews of over 1.2 ns. Skipping repair after global routing left these long nets unbuffered after repair at the tree stage had taken buffers out, and the same nets give 162 of the slew misses. Repair after global routing must come back at the top, with the overflow east of ``u_part_7`` dealt with another way.
 - The spine paths to the far partitions described above.
