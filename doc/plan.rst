@@ -169,7 +169,7 @@ The partition's port budgets follow from the top floorplan. Every partition port
    * - ``prm_rdata``, ``prm_ack``
      - 420
      - 0
-     - Control port registers
+     - The control port's answer registers, one set beside each partition, ahead of the merge of all eight
    * - ``bcast_*``
      - 300
      - 25

@@ -86,4 +86,51 @@ Failing inputs
 
        ``flat_sta func slow: setup -71089.4 ps, hold -54405.1 ps, port registers within 37945.9 ps of their mean, 4 checks failed``
 
-Not run: the func mode at the fast corner and the shift mode at the slow corner, and any run on a routed layout with its extracted parasitics. A clean pass has not been seen, so the pass branches of the slack and arrival checks are untested.
+Routed layout
+-------------
+
+``make flat-sta`` on the sign-off outputs of the first routed layouts of both levels (``runs/sfu_part_route_1``, ``runs/sfu_top_route_1``), each mode and corner in a session of its own. The shift sessions were run later than the func ones, from the same sign-off outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Exit code
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold endpoints below zero
+     - Port register spread (ps)
+   * - func, slow
+     - 1
+     - -250.9
+     - -92.9
+     - 110
+     - 61.5
+   * - func, fast
+     - 1
+     - -32.3
+     - -68.1
+     - 247
+     - 45.5
+   * - shift, slow
+     - 1
+     - +389.6
+     - -92.9
+     - 153
+     - 61.5
+   * - shift, fast
+     - 1
+     - +604.3
+     - -68.1
+     - 376
+     - 45.5
+
+.. code-block:: text
+
+   FAIL  hold slack: worst -92.9 ps, total -3861.1 ps, 153 endpoints below zero
+         u_part_0: 317 port registers, clk_core at 856.4 to 921.1 ps
+         u_part_4: 380 port registers, clk_core at 893.7 to 958.5 ps
+   FAIL  port register arrival: 2977 registers, mean 902.1 ps, farthest 61.5 ps from it, limit 30.0 ps
+   flat_sta shift slow: setup 389.6 ps, hold -92.9 ps, port registers within 61.5 ps of their mean, 2 checks failed
+
+The worst hold misses are the same in both modes, with more of them in shift: paths into the top's registers, whose groups were tuned 80 ps or more too late (``runs/sfu_top_route_1``). Shift has no setup miss at 10 ns. The port register spread is the partition's own (the broadcast input registers, 60.8 ps in its own run) plus the trunk's. A clean pass has not been seen, so the pass branches of the slack and arrival checks are untested. The second top layout (``runs/sfu_top_route_2``) has not been timed flat.
