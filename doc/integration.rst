@@ -20,7 +20,7 @@ Clocks and timing
 
 ``clk_core`` (937 ps) and ``clk_cfg`` (10 ns) are asynchronous. The stream budgets are 420 ps input delay and 375 ps output delay, and the control port has 5 ns each way. Budgets count from the mean clock arrival at the unit's port registers, so the chip's clock tree must balance those registers against the neighbouring memory slices. The unit's own tree is meant to keep its port registers within 30 ps of their mean.
 
-Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 331 ps at SS, 238 ps at TT and 186 ps at FF (``runs/sfu_part_route_1``). At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings it to the partition pin's arrival plus the partition's insertion delay, so that the top's registers and the partitions' share as much of the trunk as possible. At the clock stage, with placement parasitics at SS, the partition pins arrived at 653 to 669 ps from the ``clk_core`` pin and the top's register groups at 1,071 to 1,089 ps (``runs/sfu_top_route_1``), so the unit's insertion delay to its port registers is about 1.07 ns at SS.
+Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 331 ps at SS, 238 ps at TT and 186 ps at FF (``runs/sfu_part_route_1``). At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the 331 ps of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes, which moved the groups by 40 ps or more. In the second top layout at global route, the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS.
 
 Test
 ----

@@ -17,7 +17,7 @@ The groups now aim at the partition pin's arrival plus the mean arrival of the p
    post_grt: after repair, group 1, 13 delay stages, registers 990.2 ps, target 992.2 ps
    post_grt: after repair, group 6, 15 delay stages, registers 1002.5 ps, target 986.2 ps
 
-At global route the groups came out 40 to 418 ps later than the tree stage had estimated them, and the partition pins 38 ps apart. After the second tuning the pins were within 11.1 ps of each other (651.2 to 662.3 ps) and every group within 16 ps of its target.
+At global route the groups came out 40 to 418 ps later than the tree stage had estimated them, and the partition pins 38 ps apart. After the second tuning the pins were within 11.1 ps of each other (651.2 to 662.3 ps) and every group within 17 ps of its target.
 
 Global-route trials
 -------------------
