@@ -84,7 +84,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - -9.4
      - 91,119
      - 399,683
-     - FAIL: size, rtl, slack (hold), clocks, electrical
+     - FAIL: size, rtl, slack (hold), clocks, electrical; OPEN when run again with the constant registers listed (every miss pending)
    * - :doc:`sfu_top_route_1`
      - -287.1
      - -3.0

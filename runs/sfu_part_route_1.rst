@@ -58,10 +58,23 @@ Sign-off
 
 Setup meets at every corner. The misses are of three kinds.
 
-- The broadcast input registers (``bcast_*_q``) sit on a gated tree that comes out 60 ps after the mean of the port registers at SS, while the stream input registers on the free tree come well before it. That skew gives the port skew miss and the hold misses on ``bcast_data`` (25 ps of minimum input delay), and the same leaves carry the 14 clock pins with 68 ps of slew at TT. The fix is an ECO on the routed database: a larger driver on those leaves and one delay stage ahead of the early stream registers.
-- Two nets are over the 320 ps slew limit at SS, one of them a clock gate's enable. The fix is a driver resize in the same ECO.
+- The broadcast input registers (``bcast_*_q``) sit on one leaf of the register tree, a BUFx10 with 16 loads and 60 fF, which comes out 60 ps after the mean of the port registers at SS, while the stream input registers come well before it. That skew gives the port skew miss and the hold misses on ``bcast_data`` (25 ps of minimum input delay), and the same leaf carries the 14 clock pins with 68 ps of slew at TT. The fix is to split that leaf, tried on the routed database in ``runs/sfu_part_eco_1``.
+- Two nets are over the 320 ps slew limit at SS, one of them a clock gate's enable. They want buffering on the extracted database, also tried in ``runs/sfu_part_eco_1``.
 - The ``rtl`` check found 6 registers of the RTL with no partner and 84 registers fed by them. Bits 26 of c0 and 23 of c1 are equal in every segment of the exp2 table, so synthesis holds those registers, and the sum row that copies them, at constants. They are now listed under ``[[retimed]]`` in the sign-off configuration, and ``signoff run -j 4 signoff/sfu_part.toml --only rtl`` then passed. 148 of its 26,009 compare points rest on 20,000 random cycles rather than a proof, and two registers behind the retimed ones (``exp2.result_carry[29]``, ``exp2.result_sum[29]``) never changed in those cycles, as its notes say.
 
 The size check fails against the locked figure, which is twice the specification's estimate and below the measured design, as recorded in ``signoff/pending``.
 
-Not run: any ECO. The hand-off views (``make part-abstract``) were written from this database, one corner a session.
+The hand-off views (``make part-abstract``) were written from this database, one corner a session.
+
+Whole run again
+---------------
+
+With the constant coefficient registers listed, the whole run was made again on the same database (``signoff run -j 6 --record signoff/sfu_part.toml``, 39 min). Every check that failed now fails only on an item of the pending list, and the run wrote the same figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2232 s
+   PASS  rtl          7 of 7 items passed, 2311 s
+   PASS  mutants      2 of 2 items passed, 2316 s
+   SIGNOFF OPEN sfu_part (not signed off): 24 passed; open: size, slack, clocks, electrical
+
