@@ -68,6 +68,8 @@ The second top run (guides for the sequencer and the control port) reached -96.1
 
 :doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.
 
+:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed.
+
 Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the RTL):
 
 .. list-table::
@@ -91,6 +93,12 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 26,697
      - 388,268
      - OPEN (every miss pending): electrical, slack, rtl, mutants, levels; drc and lvs pass
+   * - :doc:`sfu_top_route_2`
+     - -61.4
+     - -2.8 (FF)
+     - 27,673
+     - 403,521
+     - timing and layout checks only: FAIL on one stale pending row and on goals (no bench in the run); slack and electrical open
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

@@ -2,37 +2,38 @@
 
 Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming inference processor, one of twenty on the chip. It takes BF16 rows 16 elements per beat on a 256-bit stream with no backpressure, gathers each row's statistics in a first pass and returns the normalized row in a second, as a base-2 softmax or as a layer norm with gamma and beta. It is implemented in ASAP7 at 1.067 GHz (`clk_core`, 937 ps), as a top `sfu_top` with eight copies of one hardened partition `sfu_part`. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level (runs/sfu_top_route_1): eight partitions in one row under the M8/M9 grid, the compute block and the keep-out (black) in the gap](doc/images/sfu_top_route.png)
+![Routed top level (runs/sfu_top_route_2): eight partitions in one row under the M8/M9 grid, the compute block and the keep-out (black) in the gap](doc/images/sfu_top_route.png)
 
 ## Status
 
-The design is not signed off. Both levels are at full size and have been taken to GDS once. The partition has had a whole `signoff` run in both modes (`func` and `shift`), which ends FAIL. The top's whole run had finished every check but `drc` when this README was written, with `lvs` passing, and its `drc` over the top's GDS was still running, so the top has no verdict on record yet. The RTL is frozen at commit af48109 (see below).
+The design is not signed off. Both levels are at full size and have been taken to GDS. Each level has had a whole `signoff` run in both modes (`func` and `shift`) on its first layout: both end OPEN, with every miss on the pending list and `drc` and `lvs` passing at both levels (`runs/sfu_part_route_1`, `runs/sfu_top_route_1`). A second top layout, with the clock retuned after global routing and one RTL change, has been routed and has had the timing and layout checks of `signoff` but not yet a whole run (`runs/sfu_top_route_2`). The RTL was frozen at commit af48109 and has had one change since.
 
 Closed so far:
 - The specification, the interface description, the review table and the double-precision reference model.
 - The RTL of both levels. Its benches pass every run, with 99.6% of lines and 97.9% of branches covered in the partition and 98.6% and 97.7% in the top.
 - The partition to GDS: setup met at every corner (+27.7 ps at SS with 5% OCV), and DRC, LVS, IR drop (0.88% against 1%), gate simulation, equivalence, coverage and mutants pass in its whole run (`runs/sfu_part_route_1`).
-- The top to GDS, with the partitions on a balanced clock trunk of its own and the top's registers in groups that follow the partitions' insertion delay (`runs/sfu_top_route_1`).
-- The project's own checks: the scan flush through all 36 chains with the partition netlists in place, the four-state reset simulation, the targets that `signoff` does not measure, and flat timing across the hierarchy in `func` at SS and FF (the `shift` runs were stopped for memory and not run again).
+- The top to GDS, with the partitions on a balanced clock trunk of its own: DRC on 490 windows, LVS, IR drop (1.77%), crossings, clocks, gate simulation, equivalence, power and coverage pass in its whole run (`runs/sfu_top_route_1`).
+- The project's own checks: the scan flush through all 36 chains with the partition netlists in place, the four-state reset simulation, the targets that `signoff` does not measure, and flat timing across the hierarchy in both modes at SS and FF (`runs/flat_sta`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Partition: hold misses of up to 9.4 ps and a port skew of 60.8 ps (limit 46.9) on the broadcast input registers' clock leaves, 14 clock pins at 68 ps of slew (limit 60), and two slew misses. All are meant for an ECO on the routed database, which has not been run.
-- Top: setup misses by 287 ps at SS on 210 endpoints, on the stream's K input to the sequencer, whose nets were left with slews over 1.2 ns (162 slew misses) when repair after global routing was skipped, and on the sequencer and control port spines to the farthest partitions. The top's register groups were tuned to the partition's latest register rather than its port registers, so flat timing finds them 80 ps or more late (setup -250.9 ps, hold -92.9 ps at SS, port registers 61.5 ps from their mean against 30). Small hold and output hold misses are listed too, and the RTL comparison, which finds 306 registers that differ while equivalence to the synthesized netlist and gate simulation pass, has not been analysed yet.
-- Mutants: the top bench catches 18 of 30 of its draw against 26, because it sees only the BF16 outputs and the survivors change low FP32 bits in the lanes and the evaluator.
+- Partition: hold misses of up to 9.4 ps and a port skew of 60.8 ps (limit 46.9) on the broadcast input registers' clock leaf, 14 clock pins at 68 ps of slew (limit 60), and two slew misses. A repair on the routed database split that leaf and added the hold buffers, but the detailed router, run again on the routed partition, reports about 897,000 violations in its first iteration whatever it is given, so it was not finished (`runs/sfu_part_eco_1`). The next attempt makes the same edits before global routing.
+- Top: the first layout missed setup by 287 ps at SS, because the register groups were tuned to the partition's latest register instead of its port registers and repair after global routing was skipped, and flat timing found hold misses of 92.9 ps and the partitions' port registers 61.5 ps from their mean (limit 30). The second layout, with both causes mended and the clock retuned from the global routes, misses setup by 61.4 ps at SS on 52 endpoints of the long spines to the farthest partitions (TT and FF met), hold by 2.8 ps at FF on one scan path, and has 53 slew misses (worst 445 ps). The spines want a register stage near the far partitions. Its whole run, with `drc`, and its flat timing are still to be made.
+- The RTL comparison of the top finds 306 registers that differ or have no partner (the sequencer's row queue, the evaluator's words and others), while equivalence to the synthesized netlist and gate simulation pass. It has not been analysed.
+- Mutants: the top bench catches 18 of 30 of its draw against 26. By reading the RTL five survivors look equivalent under the interface's rules, and seven change low bits in the lanes' arithmetic and the evaluator.
 - Size: the partition has 77,945 cells after synthesis (buffers and ties aside) and the whole unit places 755,649 cells, 3.7 times the planning estimate of 204,000. The locked size limits are twice the specification's estimates and are listed in `signoff/pending`.
 - The kit-update ECO has not been started.
 
-RTL freeze: the RTL under `rtl/` is frozen as of commit af48109, the RTL that both levels were built from. From here on an RTL change needs a reason from a report, a review or a failing test. The first such reason is on record: the top's sequencer and parameter spines reach the farthest partitions over about 500 um of wire in one cycle (`runs/sfu_top_route_1`).
+RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. One change has been made, at commit 2f31bef: the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). It adds one core cycle to a parameter access, which the handshake hides, and the top bench passes with it.
 
 ## Targets and results
 
-Figures come from the runs named, on the flow of commit d910117 (partition) and 74f6042 (top) and the RTL of commit af48109. Bench figures come from the whole sign-off runs.
+Figures come from the runs named. The first layouts (`runs/sfu_part_route_1`, `runs/sfu_top_route_1`) were built on the flow of commit d910117 (partition) and 74f6042 (top) with the RTL of commit af48109, and signed off whole. The top's second layout (`runs/sfu_top_route_2`) was built on the flow of commit 82f673b with the RTL of commit 2f31bef and has had the timing and layout checks only. Bench figures come from the whole sign-off runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +27.7 ps; top -287.1 ps (210 endpoints); flat -250.9 ps | `runs/sfu_part_route_1`, `runs/sfu_top_route_1` |
-| Hold, 8 ps uncertainty, SS to FF | met | partition -9.4 ps; top -3.0 ps, output hold -21.7 ps at FF; flat -92.9 ps | same runs |
-| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 60.8 ps at SS; top top's own registers pass; all partitions' port registers 61.5 ps from their mean in flat timing | same runs |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +27.7 ps; top -61.4 ps on 52 spine endpoints (first layout -287.1 ps); flat -250.9 ps on the first layouts | `runs/sfu_part_route_1`, `runs/sfu_top_route_2`, `runs/flat_sta` |
+| Hold, 8 ps uncertainty, SS to FF | met | partition -9.4 ps; top -2.8 ps at FF, output hold met (first layout -21.7 ps); flat -92.9 ps on the first layouts | same runs |
+| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 60.8 ps at SS; the top's own registers pass; all partitions' port registers 61.5 ps from their mean in flat timing of the first layouts | same runs |
 | Pass-2 latency, port to port | at most 21 cycles | 20 (`bench_pass2_latency_cycles`) | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
@@ -41,8 +42,8 @@ Figures come from the runs named, on the flow of commit d910117 (partition) and 
 | Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.9% routed | `runs/sfu_part_route_1` |
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
-| Placed cells | about 204,000 and 16 SRAMs | 755,649 = 26,697 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.88%; top 1.74% (VDD), 1.77% (VSS) | sign-off `ir` |
+| Placed cells | about 204,000 and 16 SRAMs | 756,625 = 27,673 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, second top layout |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.88%; top 1.74% (VDD), 1.78% (VSS) on the second layout | sign-off `ir` |
 | Masters banned by the kit update | none | 0 at both levels | `make check-targets` |
 
 ## Building and testing
@@ -54,7 +55,8 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make ci` | The checks above, as CI runs them (`.ci/run`). About 20 minutes on 15 cores, most of it the top's mutants and coverage and the partition's synthesis. |
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), then the project's own checks below. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
-| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. |
+| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
+| `make part-eco` | The partition's repair on its extracted routed database. Not part of `make part-final`, because its detailed routing does not finish (`runs/sfu_part_eco_1`). |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
 | `make check-targets` | SLVT share, utilization, channels, keep-out, pin sides, outline, placed-cell total and banned masters, on both final databases. |
