@@ -7,16 +7,20 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # extracted parasitics at both corners, as sign-off times them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+proc extracted_timing {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+  }
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -violators
 }
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
+
+define_process_corner -ext_model_index 0 X
+extracted_timing before
 
 # every net's pins and every instance's place and master, to find what the edits touch
 proc eco_snapshot {block} {
@@ -106,14 +110,6 @@ global_connect
 check_placement
 
 # the slack that the final extraction should confirm
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-}
-puts "eco: after"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
+extracted_timing after
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
