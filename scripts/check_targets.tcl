@@ -374,8 +374,9 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 check "aspect ratio" [expr {abs($ratio - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
   "[um [$die dx]] x [um [$die dy]] um, [format %.2f $ratio]:1 with the long side south, target $aspect_target:1 within [percent $aspect_tolerance]"
 
-# placed cells against the budget
-set cell_budget 204000
+# placed cells against the corrected plan: about 84,000 a partition and 23,000 at the top at first
+# synthesis, about 757,000 placed in all (doc/plan.rst); the first estimate of 204,000 did not hold
+set cell_budget 757000
 set cell_tolerance 0.10
 set limit [expr {round($cell_budget * (1 + $cell_tolerance))}]
 check "placed cells" [expr {$all_cells <= $limit}] \

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 168000
 
 [[timing.clock]]
 name = "clk_core"
@@ -28,3 +28,7 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_chain_hop_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 24103

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 46000
 
 [timing]
 max_delay_ns = 0.937
@@ -73,3 +73,7 @@ max = 21
 [[goal]]
 figure = "bench_elements_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 235400
