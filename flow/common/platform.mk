@@ -16,6 +16,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
+# repair_design aims 20% under the slew limit and 10% under the capacitance limits: on estimated wires
+# it had stopped at the limit, and the routed, extracted wires then broke it by up to 12% at the
+# partition (359 and 352 ps against 320, run sfu_part_route_1) and by up to 39% at the top (445 ps,
+# run sfu_top_route_2)
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 10
 
 # wire margin for repair
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc_margin.tcl
