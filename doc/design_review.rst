@@ -47,6 +47,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The banned masters are kept out of synthesis, repair and the clock tree from the first synthesis. Repair keeps margin for the scaled capacitance, and each level is timed with it before the ECO.
      - ``make check-targets``: count of banned masters in each final database, zero expected (``runs/check_targets``). Timing of each level with the scaled capacitance.
+   * - R8
+     - The sequencer, broadcast and parameter spines run the length of the partition row in the 13 um strip north of it, mostly on M2 and M4, and were registered only at their ends. In the second top layout they missed setup by up to 61.4 ps at SS on 50 endpoints, the worst the sequencer's K to partition 7, and the K sample from ``in_data`` missed too (``runs/sfu_top_route_2``). Buffering alone was 22.8 ps short at global route already.
+     - high
+     - A register stage beside each partition on all three spines, and a stream stage beside the ``in_data`` pins that keeps each beat two edges ahead of its controls at the partitions and gives the sequencer its K sample. Pass-2 latency goes from 20 to 21 cycles (limit 21), the statistics path from 94 to 95 cycles of the 112-cycle gap, and a parameter access takes one more core cycle inside the handshake.
+     - The top bench at the new latency (``bench_pass2_latency_cycles``), ``test=gap`` at the 112-cycle gap, the parameter loads of ``test=mixed``, and the setup of the spines in the top's next layout.
    * - S1
      - Mode, tile rows and a 32-bit epsilon need several writes, but the pending set was copied at every tile start. If the next tile's first beat arrives after the mode write and before the rows write has crossed, the tile runs with half the new settings, and the sequencer then counts passes wrongly for every later tile, because the stream has no tile marker.
      - high

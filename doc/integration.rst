@@ -6,7 +6,7 @@ These notes are for the chip team that places the unit and drives it. The ports,
 Driving the stream
 ------------------
 
-The compiler places every beat, and the unit never stalls. A tile of T rows (1 to 128) is streamed once as pass 1 and once more, in the same row order and with the same row lengths, as pass 2. Rows are 16 to 512 beats long. The first pass-2 beat of a row must come at least 112 cycles after the last pass-1 beat of the same row, so a tile of T rows of B beats streamed back to back needs idle cycles between its passes only when (T - 1) B is under 111. Results appear 20 cycles after each pass-2 beat, in both modes.
+The compiler places every beat, and the unit never stalls. A tile of T rows (1 to 128) is streamed once as pass 1 and once more, in the same row order and with the same row lengths, as pass 2. Rows are 16 to 512 beats long. The first pass-2 beat of a row must come at least 112 cycles after the last pass-1 beat of the same row, so a tile of T rows of B beats streamed back to back needs idle cycles between its passes only when (T - 1) B is under 111. Results appear 21 cycles after each pass-2 beat, in both modes.
 
 Programming
 -----------

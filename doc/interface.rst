@@ -41,7 +41,7 @@ Top-level ports
    * - ``out_valid``
      - out
      - 1
-     - A result beat is present. It is driven by edge 20 of the pass-2 beat that produced it.
+     - A result beat is present. It is driven by edge 21 of the pass-2 beat that produced it.
    * - ``out_row_end``
      - out
      - 1
@@ -96,7 +96,7 @@ Stream protocol
 
 The stream never stalls. A beat is taken at every rising edge of ``clk_core`` at which ``in_valid`` is high. A row is a run of beats ending with a beat that has ``in_row_end`` high. Rows are grouped into tiles of T rows, with T from 1 to 128 taken from the active configuration. A tile is streamed twice, as T rows of pass 1 followed by the same T rows in the same order as pass 2. The next beat after the last pass-2 beat of a tile begins pass 1 of the next tile. The unit counts rows and passes itself, so the stream carries no pass or tile marker.
 
-Pass 1 produces no output. Every pass-2 beat produces one output beat, 20 cycles later: a beat sampled at edge *n* has its result on ``out_data`` from edge *n* + 20 until edge *n* + 21, with ``out_valid`` high and ``out_row_end`` equal to the beat's ``in_row_end``. The latency is the same in both modes.
+Pass 1 produces no output. Every pass-2 beat produces one output beat, 21 cycles later: a beat sampled at edge *n* has its result on ``out_data`` from edge *n* + 21 until edge *n* + 22, with ``out_valid`` high and ``out_row_end`` equal to the beat's ``in_row_end``. The latency is the same in both modes.
 
 The compiler that drives the stream must keep the following rules. The unit does not check them, and breaking one gives undefined results for the rows concerned, until the next tile.
 
@@ -371,7 +371,7 @@ The partition ``sfu_part`` is placed eight times. Every port except the scan por
 Chain and statistics formats
 ----------------------------
 
-A chain token carries the partial statistics of one row. Partition 0 receives an identity token from the top, sampled at edge *e* + 28, where *e* is the edge that sampled the row's last beat at ``in_data``. Partition *k* samples the token at edge *e* + 28 + 5k, and each partition adds its own lanes' partial to it. The partition's own partial for a row must therefore be complete by edge *e* + 28.
+A chain token carries the partial statistics of one row. Partition 0 receives an identity token from the top, sampled at edge *e* + 28, where *e* is the edge at which the partition sampled the row's last beat at its ``in_data`` port (edge 1 of that beat at the unit's pins). Partition *k* samples the token at edge *e* + 28 + 5k, and each partition adds its own lanes' partial to it. The partition's own partial for a row must therefore be complete by edge *e* + 28.
 
 .. list-table::
    :header-rows: 1

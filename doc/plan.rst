@@ -104,7 +104,7 @@ The reference model (``model/sfu_ref.py``) computes every result in double preci
 Pipeline and latencies
 ----------------------
 
-Every partition port except scan is registered at the partition edge, so each top-level net has a whole cycle. The sequencer samples ``in_valid`` and ``in_row_end`` at edge 0, registers its decoded controls at edge 1 and sends them over a spine that is registered only at its ends, so the partitions sample ``seq_*`` at edge 2 while their data registers sampled the beat at edge 0.
+Every partition port except scan is registered at the partition edge, so each top-level net has a whole cycle. The sequencer samples ``in_valid`` and ``in_row_end`` at edge 0, registers its decoded controls at edge 1 and sends them over its spine to a register stage beside each partition at edge 2, so the partitions sample ``seq_*`` at edge 3. A stream stage beside the ``in_data`` pins registers each beat at edge 0, so the partitions' data registers sample it at edge 1, two edges before its controls as the partition's interface wants, and the sequencer takes the row's K from that stage. The broadcast and parameter spines also end in a register stage beside each partition. The stages beside the partitions were added after the second top layout, where the spines across the partition row missed setup by up to 61 ps at SS in one cycle; they cost one cycle of pass-2 latency, one of the statistics path and one of each parameter access.
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +114,16 @@ Every partition port except scan is registered at the partition edge, so each to
      - Cycles
      - Definition
    * - Pass 2, port to port
-     - 20
+     - 21
      - From the edge that samples a beat at ``in_data`` to the edge that drives its result at ``out_data``. The limit is 21.
    * - Chain hop
      - 4
      - From the edge that samples ``chain_in_valid`` to the edge that drives ``chain_out_valid``. The next partition samples it one edge later, so a hop costs 5 cycles against the limit of 6.
    * - Statistics gap G
      - 112
-     - Least number of cycles from the last pass-1 beat of a row to the first pass-2 beat of the same row that the compiler must leave. The design needs 94: the statistics word is written into the partitions 97 cycles after the row's last beat (lane combine 28, chain 40, return 1, evaluation 24, broadcast 4), and a pass-2 row reads it 3 cycles after its first beat. The difference is held as margin for later pipeline changes.
+     - Least number of cycles from the last pass-1 beat of a row to the first pass-2 beat of the same row that the compiler must leave. The design needs 95: the statistics word is written into the partitions 99 cycles after the row's last beat at the pins (stream stage 1, lane combine 28, chain 40, return 1, evaluation 24, broadcast 5), and a pass-2 row reads it 4 cycles after its first beat at the pins. The difference is held as margin for later pipeline changes.
 
-The statistics reach the lanes about four cycles after a pass-2 row's first beat, because the row boundary is seen through the sequencer spine and the statistics SRAM is read after it. The pass-2 pipeline is therefore ordered so that they are needed late. In softmax mode the polynomial runs on f first and -M is applied at the scale stage. In layer-norm mode the subtract sits where the polynomial sits in softmax mode.
+The statistics reach the lanes about four cycles after a pass-2 row's first beat reaches the partition (five after it reaches the unit's pins), because the row boundary is seen through the sequencer spine and the statistics SRAM is read after it. The pass-2 pipeline is therefore ordered so that they are needed late. In softmax mode the polynomial runs on f first and -M is applied at the scale stage. In layer-norm mode the subtract sits where the polynomial sits in softmax mode.
 
 The statistics of a row pass through the lanes' combine, the chain (eight hops of 5 cycles), the return to the evaluator, the evaluation and the broadcast. The least row length of 16 beats bounds the rows in flight, so the hop keeps its own partials in a FIFO of 4 entries.
 

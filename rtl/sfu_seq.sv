@@ -51,10 +51,12 @@ module sfu_seq (
     end
   end
 
+  // in_k is already registered at edge 0 by the top's stream stage, beside the in_data pins
   always_ff @(posedge clk) begin
     sample_row_end <= in_row_end;
-    sample_k <= in_k;
   end
+
+  assign sample_k = in_k;
 
   // position of the sampled beat
   logic        pass;
@@ -249,15 +251,16 @@ module sfu_seq (
   assign {token_row, token_mode, token_beats, token_k} = row_queue[queue_read];
   assign token_count = {token_beats, 4'd0};
 
-  // identity token for partition 0, 27 edges after the row end was sampled
-  logic [24:0] row_end_delay;
+  // identity token for partition 0, 28 edges after the row end was sampled: the
+  // partitions sample each beat one edge late, behind the top's stream stage
+  logic [25:0] row_end_delay;
   logic        identity_softmax;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_end_delay <= '0;
     end else begin
-      row_end_delay <= {row_end_delay[23:0], seq_row_end && !seq_pass};
+      row_end_delay <= {row_end_delay[24:0], seq_row_end && !seq_pass};
     end
   end
 
@@ -269,20 +272,20 @@ module sfu_seq (
       identity_valid <= 1'b0;
       identity_softmax <= 1'b0;
     end else begin
-      identity_valid <= row_end_delay[24];
-      identity_softmax <= row_end_delay[24] && !mode_active;
+      identity_valid <= row_end_delay[25];
+      identity_softmax <= row_end_delay[25] && !mode_active;
     end
   end
 
   assign identity_data = {16'd0, identity_softmax, 47'd0};
 
-  // Results leave on edge n+20. The delay line is reset two edges late, on
+  // Results leave on edge n+21. The delay line is reset two edges late, on
   // the same edge as the partitions' registered reset, and the output
   // register is left to drain one edge later, as the lanes' out_data does.
   logic [1:0]  result_reset_delay;
   logic        result_rst_n;
-  logic [17:0] result_valid_delay;
-  logic [17:0] result_end_delay;
+  logic [18:0] result_valid_delay;
+  logic [18:0] result_end_delay;
 
   always_ff @(posedge clk) begin
     result_reset_delay <= {result_reset_delay[0], rst_n};
@@ -295,14 +298,14 @@ module sfu_seq (
       result_valid_delay <= '0;
       result_end_delay <= '0;
     end else begin
-      result_valid_delay <= {result_valid_delay[16:0], seq_valid && seq_pass};
-      result_end_delay <= {result_end_delay[16:0], seq_row_end && seq_pass};
+      result_valid_delay <= {result_valid_delay[17:0], seq_valid && seq_pass};
+      result_end_delay <= {result_end_delay[17:0], seq_row_end && seq_pass};
     end
   end
 
   always_ff @(posedge clk) begin
-    out_valid <= result_valid_delay[17];
-    out_row_end <= result_end_delay[17];
+    out_valid <= result_valid_delay[18];
+    out_row_end <= result_end_delay[18];
   end
 
 endmodule

@@ -50,6 +50,16 @@ module sfu_top (
     end
   end
 
+  // Stream stage: every beat is registered once beside the in_data pins before it
+  // reaches the partitions and the sequencer's K sample. The sequencer's spine
+  // to the row ends needs a cycle of its own (runs/sfu_top_route_2), so the
+  // beat waits one edge here to stay in step with it.
+  logic [255:0] stream_data;
+
+  always_ff @(posedge clk_core) begin
+    stream_data <= in_data;
+  end
+
   // sequencer
   logic        reg_write;
   logic [7:0]  reg_addr;
@@ -77,7 +87,7 @@ module sfu_top (
     .rst_n          (core_rst_n),
     .in_valid       (in_valid),
     .in_row_end     (in_row_end),
-    .in_k           (in_data[159:144]),
+    .in_k           (stream_data[159:144]),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -182,32 +192,82 @@ module sfu_top (
     .prm_rdata  (prm_rdata)
   );
 
+  // Spine stages: one register stage beside each partition on the sequencer,
+  // broadcast and parameter spines, which span the partition row and missed
+  // setup by up to 61 ps at SS in one cycle (runs/sfu_top_route_2). Each copy
+  // is kept, since synthesis would merge the eight copies of each signal.
+  logic [7:0]       spine_valid;
+  logic [7:0]       spine_row_end;
+  logic [7:0]       spine_pass;
+  logic [7:0]       spine_mode;
+  logic [7:0][6:0]  spine_row;
+  logic [7:0][8:0]  spine_beat;
+  logic [7:0][15:0] spine_k;
+  logic [7:0]       bcast_valid_q;
+  logic [7:0][6:0]  bcast_row_q;
+  logic [7:0][63:0] bcast_data_q;
+  logic [7:0]       prm_valid_q;
+  logic [7:0]       prm_write_q;
+  logic [7:0][9:0]  prm_addr_q;
+  logic [7:0][31:0] prm_wdata_q;
+
+  for (genvar part = 0; part < 8; part++) begin : spine
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        spine_valid[part] <= 1'b0;
+        spine_row_end[part] <= 1'b0;
+        bcast_valid_q[part] <= 1'b0;
+        prm_valid_q[part] <= 1'b0;
+      end else begin
+        spine_valid[part] <= seq_valid;
+        spine_row_end[part] <= seq_row_end;
+        bcast_valid_q[part] <= bcast_valid[part];
+        prm_valid_q[part] <= prm_valid[part];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      spine_pass[part] <= seq_pass;
+      spine_mode[part] <= seq_mode;
+      spine_row[part] <= seq_row;
+      spine_beat[part] <= seq_beat;
+      spine_k[part] <= seq_k;
+      bcast_row_q[part] <= bcast_row[part];
+      bcast_data_q[part] <= bcast_data[part];
+      prm_write_q[part] <= prm_write;
+      prm_addr_q[part] <= prm_addr;
+      prm_wdata_q[part] <= prm_wdata;
+    end
+  end
+
   // partitions
   assign scan_out[35:32] = '0;
 
   sfu_part u_part_0 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[0]),
-    .in_data         (in_data[31:0]),
+    .in_data         (stream_data[31:0]),
     .out_data        (out_data[31:0]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[0]),
+    .seq_row_end     (spine_row_end[0]),
+    .seq_pass        (spine_pass[0]),
+    .seq_mode        (spine_mode[0]),
+    .seq_row         (spine_row[0]),
+    .seq_beat        (spine_beat[0]),
+    .seq_k           (spine_k[0]),
     .chain_in_valid  (identity_valid),
     .chain_in_data   (identity_data),
     .chain_out_valid (chain_valid[0]),
     .chain_out_data  (chain_data[0]),
-    .bcast_valid     (bcast_valid[0]),
-    .bcast_row       (bcast_row[0]),
-    .bcast_data      (bcast_data[0]),
-    .prm_valid       (prm_valid[0]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[0]),
+    .bcast_row       (bcast_row_q[0]),
+    .bcast_data      (bcast_data_q[0]),
+    .prm_valid       (prm_valid_q[0]),
+    .prm_write       (prm_write_q[0]),
+    .prm_addr        (prm_addr_q[0]),
+    .prm_wdata       (prm_wdata_q[0]),
     .prm_rdata       (prm_rdata[0]),
     .prm_ack         (prm_ack[0]),
     .scan_en         (scan_en),
@@ -218,26 +278,26 @@ module sfu_top (
   sfu_part u_part_1 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[1]),
-    .in_data         (in_data[63:32]),
+    .in_data         (stream_data[63:32]),
     .out_data        (out_data[63:32]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[1]),
+    .seq_row_end     (spine_row_end[1]),
+    .seq_pass        (spine_pass[1]),
+    .seq_mode        (spine_mode[1]),
+    .seq_row         (spine_row[1]),
+    .seq_beat        (spine_beat[1]),
+    .seq_k           (spine_k[1]),
     .chain_in_valid  (chain_valid[0]),
     .chain_in_data   (chain_data[0]),
     .chain_out_valid (chain_valid[1]),
     .chain_out_data  (chain_data[1]),
-    .bcast_valid     (bcast_valid[1]),
-    .bcast_row       (bcast_row[1]),
-    .bcast_data      (bcast_data[1]),
-    .prm_valid       (prm_valid[1]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[1]),
+    .bcast_row       (bcast_row_q[1]),
+    .bcast_data      (bcast_data_q[1]),
+    .prm_valid       (prm_valid_q[1]),
+    .prm_write       (prm_write_q[1]),
+    .prm_addr        (prm_addr_q[1]),
+    .prm_wdata       (prm_wdata_q[1]),
     .prm_rdata       (prm_rdata[1]),
     .prm_ack         (prm_ack[1]),
     .scan_en         (scan_en),
@@ -248,26 +308,26 @@ module sfu_top (
   sfu_part u_part_2 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[2]),
-    .in_data         (in_data[95:64]),
+    .in_data         (stream_data[95:64]),
     .out_data        (out_data[95:64]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[2]),
+    .seq_row_end     (spine_row_end[2]),
+    .seq_pass        (spine_pass[2]),
+    .seq_mode        (spine_mode[2]),
+    .seq_row         (spine_row[2]),
+    .seq_beat        (spine_beat[2]),
+    .seq_k           (spine_k[2]),
     .chain_in_valid  (chain_valid[1]),
     .chain_in_data   (chain_data[1]),
     .chain_out_valid (chain_valid[2]),
     .chain_out_data  (chain_data[2]),
-    .bcast_valid     (bcast_valid[2]),
-    .bcast_row       (bcast_row[2]),
-    .bcast_data      (bcast_data[2]),
-    .prm_valid       (prm_valid[2]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[2]),
+    .bcast_row       (bcast_row_q[2]),
+    .bcast_data      (bcast_data_q[2]),
+    .prm_valid       (prm_valid_q[2]),
+    .prm_write       (prm_write_q[2]),
+    .prm_addr        (prm_addr_q[2]),
+    .prm_wdata       (prm_wdata_q[2]),
     .prm_rdata       (prm_rdata[2]),
     .prm_ack         (prm_ack[2]),
     .scan_en         (scan_en),
@@ -278,26 +338,26 @@ module sfu_top (
   sfu_part u_part_3 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[3]),
-    .in_data         (in_data[127:96]),
+    .in_data         (stream_data[127:96]),
     .out_data        (out_data[127:96]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[3]),
+    .seq_row_end     (spine_row_end[3]),
+    .seq_pass        (spine_pass[3]),
+    .seq_mode        (spine_mode[3]),
+    .seq_row         (spine_row[3]),
+    .seq_beat        (spine_beat[3]),
+    .seq_k           (spine_k[3]),
     .chain_in_valid  (chain_valid[2]),
     .chain_in_data   (chain_data[2]),
     .chain_out_valid (chain_valid[3]),
     .chain_out_data  (chain_data[3]),
-    .bcast_valid     (bcast_valid[3]),
-    .bcast_row       (bcast_row[3]),
-    .bcast_data      (bcast_data[3]),
-    .prm_valid       (prm_valid[3]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[3]),
+    .bcast_row       (bcast_row_q[3]),
+    .bcast_data      (bcast_data_q[3]),
+    .prm_valid       (prm_valid_q[3]),
+    .prm_write       (prm_write_q[3]),
+    .prm_addr        (prm_addr_q[3]),
+    .prm_wdata       (prm_wdata_q[3]),
     .prm_rdata       (prm_rdata[3]),
     .prm_ack         (prm_ack[3]),
     .scan_en         (scan_en),
@@ -308,26 +368,26 @@ module sfu_top (
   sfu_part u_part_4 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[4]),
-    .in_data         (in_data[159:128]),
+    .in_data         (stream_data[159:128]),
     .out_data        (out_data[159:128]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[4]),
+    .seq_row_end     (spine_row_end[4]),
+    .seq_pass        (spine_pass[4]),
+    .seq_mode        (spine_mode[4]),
+    .seq_row         (spine_row[4]),
+    .seq_beat        (spine_beat[4]),
+    .seq_k           (spine_k[4]),
     .chain_in_valid  (chain_valid[3]),
     .chain_in_data   (chain_data[3]),
     .chain_out_valid (chain_valid[4]),
     .chain_out_data  (chain_data[4]),
-    .bcast_valid     (bcast_valid[4]),
-    .bcast_row       (bcast_row[4]),
-    .bcast_data      (bcast_data[4]),
-    .prm_valid       (prm_valid[4]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[4]),
+    .bcast_row       (bcast_row_q[4]),
+    .bcast_data      (bcast_data_q[4]),
+    .prm_valid       (prm_valid_q[4]),
+    .prm_write       (prm_write_q[4]),
+    .prm_addr        (prm_addr_q[4]),
+    .prm_wdata       (prm_wdata_q[4]),
     .prm_rdata       (prm_rdata[4]),
     .prm_ack         (prm_ack[4]),
     .scan_en         (scan_en),
@@ -338,26 +398,26 @@ module sfu_top (
   sfu_part u_part_5 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[5]),
-    .in_data         (in_data[191:160]),
+    .in_data         (stream_data[191:160]),
     .out_data        (out_data[191:160]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[5]),
+    .seq_row_end     (spine_row_end[5]),
+    .seq_pass        (spine_pass[5]),
+    .seq_mode        (spine_mode[5]),
+    .seq_row         (spine_row[5]),
+    .seq_beat        (spine_beat[5]),
+    .seq_k           (spine_k[5]),
     .chain_in_valid  (chain_valid[4]),
     .chain_in_data   (chain_data[4]),
     .chain_out_valid (chain_valid[5]),
     .chain_out_data  (chain_data[5]),
-    .bcast_valid     (bcast_valid[5]),
-    .bcast_row       (bcast_row[5]),
-    .bcast_data      (bcast_data[5]),
-    .prm_valid       (prm_valid[5]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[5]),
+    .bcast_row       (bcast_row_q[5]),
+    .bcast_data      (bcast_data_q[5]),
+    .prm_valid       (prm_valid_q[5]),
+    .prm_write       (prm_write_q[5]),
+    .prm_addr        (prm_addr_q[5]),
+    .prm_wdata       (prm_wdata_q[5]),
     .prm_rdata       (prm_rdata[5]),
     .prm_ack         (prm_ack[5]),
     .scan_en         (scan_en),
@@ -368,26 +428,26 @@ module sfu_top (
   sfu_part u_part_6 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[6]),
-    .in_data         (in_data[223:192]),
+    .in_data         (stream_data[223:192]),
     .out_data        (out_data[223:192]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[6]),
+    .seq_row_end     (spine_row_end[6]),
+    .seq_pass        (spine_pass[6]),
+    .seq_mode        (spine_mode[6]),
+    .seq_row         (spine_row[6]),
+    .seq_beat        (spine_beat[6]),
+    .seq_k           (spine_k[6]),
     .chain_in_valid  (chain_valid[5]),
     .chain_in_data   (chain_data[5]),
     .chain_out_valid (chain_valid[6]),
     .chain_out_data  (chain_data[6]),
-    .bcast_valid     (bcast_valid[6]),
-    .bcast_row       (bcast_row[6]),
-    .bcast_data      (bcast_data[6]),
-    .prm_valid       (prm_valid[6]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[6]),
+    .bcast_row       (bcast_row_q[6]),
+    .bcast_data      (bcast_data_q[6]),
+    .prm_valid       (prm_valid_q[6]),
+    .prm_write       (prm_write_q[6]),
+    .prm_addr        (prm_addr_q[6]),
+    .prm_wdata       (prm_wdata_q[6]),
     .prm_rdata       (prm_rdata[6]),
     .prm_ack         (prm_ack[6]),
     .scan_en         (scan_en),
@@ -398,26 +458,26 @@ module sfu_top (
   sfu_part u_part_7 (
     .clk_core        (clk_core),
     .rst_core_n      (part_rst_n[7]),
-    .in_data         (in_data[255:224]),
+    .in_data         (stream_data[255:224]),
     .out_data        (out_data[255:224]),
-    .seq_valid       (seq_valid),
-    .seq_row_end     (seq_row_end),
-    .seq_pass        (seq_pass),
-    .seq_mode        (seq_mode),
-    .seq_row         (seq_row),
-    .seq_beat        (seq_beat),
-    .seq_k           (seq_k),
+    .seq_valid       (spine_valid[7]),
+    .seq_row_end     (spine_row_end[7]),
+    .seq_pass        (spine_pass[7]),
+    .seq_mode        (spine_mode[7]),
+    .seq_row         (spine_row[7]),
+    .seq_beat        (spine_beat[7]),
+    .seq_k           (spine_k[7]),
     .chain_in_valid  (chain_valid[6]),
     .chain_in_data   (chain_data[6]),
     .chain_out_valid (chain_valid[7]),
     .chain_out_data  (chain_data[7]),
-    .bcast_valid     (bcast_valid[7]),
-    .bcast_row       (bcast_row[7]),
-    .bcast_data      (bcast_data[7]),
-    .prm_valid       (prm_valid[7]),
-    .prm_write       (prm_write),
-    .prm_addr        (prm_addr),
-    .prm_wdata       (prm_wdata),
+    .bcast_valid     (bcast_valid_q[7]),
+    .bcast_row       (bcast_row_q[7]),
+    .bcast_data      (bcast_data_q[7]),
+    .prm_valid       (prm_valid_q[7]),
+    .prm_write       (prm_write_q[7]),
+    .prm_addr        (prm_addr_q[7]),
+    .prm_wdata       (prm_wdata_q[7]),
     .prm_rdata       (prm_rdata[7]),
     .prm_ack         (prm_ack[7]),
     .scan_en         (scan_en),

@@ -17,7 +17,7 @@ module sfu_top_fourstate_tb;
   localparam int ACK_LIMIT = 24;
   localparam int ROW_BEATS = 16;
   localparam int GAP = 112;
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int IDLE_TAIL = 200;
 
   localparam logic [7:0] ADDR_ID = 8'h00;

@@ -3,7 +3,7 @@ module sfu_top_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int GAP = 112;
   localparam int LOCAL_ACK = 0;
   localparam int CORE_ACK_LIMIT = 24;

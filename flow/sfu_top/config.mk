@@ -45,6 +45,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 
+# repair margins: from the repair after global routing to sign-off, setup fell by 38.6 ps (-22.8 to
+# -61.4 ps at SS) and one scan path's hold by 12.8 ps at FF (margin 10, -2.8 ps) in run sfu_top_route_2
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
 # clock tree: the partitions on a trunk of their own, the top's registers in groups on local trees
 export PRE_CTS_TCL = $(FLOW_BLOCK)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_BLOCK)/post_cts.tcl
