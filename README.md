@@ -2,7 +2,7 @@
 
 Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming inference processor, one of twenty on the chip. It takes BF16 rows 16 elements per beat on a 256-bit stream with no backpressure, gathers each row's statistics in a first pass and returns the normalized row in a second, as a base-2 softmax or as a layer norm with gamma and beta. It is implemented in ASAP7 at 1.067 GHz (`clk_core`, 937 ps), as a top `sfu_top` with eight copies of one hardened partition `sfu_part`. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level (runs/sfu_top_route_2): eight partitions in one row under the M8/M9 grid, the compute block and the keep-out (black) in the gap](doc/images/sfu_top_route.png)
+![Routed top level of runs/sfu_top_route_2, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the compute block in the gap between partitions 4 and 5 around the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
 
 ## Status
 
@@ -20,7 +20,7 @@ Open, with the figures in `signoff/pending` and `runs/`:
 - Top: the first layout missed setup by 287 ps at SS, because the register groups were tuned to the partition's latest register instead of its port registers and repair after global routing was skipped, and flat timing found hold misses of 92.9 ps and the partitions' port registers 61.5 ps from their mean (limit 30). The second layout, with both causes mended and the clock retuned from the global routes, misses setup by 61.4 ps at SS on 52 endpoints of the long spines to the farthest partitions (TT and FF met), hold by 2.8 ps at FF on one scan path, and has 53 slew misses (worst 445 ps). The spines want a register stage near the far partitions. Its whole run, with `drc`, and its flat timing are still to be made.
 - The RTL comparison of the top finds 306 registers that differ or have no partner (the sequencer's row queue, the evaluator's words and others), while equivalence to the synthesized netlist and gate simulation pass. It has not been analysed.
 - Mutants: the top bench catches 18 of 30 of its draw against 26. By reading the RTL five survivors look equivalent under the interface's rules, and seven change low bits in the lanes' arithmetic and the evaluator.
-- Size: the partition has 77,945 cells after synthesis (buffers and ties aside) and the whole unit places 755,649 cells, 3.7 times the planning estimate of 204,000. The locked size limits are twice the specification's estimates and are listed in `signoff/pending`.
+- Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 - The kit-update ECO has not been started.
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. One change has been made, at commit 2f31bef: the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). It adds one core cycle to a parameter access, which the handshake hides, and the top bench passes with it.
@@ -42,7 +42,7 @@ Figures come from the runs named. The first layouts (`runs/sfu_part_route_1`, `r
 | Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.9% routed | `runs/sfu_part_route_1` |
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
-| Placed cells | about 204,000 and 16 SRAMs | 756,625 = 27,673 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, second top layout |
+| Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 756,625 = 27,673 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, second top layout |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.88%; top 1.74% (VDD), 1.78% (VSS) on the second layout | sign-off `ir` |
 | Masters banned by the kit update | none | 0 at both levels | `make check-targets` |
 
