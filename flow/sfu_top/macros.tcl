@@ -4,14 +4,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# the top pin that a net comes from, back through the stream register and any buffer or inverter
+proc source_port {net depth} {
+  if {[llength [$net getBTerms]]} { return [lindex [$net getBTerms] 0] }
+  if {$depth == 0} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    foreach pin {D A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [source_port [$input getNet] [expr {$depth - 1}]] }
+    }
+  }
+  return ""
+}
+
 # partition k is the one whose in_data pins take in_data[32k+31:32k]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sfu_part"} {
     continue
   }
-  set net [[$inst findITerm "in_data\[0\]"] getNet]
-  set port [lindex [$net getBTerms] 0]
+  set port [source_port [[$inst findITerm "in_data\[0\]"] getNet] 4]
   if {$port eq "" || ![regexp {^in_data\[([0-9]+)\]$} [$port getName] -> bit]} {
     error "macros: [$inst getName] in_data\[0\] does not come from a top in_data pin"
   }

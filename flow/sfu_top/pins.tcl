@@ -3,16 +3,32 @@ source $::env(FLOW_COMMON)/pins.tcl
 
 set height [expr {[$die dy] / double($dbu)}]
 
+# the partition pin on a net, or on a net that it reaches through the stream register and any buffer
+# or inverter
+proc partition_pin {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sfu_part"} { return $iterm }
+  }
+  if {$depth == 0} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {D A}} { continue }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [partition_pin [$output getNet] [expr {$depth - 1}]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
+
 # the x of the partition pin that a top port drives or is driven by, in DBU
 proc partition_pin_x {port_name} {
   set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sfu_part"} {
-      lassign [$iterm getAvgXY] found x y
-      return $x
-    }
-  }
-  error "pins: $port_name does not reach a partition"
+  set iterm [partition_pin [[$block findBTerm $port_name] getNet] 4]
+  if {$iterm eq ""} { error "pins: $port_name does not reach a partition" }
+  lassign [$iterm getAvgXY] found x y
+  return $x
 }
 
 # stream, each bit straight below its partition pin
