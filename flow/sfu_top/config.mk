@@ -17,6 +17,13 @@ export PART_VIEWS ?= $(WORK_HOME)/../sfu_part/results/asap7/sfu_part/base/cts_vi
 export VERILOG_FILES = $(filter-out $(RTL_DIR)/sfu_part.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sfu_top.sdc
 export SYNTH_BLACKBOXES = sfu_part
+# The top is synthesized flat, with its arrays (row_queue, row_slot, norm_exponent) read as plain
+# flip-flops, so that the RTL comparison pairs every register. An inferred row_queue has its read
+# address register folded into the read port by memory_dff, and memory_map rebuilds it as nameless
+# flip-flops. With stats_eval kept as a module, the registers that opt_merge folds together go
+# unpaired.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 0
 export ADDITIONAL_LEFS = $(PART_VIEWS)/sfu_part.lef
 # the SRAM views only let the front end accept the partition's own files, which it reads too
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
