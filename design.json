@@ -77,7 +77,8 @@
       "+test=params +seed=6",
       "+test=core_reset +seed=7",
       "+test=cfg_reset +seed=8",
-      "+test=registers"
+      "+test=registers",
+      "+test=low_bits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Bit-accurate model of the pass-1 statistics of Colville-SFU.
+"""Bit-accurate model of the Colville-SFU datapath.
 
 The reference model decides whether an output is correct. This model gives
-the exact FP32 words that the lanes, the lane combine and the chain produce
-for a row, so that a bench can compare them bit for bit.
+the exact words that the unit produces: the FP32 sums of the lanes, the lane
+combine and the chain in pass 1, the statistics word of the evaluator, and
+the BF16 code of every pass-2 result, so that a bench can compare them bit
+for bit.
 """
 
 import argparse
+import math
 import random
 import struct
 import sys
+from fractions import Fraction
 from functools import lru_cache
 from pathlib import Path
 
@@ -174,8 +178,8 @@ def signed(value, bits):
 
 
 @lru_cache(maxsize=None)
-def exp2_power(fraction):
-    """sfu_lane_exp2: 2^(F / 2^24) as FP32, with the polynomial's truncations."""
+def exp2_sum(fraction):
+    """sfu_lane_exp2: the polynomial in units of 2^-28 modulo 2^32, and its squared term."""
     c0, c1, c2 = exp2_table()[fraction >> 19]
     t = fraction & 0x7FFFF
     t_high = fraction >> 8 & 0x7FF
@@ -193,7 +197,13 @@ def exp2_power(fraction):
     for i in range(12):
         if square >> i & 1:
             total += ((c2 << i) >> 8) & mask
-    value = (total & mask) >> 4 & 0x3FFFFFF
+    return total & mask, square
+
+
+@lru_cache(maxsize=None)
+def exp2_power(fraction):
+    """sfu_lane_exp2: 2^(F / 2^24) as FP32, with the polynomial's truncations."""
+    value = exp2_sum(fraction)[0] >> 4 & 0x3FFFFFF
 
     if value >> 25:
         return pack(0, 128, value >> 2)
@@ -318,6 +328,233 @@ def chain_tokens(mode, row, gaps, lanes=16):
     return tokens
 
 
+# statistics evaluator
+
+@lru_cache(maxsize=1)
+def recip_table():
+    return [gen_coeffs.fit_segment(segment) for segment in gen_coeffs.recip_segments()]
+
+
+@lru_cache(maxsize=1)
+def rsqrt_table():
+    return [gen_coeffs.fit_segment(segment) for segment in gen_coeffs.rsqrt_segments()]
+
+
+def count_parts(elements):
+    """N as 2^e (1 + fraction / 2^8), with e from 8 to 13."""
+    exponent = max(8, min(13, elements.bit_length() - 1))
+    return exponent, elements >> (exponent - 8) & 0xFF
+
+
+def poly_product(multiplicand, multiplier):
+    """sfu_stats_poly: a signed 24-bit multiplicand times a 20-bit multiplier, in carry-save form."""
+    mask = (1 << 46) - 1
+    rows = [(signed(multiplicand, 24) << row) & mask if multiplier >> row & 1 else 0 for row in range(20)]
+    return csa_tree(rows, 46)
+
+
+def polynomial(table, segment, offset, scale=None):
+    """sfu_stats_poly: c0 + t (c1 + c2 t) at 2^-26 with both carry-save halves truncated,
+    and with a scale its top 23 bits times the scale at 2^-30."""
+    c0, c1, c2 = table[segment]
+    product_sum, product_carry = poly_product(c2, offset)
+    linear = (c1 + (product_sum >> 15) + (product_carry >> 15)) & 0xFFFFFF
+    product_sum, product_carry = poly_product(linear, offset)
+    value = (c0 + (product_sum >> 19) + (product_carry >> 19)) & 0x7FFFFFF
+    if scale is None:
+        return value
+    product_sum, product_carry = poly_product(value >> 4, scale)
+    return value, (product_sum + product_carry) & 0x7FFFFFFF
+
+
+def reciprocal(total):
+    """R = 1/S from the reciprocal polynomial, rounded to nearest even, sign kept."""
+    sign = total >> 31
+    exponent = total >> 23 & 0xFF
+    value = polynomial(recip_table(), total >> 18 & 0x1F, total & 0x3FFFF)
+    if value >> 26:
+        fraction, guard, sticky, shift = value >> 3 & 0x7FFFFF, value >> 2 & 1, value & 3, 0
+    elif value >> 25:
+        fraction, guard, sticky, shift = value >> 2 & 0x7FFFFF, value >> 1 & 1, value & 1, 1
+    else:
+        fraction, guard, sticky, shift = value >> 1 & 0x7FFFFF, value & 1, 0, 2
+    rounded = fraction + (guard & (1 if sticky or fraction & 1 else 0))
+    result_exponent = 254 - exponent - shift + (rounded >> 23)
+    if exponent == 0:
+        return sign << 31 | 0xFF << 23
+    if exponent == 0xFF and total & 0x7FFFFF:
+        return QUIET_NAN
+    if exponent == 0xFF or result_exponent <= 0:
+        return sign << 31
+    return sign << 31 | (result_exponent & 0xFF) << 23 | rounded & 0x7FFFFF
+
+
+def inverse_count(elements):
+    """sfu_stats_inverse: 1/N from a radix-4 quotient of 2^33 by 256 m, rounded on one guard bit."""
+    exponent, fraction = count_parts(elements)
+    quotient = (1 << 33) // (256 + fraction) & 0x1FFFFFF
+    if not quotient >> 24:
+        return (127 - exponent) << 23
+    return (126 - exponent) << 23 | ((quotient >> 1 & 0x7FFFFF) + (quotient & 1)) & 0x7FFFFF
+
+
+def mean_word(addend, k_code, invalid):
+    """sfu_stats_mean: K + S1/N as a 40-bit float with a 31-bit fraction."""
+    if invalid:
+        return 0xFF << 31 | 1 << 30
+    addend_exponent = addend >> 23 & 0xFF
+    shift_exponent = k_code >> 7 & 0xFF
+    addend_magnitude = addend & 0x7FFFFFFF if addend_exponent else 0
+    shift_magnitude = (k_code & 0x7FFF) << 16 if shift_exponent else 0
+    addend_significand = (1 << 23 if addend_magnitude else 0) | addend_magnitude & 0x7FFFFF
+    shift_significand = (1 << 23 if shift_magnitude else 0) | shift_magnitude & 0x7FFFFF
+    addend_sign = addend >> 31
+    shift_sign = k_code >> 15
+    if addend_magnitude >= shift_magnitude:
+        sign, exponent = addend_sign, addend_exponent
+        large, small = addend_significand, shift_significand
+        distance = (addend_exponent - shift_exponent) & 0xFF
+    else:
+        sign, exponent = shift_sign, shift_exponent
+        large, small = shift_significand, addend_significand
+        distance = (shift_exponent - addend_exponent) & 0xFF
+    subtract = addend_sign ^ shift_sign
+    zero_sign = addend_sign & shift_sign
+
+    shifted = (small << 35) >> min(distance, 35)
+    large_aligned = large << 11
+    small_aligned = (shifted >> 25) << 1 | (1 if shifted & ((1 << 25) - 1) else 0)
+    total = (large_aligned - small_aligned if subtract else large_aligned + small_aligned) & ((1 << 36) - 1)
+
+    if total == 0:
+        return zero_sign << 39
+    leading_zeros = 36 - total.bit_length()
+    normalized = (total << leading_zeros) & ((1 << 35) - 1)
+    result_exponent = exponent + 1 - leading_zeros
+    round_up = normalized >> 3 & 1 and (normalized >> 4 & 1 or normalized & 7)
+    rounded = (normalized >> 4) + (1 if round_up else 0)
+    result_exponent += rounded >> 31
+    if result_exponent <= 0:
+        return sign << 39
+    if result_exponent >= 255:
+        return sign << 39 | 0xFF << 31
+    return sign << 39 | result_exponent << 31 | rounded & 0x7FFFFFFF
+
+
+def root_word(total, fraction, invalid):
+    """r = m rsqrt(m^2 (var + eps)) as an 8-bit exponent and a 16-bit fraction."""
+    exponent = total >> 23 & 0xFF
+    odd = 0 if total >> 23 & 1 else 1
+    offset = (total & 0x7FFFF) << 1 if odd else total & 0x7FFFF
+    _, scaled = polynomial(rsqrt_table(), odd << 4 | total >> 19 & 0xF, offset, 0x100 | fraction)
+    if scaled >> 30:
+        root_fraction, guard, sticky, shift = scaled >> 14 & 0xFFFF, scaled >> 13 & 1, scaled & 0x1FFF, 0
+    elif scaled >> 29:
+        root_fraction, guard, sticky, shift = scaled >> 13 & 0xFFFF, scaled >> 12 & 1, scaled & 0xFFF, 1
+    else:
+        root_fraction, guard, sticky, shift = scaled >> 12 & 0xFFFF, scaled >> 11 & 1, scaled & 0x7FF, 2
+    rounded = root_fraction + (guard & (1 if sticky or root_fraction & 1 else 0))
+    base = (191 - ((exponent >> 1) + (exponent & 1))) & 0xFF
+    root_invalid = (exponent == 0xFF and total & 0x7FFFFF) or (total >> 31 and exponent != 0)
+    if invalid or root_invalid:
+        return 0xFF << 16 | 0x8000
+    if exponent == 0:
+        return 0xFF << 16
+    if total == 0x7F800000:
+        return 0
+    return ((base - shift + (rounded >> 16)) & 0xFF) << 16 | rounded & 0xFFFF
+
+
+def layernorm_word(token, elements, k_code, epsilon):
+    first_sum = token & 0xFFFFFFFF
+    second_sum = token >> 32 & 0xFFFFFFFF
+    invalid = (first_sum >> 23 & 0xFF) == 0xFF or (second_sum >> 23 & 0xFF) == 0xFF or (k_code >> 7 & 0xFF) == 0xFF
+    exponent, fraction = count_parts(elements)
+
+    first_exponent = first_sum >> 23 & 0xFF
+    if first_exponent == 0xFF:
+        first_scaled = first_sum
+    elif first_exponent > exponent:
+        first_scaled = first_sum & 0x807FFFFF | (first_exponent - exponent) << 23
+    else:
+        first_scaled = first_sum & 0x80000000
+    count_scale = (127 - exponent) << 23 | fraction << 15
+    # m^2 is exact in FP32
+    square = (0x100 | fraction) ** 2
+    if square >> 17:
+        count_square = 128 << 23 | (square & 0x1FFFF) << 6
+    else:
+        count_square = 127 << 23 | (square & 0xFFFF) << 7
+
+    squared = float_mul(first_scaled, first_scaled)
+    spread = float_mul(second_sum, count_scale)
+    scaled_epsilon = float_mul(epsilon, count_square)
+    difference = float_add(spread, squared ^ 0x80000000)
+    total = float_add(difference, scaled_epsilon)
+    if difference >> 31:
+        total = scaled_epsilon
+    mean = mean_word(float_mul(first_sum, inverse_count(elements)), k_code, invalid)
+    return root_word(total, fraction, invalid) << 40 | mean
+
+
+def statistics_word(mode, token, elements, k_code, epsilon):
+    """sfu_stats_eval: the word that the broadcast writes for a row, from the chain's last token."""
+    if mode:
+        return layernorm_word(token, elements, k_code, epsilon)
+    return reciprocal(token & 0xFFFFFFFF) << 16 | token >> 32 & 0xFFFF
+
+
+# pass 2
+
+def round_result(value, scale=0):
+    """sfu_lane_round: FP32 to BF16 at nearest even, the exponent moved by scale first."""
+    sign = value >> 31
+    exponent = value >> 23 & 0xFF
+    if exponent == 0xFF and value & 0x7FFFFF:
+        return 0x7FC0
+    round_up = value >> 15 & 1 and (value & 0x7FFF or value >> 16 & 1)
+    rounded = (value >> 16 & 0x7F) + (1 if round_up else 0)
+    result_exponent = exponent + scale + (rounded >> 7)
+    if exponent == 0 or result_exponent <= 0:
+        return sign << 15
+    if exponent == 0xFF or result_exponent >= 255:
+        return sign << 15 | 0xFF << 7
+    return sign << 15 | result_exponent << 7 | rounded & 0x7F
+
+
+def softmax_result(code, word):
+    maximum = signed(word, 16)
+    exponent = code >> 7 & 0xFF
+    if exponent == 0xFF:
+        floor = 0
+        power = 0 if code == 0xFF80 else QUIET_NAN
+    else:
+        floor, _, fraction = convert(code)
+        power = exp2_power(fraction)
+    scale = max(-256, min(255, floor - maximum))
+    return round_result(float_mul(power, word >> 16 & 0xFFFFFFFF), scale)
+
+
+def layernorm_scaled(code, word, gamma):
+    """gamma (x - mean) r in FP32, before beta is added."""
+    mean = word & ((1 << 40) - 1)
+    centred = float_add(code << 24, mean ^ 1 << 39, fraction=31)
+    return float_mul(float_mul(centred, (word >> 40) << 7), gamma << 16)
+
+
+def layernorm_result(code, word, gamma, beta):
+    return round_result(float_add(layernorm_scaled(code, word, gamma), beta << 16))
+
+
+def row_results(mode, row, gaps, epsilon, gammas=None, betas=None):
+    """The statistics word of a row and the BF16 code of each of its pass-2 results."""
+    tokens = chain_tokens(mode, row, gaps)
+    word = statistics_word(mode, tokens[-1], len(row), row[9], epsilon)
+    if mode == 0:
+        return word, [softmax_result(code, word) for code in row]
+    return word, [layernorm_result(code, word, gamma, beta) for code, gamma, beta in zip(row, gammas, betas)]
+
+
 # self-test against the host's own IEEE single precision
 
 def single(value):
@@ -371,6 +608,34 @@ def self_test():
         power = from_single(exp2_power(fraction))
         if abs(power / 2.0 ** (fraction / 2.0 ** 24) - 1) > 2.0 ** -18:
             print(f"FAIL exp2 of {fraction:06x}: {power!r}")
+            failures += 1
+
+    # evaluator: 1/N exact, R and r near their functions, the mean rounded to nearest
+    for elements in range(256, 8193, 16):
+        if inverse_count(elements) != single(1.0 / elements):
+            print(f"FAIL 1/{elements}: {inverse_count(elements):08x}")
+            failures += 1
+    for _ in range(4000):
+        total = rng.randint(1, 252) << 23 | rng.getrandbits(23)
+        inverse = from_single(reciprocal(total)) * from_single(total)
+        if abs(inverse - 1) > 2.0 ** -19:
+            print(f"FAIL reciprocal of {total:08x}: {reciprocal(total):08x}")
+            failures += 1
+        fraction = rng.getrandbits(8)
+        root = root_word(total, fraction, False)
+        value = (1 + (root & 0xFFFF) / 2.0 ** 16) * 2.0 ** ((root >> 16) - 127)
+        if abs(value * math.sqrt(from_single(total)) / (1 + fraction / 256) - 1) > 2.0 ** -16:
+            print(f"FAIL root of {total:08x}, m {fraction:02x}: {root:06x}")
+            failures += 1
+        addend = rng.getrandbits(1) << 31 | rng.randint(100, 150) << 23 | rng.getrandbits(23)
+        k_code = rng.getrandbits(1) << 15 | rng.randint(100, 150) << 7 | rng.getrandbits(7)
+        exact = Fraction(from_single(addend)) + Fraction(from_single(k_code << 16))
+        mean = mean_word(addend, k_code, False)
+        got = Fraction(0)
+        if mean >> 31 & 0xFF:
+            got = (-1) ** (mean >> 39) * (1 + Fraction(mean & 0x7FFFFFFF, 1 << 31)) * Fraction(2) ** ((mean >> 31 & 0xFF) - 127)
+        if exact and abs(got - exact) > Fraction(2) ** (math.floor(math.log2(abs(exact))) - 32):
+            print(f"FAIL mean of {addend:08x} and {k_code:04x}: {mean:010x}")
             failures += 1
     print(f"self-test: {failures} failed")
     return 1 if failures else 0

@@ -27,7 +27,7 @@ module sfu_top_tb;
   localparam logic [7:0] ADDR_PRM_DATA = 8'h21;
 
   localparam int TILE_DEPTH = 64;
-  localparam int BEAT_DEPTH = 4096;
+  localparam int BEAT_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 8192;
   localparam int WIDE_DEPTH = 16384;
   localparam int PRM_DEPTH = 4096;
@@ -81,6 +81,7 @@ module sfu_top_tb;
   logic [159:0] tile_mem [TILE_DEPTH];
   logic [287:0] beat_mem [BEAT_DEPTH];
   logic [335:0] expect_mem [EXPECT_DEPTH];
+  logic [255:0] exact_mem [EXPECT_DEPTH];
   logic [47:0] wide_mem [WIDE_DEPTH];
   logic [159:0] prm_mem [PRM_DEPTH];
   int tile_count = 0;
@@ -177,6 +178,12 @@ module sfu_top_tb;
       fail({base, ".expect.hex is missing or damaged"});
     end
 
+    // the unit's own codes from the bit-accurate model, one line for each line of expect
+    $readmemh({base, ".exact.hex"}, exact_mem);
+    if (exact_mem[0][255:224] !== MAGIC || int'(exact_mem[0][31:0]) != count || exact_mem[count + 1][255:224] !== MAGIC) begin
+      fail({base, ".exact.hex is missing, damaged or out of step with expect"});
+    end
+
     $readmemh({base, ".wide.hex"}, wide_mem);
     count = int'(wide_mem[0][15:0]);
     if (wide_mem[0][47:16] !== MAGIC || count + 2 > WIDE_DEPTH || wide_mem[count + 1][47:16] !== MAGIC) begin
@@ -246,11 +253,12 @@ module sfu_top_tb;
     return key(code) >= key(low) && key(code) - key(low) <= int'(span);
   endfunction
 
+  // a lane must lie in the accuracy interval and equal the bit-accurate code
   function automatic int first_bad_lane(input int expect_line, input logic [255:0] data);
     logic [335:0] expected = expect_mem[expect_line];
     int wide_index = int'(expected[335:320]);
     for (int lane = 0; lane < 16; lane++) begin
-      if (!lane_passes(expected, lane, wide_index, data[16 * lane +: 16])) begin
+      if (!lane_passes(expected, lane, wide_index, data[16 * lane +: 16]) || data[16 * lane +: 16] !== exact_mem[expect_line][16 * lane +: 16]) begin
         return lane;
       end
       if (expected[256 + 4 * lane +: 4] == 4'hF) begin
@@ -274,7 +282,8 @@ module sfu_top_tb;
     end else begin
       high = code_of_key(key(expected[16 * lane +: 16]) + int'(expected[256 + 4 * lane +: 4]));
     end
-    return $sformatf("lane %0d gave %04h, expected %04h to %04h by key", lane, data[16 * lane +: 16], expected[16 * lane +: 16], high);
+    return $sformatf("lane %0d gave %04h, expected %04h to %04h by key and %04h by the bit-accurate model", lane, data[16 * lane +: 16],
+                     expected[16 * lane +: 16], high, exact_mem[expect_line][16 * lane +: 16]);
   endfunction
 
   // stream engine
@@ -1091,6 +1100,12 @@ module sfu_top_tb;
     play_tiles(1, tile_count);
   endtask
 
+  task automatic run_low_bits();
+    load_case("low_bits");
+    start_unit();
+    play_tiles(1, tile_count);
+  endtask
+
   task automatic expect_position(input string when);
     logic [31:0] value;
     cfg_read_reg(ADDR_POSITION, value);
@@ -1302,6 +1317,17 @@ module sfu_top_tb;
       fail($sformatf("ROWS reads %08h after a write that met the core reset", value));
     end
     expect_reg(ADDR_ACTIVE, 32'h0000_7F00, "after the second core reset");
+
+    // the port keeps the fields of its last access, here a PRM_ADDR write, through a core reset,
+    // which must still clear PRM_ADDR
+    drain();
+    cfg_write_reg(ADDR_PRM_ADDR, 32'h0000_1A5C);
+    wait_cfg(2);
+    assert_core_reset();
+    wait_core(RESET_SETTLE);
+    release_core_reset();
+    wait_cfg(4);
+    expect_reg(ADDR_PRM_ADDR, 32'h0, "after a core reset that followed a PRM_ADDR write");
   endtask
 
   task automatic assert_cfg_reset();
@@ -1545,6 +1571,7 @@ module sfu_top_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "registers": run_registers();
+      "low_bits": run_low_bits();
       default: fail("unknown +test");
     endcase
     finish_run();

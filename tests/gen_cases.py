@@ -4,6 +4,7 @@ import math
 import random
 import sys
 import tempfile
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,6 +29,7 @@ MINUS_INF = 0xFF80
 TILE_BITS = 160
 BEAT_BITS = 288
 EXPECT_BITS = 336
+EXACT_BITS = 256
 WIDE_BITS = 48
 PRM_BITS = 160
 STATS_BITS = 656
@@ -190,6 +192,19 @@ def tile_intervals(tile, image):
     return result
 
 
+def tile_codes(tile, image):
+    """The unit's own result codes, from the bit-accurate model and the pass-1 idle cycles."""
+    result = []
+    start = 0
+    for row in tile.rows:
+        beats = len(row) // LANES
+        gaps = tile.idle1[start:start + beats]
+        start += beats
+        gammas, betas = image.row_params(beats) if tile.mode else (None, None)
+        result.append(bits.row_results(tile.mode, row, gaps, tile.eps, gammas, betas)[1])
+    return result
+
+
 def fp40(value):
     if value == 0 or abs(value) < 2.0 ** -126:
         return 0
@@ -234,6 +249,7 @@ class Case:
         self.tiles = []
         self.beats = []
         self.expects = []
+        self.exacts = []
         self.wide = []
         self.params = []
         self.stats = []
@@ -248,7 +264,14 @@ class Case:
                                | word << 128 | data)
         return self.sections
 
-    def add_expect(self, intervals):
+    def add_expect(self, intervals, codes):
+        exact = 0
+        for lane, (interval, code) in enumerate(zip(intervals, codes)):
+            if not ref.in_interval(code, interval):
+                raise ArithmeticError(f"{self.name}: the bit-accurate result {code:04x} lies outside "
+                                      f"{interval[0]:04x} to {interval[1]:04x}")
+            exact |= code << (16 * lane)
+        self.exacts.append(exact)
         lows = 0
         spans = 0
         first_wide = 0
@@ -266,9 +289,9 @@ class Case:
 
     def add_tile_expect(self, tile, image):
         first = len(self.expects) + 1
-        for row, intervals in zip(tile.rows, tile_intervals(tile, image)):
+        for row, intervals, codes in zip(tile.rows, tile_intervals(tile, image), tile_codes(tile, image)):
             for beat in range(len(row) // LANES):
-                self.add_expect(intervals[beat * LANES:(beat + 1) * LANES])
+                self.add_expect(intervals[beat * LANES:(beat + 1) * LANES], codes[beat * LANES:(beat + 1) * LANES])
         return first
 
     def add_tile(self, tile, image, share=None, alternate=None, stats=False):
@@ -305,6 +328,7 @@ class Case:
         self.write_file(folder, "tiles", TILE_BITS, self.tiles)
         self.write_file(folder, "beats", BEAT_BITS, self.beats)
         self.write_file(folder, "expect", EXPECT_BITS, self.expects)
+        self.write_file(folder, "exact", EXACT_BITS, self.exacts)
         self.write_file(folder, "wide", WIDE_BITS, self.wide)
         self.write_file(folder, "prm", PRM_BITS, self.params)
         if self.stats:
@@ -763,6 +787,312 @@ def case_cfg_reset():
     return case
 
 
+# rows whose results show single FP32 units inside the unit. two softmax rows share lanes 0 to 13
+# and their pass-1 idle cycles, and integers in lanes 14 and 15 add the exact amount that puts R
+# on a BF16 rounding tie, below an even code in one row and an odd one in the other, so that an R
+# one unit off either way changes one of the two. one lane holds a term from 1/2 to 0.85 and terms
+# near its last place, and the other lanes hold terms below 2^-12, so that the sum follows that
+# lane to the unit. the large term's exp2 sum lies one unit of 2^-28 from a truncation step of p,
+# and the large terms of each side set every bit of the squared term between them. one idle
+# stretch of each row is longer than the accumulator's window by a count that is no multiple of 3.
+
+def total_for(target, previous, limit):
+    """A total in the binade of previous and at most limit above it whose R is target."""
+    start = bits.single(1.0 / bits.from_single(target))
+    for step in sorted(range(-64, 65), key=abs):
+        total = start + step
+        extra = Fraction(bits.from_single(total)) - Fraction(bits.from_single(previous))
+        if 0 < extra <= limit and total >> 23 == previous >> 23 and bits.reciprocal(total) == target:
+            return total
+    return None
+
+
+def tie_total(rng, previous, parity):
+    """A total whose R has low half 0x8000 and bit 16 equal to parity."""
+    for _ in range(50):
+        wanted = bits.from_single(previous) * (1.0 + rng.uniform(1 / 16, 1 / 8))
+        target = bits.single(1.0 / wanted) & ~0xFFFF | 0x8000
+        if (target >> 16 & 1) != parity:
+            target += 0x10000
+        total = total_for(target, previous, 1)
+        if total is not None:
+            return total
+    raise ArithmeticError("no total lands R on a tie")
+
+
+def tune_row(base, gaps, total, reserved=()):
+    """Integers in the free places of lanes 14 and 15 that add total less the chain's last token
+    exactly, as powers of two below the row's maximum."""
+    token = bits.chain_tokens(0, base, gaps)[7]
+    maximum = bits.signed(token >> 32, 16)
+    extra = Fraction(bits.from_single(total)) - Fraction(bits.from_single(token & 0xFFFFFFFF))
+    places = [beat * LANES + lane for beat in range(16) for lane in (14, 15) if beat * LANES + lane not in reserved]
+    row = list(base)
+    for power in range(0, -40, -1):
+        while extra >= Fraction(2) ** power:
+            extra -= Fraction(2) ** power
+            row[places.pop(0)] = bf16(maximum + power)
+    if extra or bits.chain_tokens(0, row, gaps)[-1] & 0xFFFFFFFF != total:
+        raise ArithmeticError("the integers of lanes 14 and 15 do not add up exactly")
+    return row
+
+
+def exp2_edge_codes():
+    """Codes in (0, 0.76] and [-0.76, -0.24] (p from 1 to 1.7) whose exp2 sum is one unit below a
+    truncation step of p, and those one unit above it, each with its squared term."""
+    below = {}
+    above = {}
+    for code in list(range(0x3380, 0x3F43)) + list(range(0xBE76, 0xBF43)):
+        fraction = bits.convert(code)[2]
+        total, square = bits.exp2_sum(fraction)
+        step = 32 if bits.exp2_power(fraction) >> 23 == 127 else 16
+        if total % step == step - 1:
+            below[code] = square
+        elif total % step == 0:
+            above[code] = square
+    return below, above
+
+
+def edge_choices(rng, edges):
+    """Codes of one side whose squared terms together set every bit that any of them sets."""
+    chosen = []
+    covered = 0
+    while True:
+        gain = max(bin(square & ~covered).count("1") for square in edges.values())
+        if not gain:
+            return chosen
+        code = rng.choice(sorted(code for code, square in edges.items() if bin(square & ~covered).count("1") == gain))
+        chosen.append(code)
+        covered |= edges[code]
+
+
+def dominant_row(rng, lane, large):
+    top = 1 if large < 0x8000 else 0
+    row = []
+    for beat in range(16):
+        for column in range(LANES):
+            if column >= 14:
+                row.append(MINUS_INF)
+            elif column == lane:
+                row.append(large if beat == 0 else bf16(top - rng.uniform(22.5, 25.5)))
+            elif rng.random() < 0.05:
+                row.append(MINUS_INF)
+            else:
+                row.append(bf16(top - rng.uniform(12.0, 30.0)))
+    return row
+
+
+def tie_rows(rng, lanes):
+    edges = exp2_edge_codes()
+    rows = []
+    gaps = []
+    for lane in lanes:
+        for side in edges:
+            for large in edge_choices(rng, side):
+                base = dominant_row(rng, lane, large)
+                row_gaps = [0] + [rng.randint(0, 2) * (rng.random() < 0.2) for _ in range(15)]
+                row_gaps[rng.randint(2, 14)] = rng.choice([14, 16, 17, 19, 20, 22, 23])
+                previous = bits.chain_tokens(0, base, row_gaps)[7] & 0xFFFFFFFF
+                for parity in range(2):
+                    rows.append(tune_row(base, row_gaps, tie_total(rng, previous, parity)))
+                    gaps += row_gaps
+    return rows, gaps
+
+
+# a product row puts one element's p R within 2^20 of the FP32 rounding point, with the FP32 result
+# next to a BF16 tie, so that 2^20 less (or more) moves the BF16 result. 2^20 is a carry lost or
+# gained at column 19 of the multiplier's low tree, whose carries show only through this rounding,
+# and the probes of a lane are picked to set between them as many pairs of rows of the 3:2 adders
+# at that column as they can. the element lies in (-1, 1), 30 to 40 below the row's maximum, so
+# that its term leaves the sum alone, and the integers of lanes 14 and 15 set R.
+
+def bf16_step(product):
+    """BF16 significand of the FP32 rounding of a 48-bit significand product, both at nearest even."""
+    shift = 23 + (product >> 47)
+    kept = product >> shift
+    rest = product & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    kept += rest > half or (rest == half and kept & 1)
+    kept >>= kept >> 24
+    high = kept >> 16
+    low = kept & 0xFFFF
+    return high + (low > 0x8000 or (low == 0x8000 and high & 1))
+
+
+def low_tree_carries(a_significand, b_significand):
+    """The carries of the 3:2 adders of the multiplier's low tree that come from exactly two of
+    their three rows, as (level, adder, column, pair)."""
+    mask = (1 << 36) - 1
+    stage = [a_significand << row if b_significand >> row & 1 else 0 for row in range(12)]
+    carries = set()
+    level = 0
+    while len(stage) > 2:
+        groups = len(stage) // 3
+        reduced = []
+        for group in range(groups):
+            x, y, z = stage[3 * group:3 * group + 3]
+            reduced += [x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1 & mask]
+            for pair, both in enumerate([x & y & ~z, x & z & ~y, y & z & ~x]):
+                carries |= {(level, group, column, pair) for column in range(36) if both >> column & 1}
+        stage = reduced + stage[3 * groups:]
+        level += 1
+    return carries
+
+
+def product_target(rng, previous, shift, codes, covered, wanted=32):
+    """A probe code and a total whose R puts the probe's BF16 result on the low half of p R.
+    The FP32 result must sit next to a BF16 tie, so the search runs over those FP32 results."""
+    limit = min(bits.from_single(previous) / 8, 1.0)
+    high = bits.single(1.0 / bits.from_single(previous)) - 1
+    low = max(bits.single(1.0 / (bits.from_single(previous) + limit)) + 1, high & ~0x7FFFFF)
+    found = []
+    for code in rng.sample(codes, len(codes)):
+        power = bits.exp2_power(bits.convert(code)[2]) & 0x7FFFFF | 1 << 23
+        lowest = power * (low & 0x7FFFFF | 1 << 23)
+        highest = power * (high & 0x7FFFFF | 1 << 23)
+        for place in (23, 24):
+            kept = (lowest >> place) & ~0xFFFF | 0x7FFF
+            while kept << place <= highest:
+                for step in (kept, kept + 1):
+                    first = -(-(step << place) // power)
+                    for significand in range(first, ((step + 1) << place) // power + 1):
+                        product = power * significand
+                        if 23 + (product >> 47) == place and low & 0x7FFFFF <= significand - (1 << 23) <= high & 0x7FFFFF \
+                                and bf16_step(product) != bf16_step(product + shift):
+                            carries = {carry for carry in low_tree_carries(power, significand) if carry[2] == 19}
+                            found.append((-len(carries - covered), code, low & ~0x7FFFFF | significand & 0x7FFFFF, carries))
+                kept += 0x10000
+        if len(found) >= wanted:
+            break
+    for _, code, target, carries in sorted(found, key=lambda entry: entry[:3]):
+        total = total_for(target, previous, limit)
+        if total is not None:
+            covered |= carries
+            return code, total
+    raise ArithmeticError("no product lands on the low half")
+
+
+def product_row(rng, lane, shift, codes, covered):
+    top = rng.randint(30, 40)
+    base = [MINUS_INF if column >= 14 else bf16(top - rng.uniform(0.0, 16.0))
+            for beat in range(16) for column in range(LANES)]
+    base[(lane + 1) % 14] = bf16(top)
+    place = (15 if lane >= 14 else rng.randrange(1, 16)) * LANES + lane
+    base[place] = MINUS_INF
+    gaps = [0] + [rng.randint(0, 2) * (rng.random() < 0.2) for _ in range(15)]
+    previous = bits.chain_tokens(0, base, gaps)[7] & 0xFFFFFFFF
+    code, total = product_target(rng, previous, shift, codes, covered)
+    base[place] = code
+    if lane < 14 and bits.chain_tokens(0, base, gaps)[7] & 0xFFFFFFFF != previous:
+        raise ArithmeticError("the probe moved the sum")
+    return tune_row(base, gaps, total, reserved=(place,)), gaps
+
+
+def product_rows(rng, lanes, shifts):
+    codes = list(range(0x3380, 0x3F80)) + list(range(0xB380, 0xBF80))
+    rows = []
+    gaps = []
+    for lane in lanes:
+        covered = {shift: set() for shift in shifts}
+        for shift in shifts:
+            row, row_gaps = product_row(rng, lane, shift, codes, covered[shift])
+            rows.append(row)
+            gaps += row_gaps
+    return rows, gaps
+
+
+# in layer norm each element position is tuned for one row. gamma is the BF16 value that puts
+# gamma (x - mean) r nearest a BF16 code and beta is minus that code, so the result is the FP32
+# scaled value less its BF16 rounding. BF16 holds that exactly when it is within 255 units of the
+# last place, and it then changes with any unit of the scaled value. K lies 6 to 12 deviations from
+# the mean, so that a unit of S1 or S2 moves the mean or r by more than a unit, and the mean of a
+# row centred on zero is a small part of K.
+
+def residual_params(scaled_of, rng):
+    best = None
+    for gamma in rng.sample(range(0x3F80, 0x4000), 128):
+        scaled = scaled_of(gamma)
+        if not 0x01000000 <= scaled & 0x7FFFFFFF < 0x7E800000:
+            continue
+        distance = min(scaled & 0xFFFF, 0x10000 - (scaled & 0xFFFF))
+        if best is None or distance < best[0]:
+            best = (distance, gamma, bits.round_result(scaled) ^ 0x8000)
+    return best
+
+
+def residual_rows(rng, count):
+    rows = []
+    for index in range(count):
+        if index % 4 == 3:
+            mean, deviation = 0.0, 2.0 ** rng.uniform(-3, 3)
+        else:
+            mean = rng.choice([-1, 1]) * 2.0 ** rng.uniform(-2, 6)
+            deviation = abs(mean) * 2.0 ** rng.uniform(-7, -2)
+        row = normal_row(rng, 16, mean, deviation)
+        row[9] = bf16(mean + rng.choice([-1, 1]) * rng.uniform(6.0, 12.0) * deviation)
+        if mean == 0.0:
+            # one element takes up the sum, so that the mean is a small part of K
+            place = rng.choice([place for place in range(len(row)) if place != 9])
+            rest = math.fsum(ref.bf16_to_float(code) for code in row) - ref.bf16_to_float(row[place])
+            row[place] = bf16(-rest)
+        rows.append(row)
+    return rows
+
+
+def residual_tile(rng, case, image, count=16):
+    tile = Tile(1, residual_rows(rng, count), eps=0x33D6BF95)
+    tile.schedule(rng, idle_chance=0.1, idle_most=24)
+    words = []
+    start = 0
+    for row in tile.rows:
+        gaps = tile.idle1[start:start + 16]
+        start += 16
+        words.append(bits.statistics_word(1, bits.chain_tokens(1, row, gaps)[-1], len(row), row[9], tile.eps))
+    # gamma has only 128 significands, so about a third of the positions find no residual that narrow
+    pieces = {}
+    narrow = 0
+    for position in range(16 * LANES):
+        row = tile.rows[position % count]
+        word = words[position % count]
+        distance, gamma, beta = residual_params(lambda code: bits.layernorm_scaled(row[position], word, code), rng)
+        narrow += distance <= 255
+        pieces[position] = (gamma, beta)
+    if narrow < 128:
+        raise ArithmeticError(f"only {narrow} of 256 residuals show a unit")
+    entries = []
+    for partition in range(PARTITIONS):
+        for word in range(8):
+            slices = [pieces[(2 * word + piece // 2) * LANES + 2 * partition + piece % 2] for piece in range(4)]
+            entries.append((partition, word, pack_word(slices), 1))
+    tile.section = case.add_params(entries, image)
+    return tile
+
+
+def case_low_bits():
+    rng = random.Random(10)
+    case = Case("low_bits")
+    image = ParamImage()
+
+    tiles = []
+    for lanes in (range(7), range(7, 14)):
+        rows, gaps = tie_rows(rng, lanes)
+        tiles.append(Tile(0, rows))
+        tiles[-1].idle1 = gaps
+
+    for lanes in (range(8), range(8, LANES)):
+        rows, gaps = product_rows(rng, lanes, [-(1 << 20)] * 8 + [1 << 20] * 2)
+        tiles.append(Tile(0, rows))
+        tiles[-1].idle1 = gaps
+    for tile in tiles:
+        tile.idle2 = [0] * len(tile.idle1)
+        tile.meet_gap()
+
+    layernorm = residual_tile(rng, case, image)
+    for tile in tiles + [layernorm]:
+        case.add_tile(tile, image)
+    return case
+
+
 def case_registers():
     rng = random.Random(9)
     case = Case("registers")
@@ -787,6 +1117,7 @@ CASE_MAKERS = {
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
     "registers": case_registers,
+    "low_bits": case_low_bits,
 }
 
 
