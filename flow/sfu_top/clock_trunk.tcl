@@ -113,6 +113,14 @@ foreach index [lsort -integer [array names members]] {
 global_connect
 detailed_placement
 
+# The tree builder clones a root whose sinks lie in far clusters and hangs each clone on the root's
+# input net, which the delay chain added after the tree never reaches. In the first build after the
+# stream register was added, clones drove the 32 stream registers under each partition about 200 ps
+# ahead of their group and took 4,667 hold buffers. The builder clones no fixed driver.
+foreach index [array names members] {
+  [$block findInst clktop_group$index] setPlacementStatus FIRM
+}
+
 # the tree builder takes the groups and the control clock only, and leaves the trunk as it is
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [concat $group_nets clk_cfg]]
 
