@@ -69,7 +69,7 @@ $(call reports,sfu_part)/3_place.png: $(call results,sfu_part)/3_place.odb
 
 part-report:
 	PLACE_REPORT_ODB=3_place.odb $(call run_script,sfu_part,flow/common/report_place.tcl)
-	$(call image,sfu_part,3_place.odb,lanes*\[0* lanes*\[1* hop*,500)
+	$(call image,sfu_part,3_place.odb,lanes*0*lane* lanes*1*lane* hop*,500)
 
 # clock tree, global route, detailed route, then fill, the final report and the GDS
 back_end_files = flow/common/clock_leaves.tcl constraints/$(1).sdc
@@ -83,16 +83,17 @@ part-grt: part-cts
 part-route: part-grt
 	$(call stage,sfu_part,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-part-final: part-route
-	$(call stage,sfu_part,final,final,route,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
+part-final: part-eco
+	$(call stage,sfu_part,final,final,eco,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
 
-# repair on the extracted routed database: the late clock leaves split, slew, hold, then the changed nets
-# routed again. Not part of the chain yet: the router, run again on the routed database, reports about
-# 897,000 violations in its first iteration however few nets it is given (runs/sfu_part_eco_1).
+# repair on the routed database, the last stage before fill: parasitics extracted in a session of their
+# own, the edits of ECO_EDITS if any, slew, setup and hold, then only the changed nets routed again
+# (runs/sfu_part_eco_1, runs/sfu_part_route_2)
+ECO_EDITS ?=
 part-eco: part-route
-	$(call stage,sfu_part,eco,route,route,5_route.odb,ECO_EDITS_TCL=$(CURDIR)/flow/sfu_part/eco_clock.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run, \
-	  flow/common/eco.tcl flow/sfu_part/eco_clock.tcl flow/common/clock_leaves.tcl)
+	$(call stage,sfu_part,eco,route,route,5_route.odb,RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run && $(call orfs,sfu_part) $(if $(ECO_EDITS),ECO_EDITS_TCL=$(CURDIR)/$(ECO_EDITS)) \
+	  RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run, eco/extract.tcl eco/round.tcl $(ECO_EDITS))
 
 # views of the partition with its clock tree, one corner a session, from which the top is built while
 # the partition is routed; sign-off times the top with the routed partition's views
@@ -218,8 +219,8 @@ ci-early: ci-abstract
 	$(SIGNOFF_CI) signoff/sfu_part.toml --early $(call results,sfu_part)/2_floorplan.odb --out $(BUILD)/signoff/early_sfu_part
 	$(SIGNOFF_CI) signoff/sfu_top.toml -D views=$(CI_VIEWS) --early $(call results,sfu_top)/1_2_yosys.v --out $(BUILD)/signoff/early_sfu_top
 
-ci: ci-model
-	$(MAKE) --no-print-directory -j 3 ci-function-part ci-function-top ci-early
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-model ci-function-part ci-function-top ci-early
 
 # targets that the sign-off tool does not measure, on the final databases of both levels
 .PHONY: check-targets flat-sta
@@ -267,3 +268,76 @@ SCAN_TOP_NETLIST ?= $(call results,sfu_top)/6_final.v
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --part $(SCAN_PART_NETLIST) --top $(SCAN_TOP_NETLIST) --work $(BUILD)/scan_flush
+
+# kit-update ECO on the frozen routed databases, each level in a work folder of its own: extraction and
+# repair at the update's capacitance with the banned masters replaced and barred, only the changed nets
+# routed again, then fill, GDS and the final netlist. The partition goes first, and the top is repaired
+# against the partition ECO's views.
+KIT_UPDATE := $(BUILD)/kit_update
+KIT_BANNED_NAMES = $(shell cat $(KIT_UPDATE)/banned.txt 2>/dev/null)
+
+kit_orfs = $(if $(KIT_BANNED_NAMES),,$(error $(KIT_UPDATE)/banned.txt is missing or empty)) \
+  $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1)_eco NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE) $(KIT_BANNED_NAMES)' \
+  LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+  KIT_BANNED=$(KIT_UPDATE)/banned.txt SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 $(2)
+
+kit_stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)_eco/objects/asap7/$(1)/base/vars.sh \
+  --stage $(3) --work $(BUILD)/$(1)_eco --stamp $(BUILD)/$(1)_eco/stamps/$(2) $(if $(4),--after $(BUILD)/$(1)_eco/stamps/$(4)) \
+  --output $(BUILD)/$(1)_eco/results/asap7/$(1)/base/$(5) --files $(7) \
+  --command "$(6)"
+
+# the round starts from copies of the frozen routed database before fill and its constraints: the
+# partition's closing repair round, the top's detailed route
+KIT_START_sfu_part := 5_4_eco_routed.odb
+KIT_START_sfu_top := 5_2_route.odb
+kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
+  cp $(call results,$(1))/$(KIT_START_$(1)) $(call results,$(1))/5_route.sdc $(BUILD)/$(1)_eco/results/asap7/$(1)/base/ && \
+  $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run) && \
+  $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl \
+  RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run)
+
+eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
+  KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
+
+KIT_PART_VIEWS := PART_VIEWS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base
+eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
+  $(KIT_UPDATE)/rcx_patterns.rules
+
+.PHONY: part-kit-eco top-kit-eco kit-eco check-eco
+
+part-kit-eco: kit-update part-final
+	@$(call kit_orfs,sfu_part,vars) >/dev/null
+	$(call kit_stage,sfu_part,round,route,,5_route.odb,$(call kit_start,sfu_part),$(eco_files) \
+	  $(call results,sfu_part)/$(KIT_START_sfu_part))
+	$(call kit_stage,sfu_part,final,final,round,6_final.gds,$(call kit_orfs,sfu_part,do-finish do-gds),flow/common/pre_final.tcl)
+	$(foreach corner,slow fast typical,$(call kit_stage,sfu_part,abstract_$(corner),final,final,sfu_part_$(corner).lib, \
+	  $(call kit_orfs,sfu_part,ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) run),flow/common/abstract.tcl constraints/sfu_part.sdc) &&) true
+
+top-kit-eco: part-kit-eco top-final
+	@$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) vars) >/dev/null
+	$(call kit_stage,sfu_top,round,route,,5_route.odb,$(call kit_start,sfu_top,$(KIT_PART_VIEWS)),$(eco_files) \
+	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,final,final,round,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
+	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
+
+kit-eco: part-kit-eco top-kit-eco
+
+# the ECO's own targets at both levels: instances changed, banned instances, SRAMs and outline
+check-eco:
+	$(call eco_check,sfu_part)
+	$(call eco_check,sfu_top)
+
+# the kit update, derived from the installed platform on every run, and the scaled extraction rules
+# checked on a routed database
+KIT_CHECK_ODB ?= $(call results,sfu_part)/6_final.odb
+
+.PHONY: kit-update kit-update-check
+
+kit-update:
+	$(PYTHON) eco/kit_update.py --out $(KIT_UPDATE)
+
+kit-update-check: kit-update
+	$(PYTHON) eco/kit_update.py --out $(KIT_UPDATE) --check $(KIT_CHECK_ODB)

@@ -1,26 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# the routed database before fill: fill and decap cells were placed over the routes, and the router
-# reads every such overlap as a violation when it is run again
-load_design 5_2_route.odb 5_route.sdc
+# the routed database before fill, 5_2_route.odb unless ECO_START names another in the results folder
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "5_2_route.odb"}]
+load_design $start 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# extracted parasitics at both corners, as sign-off times them
-proc extracted_timing {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-  }
-  puts "eco: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_check_types -max_slew -violators
+# Parasitics come from extract.tcl, run in a session of its own. extract_parasitics rewrites the
+# routed wires it reads: in run sfu_part_eco_1 the router, run after it in the same session, read the
+# untouched routes as about 897,000 violations, and its checker found 39,750 in one 20 x 20 um window
+# where the database as written by the route stage gave 25.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before.spef
 }
-
-define_process_corner -ext_model_index 0 X
-extracted_timing before
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
 
 # every net's pins and every instance's place and master, to find what the edits touch
 proc eco_snapshot {block} {
@@ -42,12 +38,16 @@ remove_fillers
 lassign [eco_snapshot $block] nets_before insts_before
 global_route -start_incremental
 
-# the block's own edits, then repair of what extraction shows
+# the block's own edits, then repair of what extraction shows; ECO_REPAIR=0 makes a null round, which
+# must route with no violation
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   uplevel #0 [list source $::env(ECO_EDITS_TCL)]
 }
-repair_design_helper
-repair_timing_helper -hold
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+}
 
 # only new and changed cells move
 set locked {}
@@ -74,6 +74,20 @@ dict for {name place} $insts_after {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
   }
 }
+# The router stops without a single guide, so a round with no edit routes a few two-pin signal nets again,
+# spread over the block, to show that it reads the routed database with no violation.
+if {[dict size $dirty] == 0} {
+  set candidates {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" &&
+        [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} { lappend candidates $net }
+  }
+  set step [expr {max(1, [llength $candidates] / 20)}]
+  for {set index 0} {$index < [llength $candidates]} {incr index $step} {
+    dict set dirty [[lindex $candidates $index] getName] 1
+  }
+  puts "eco: no edit, [dict size $dirty] two-pin nets routed again"
+}
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
@@ -83,7 +97,8 @@ foreach name [dict keys $dirty] {
   }
 }
 puts "eco: [dict size $dirty] nets changed, $destroyed routed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# the routed block is full in places, so the changed nets may overflow there; detailed routing settles them
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # the router takes every net that has guides, and would route the whole block again over its wires
 set kept 0
@@ -101,15 +116,40 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  {*}$arguments -verbose 1
+lappend arguments -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route {*}$arguments
+
+# diodes for rerouted long nets, each round routed again, as the route stage does
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+set handle [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco: $violations routing violations after detailed routing"
+if {$violations} { error "eco: detailed routing left $violations violations" }
+
+# the routed round before fill, the start of a later round
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# the slack that the final extraction should confirm
-extracted_timing after
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the slack that the final extraction should confirm, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_after.spef
+}
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
