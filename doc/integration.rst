@@ -20,14 +20,92 @@ Clocks and timing
 
 ``clk_core`` (937 ps) and ``clk_cfg`` (10 ns) are asynchronous. The stream budgets are 420 ps input delay and 375 ps output delay, and the control port has 5 ns each way. Budgets count from the mean clock arrival at the unit's port registers, so the chip's clock tree must balance those registers against the neighbouring memory slices. The unit's own tree is meant to keep its port registers within 30 ps of their mean.
 
-Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 331 ps at SS, 238 ps at TT and 186 ps at FF (``runs/sfu_part_route_1``). At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the 331 ps of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes, which moved the groups by 40 ps or more. In the second top layout at global route, the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS.
+Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 333 ps at SS, 239 ps at TT and 187 ps at FF, and the port registers lie within 37 ps of that mean (``runs/sfu_part_route_2``). The partition's SRAM clock pins are on leaf buffers of their own, so the tree's balance is unchanged by them.
+
+At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the arrival of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes. In the second top layout the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS. The top's arrivals at TT and FF have not been measured, and the top of the current RTL has not been routed.
+
+.. list-table:: Clock arrival
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Partition port registers, from the partition's ``clk_core`` pin
+     - 333 ps
+     - 239 ps
+     - 187 ps
+     - ``runs/sfu_part_route_2``
+   * - Partition ``clk_core`` pins, from the unit's ``clk_core`` pin
+     - 651 to 662 ps
+     - not measured
+     - not measured
+     - ``runs/sfu_top_route_2``
+   * - Unit port registers, from the unit's ``clk_core`` pin
+     - about 0.99 ns
+     - not measured
+     - not measured
+     - ``runs/sfu_top_route_2``
+
+Each partition's own port budgets, derived from the top floorplan, are in ``constraints/sfu_part.sdc``: 450 ps of input delay on the sequencer, parameter and reset inputs, 300 ps on the broadcast inputs, 470 ps on the stream and chain inputs, and 420 to 460 ps of output delay on the parameter, chain and stream outputs, all against the partition's port-register mean.
 
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``scan_en`` high. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes.
+Scan shift runs both clocks at 10 ns with ``scan_en`` high, and ``scan_en`` must be low in functional operation. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain, and no chain ends on a synchronizer's first stage. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes. In the first layouts each partition held 8,456 scan flip-flops on its four chains (2,114 on chain 0) and the top 2,630 (1,543 on chain 32 and 148 on chain 35), all shifted through by ``make scan-flush`` (``runs/scan_flush``). The stream and spine registers added since put about 1,700 more flip-flops on the top's ``clk_core`` chains; their lengths will be taken from the next top layout.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Use
+   * - ``scan_en``
+     - north, above the compute block
+     - shift enable for every chain
+   * - ``scan_in[4k+j]``, ``scan_out[4k+j]``
+     - north, above partition k
+     - chain j of partition k, ``clk_core``
+   * - ``scan_in[32..34]``, ``scan_out[32..34]``
+     - north, above the compute block
+     - the top's ``clk_core`` chains
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - north, above the compute block
+     - the top's ``clk_cfg`` chain
+
+Resets
+------
+
+Each reset pin is asynchronous and is released through a two-stage synchronizer of its own domain. After ``rst_core_n`` rises, the core acts on its inputs from the third ``clk_core`` edge, with the settings back at their reset values and gamma and beta kept in the SRAMs. After ``rst_cfg_n`` rises, the control port answers from the third ``clk_cfg`` edge. A reset of one domain leaves the other running, and an access to a core register during a core reset waits without acknowledge until the core leaves reset. The detail is in the interface description.
 
 Placement and power
 -------------------
 
-The die is 977.4 x 240.84 um with its long side south. The stream pins are on the south edge, each partition's 64 stream bits directly below it, and the clock, reset and stream controls below the compute block. The control port and its clock and reset are on the west edge, and the scan pins on the north edge. The 30 x 30 um keep-out for the thermal sensor and process monitor is centred at 62% of the width and 40% of the height and holds no cell and no metal on M1 to M7. The unit routes signals up to M7. Its supply straps run on M8 and M9, with the M9 straps as its supply pins, and its static IR drop budget is 2% at the top and 1% inside each partition.
+The die is 977.4 x 240.84 um with its long side south. The 30 x 30 um keep-out for the thermal sensor and process monitor is centred at 62% of the width and 40% of the height and holds no cell and no metal on M1 to M7. The unit routes signals up to M7.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - South
+     - ``in_data`` and ``out_data``, each partition's 32 input and 32 output bits directly below it; ``clk_core``, ``rst_core_n``, ``in_valid``, ``in_row_end``, ``out_valid`` and ``out_row_end`` below the compute block
+     - M5
+   * - North
+     - the scan pins, as in the table above
+     - M5
+   * - West
+     - ``clk_cfg``, ``rst_cfg_n`` and the control port (``cfg_*``), at the north end
+     - M4
+   * - East
+     - none
+     -
+
+The supply straps run on M8 and M9, and the M9 straps are the unit's ``VDD`` and ``VSS`` pins. Inside each partition the grid ends on M6, whose straps are the partition's supply pins and which the top joins with its M7 straps. The static IR drop budget of 3% per rail is shared as 2% at the top and 1% inside each partition. The measured drops are 0.80% (``VDD``) and 0.75% (``VSS``) in the partition (``runs/sfu_part_route_2``) and 1.74% and 1.78% at the top of the second layout with ideal supplies on the M9 straps (``runs/sfu_top_route_2``).
+
+Kit update
+----------
+
+The late kit update bans every xp33 cell and every buffer and inverter above x10, and raises wire capacitance by 10% on M1 to M3 and by 15% on M4 to M7. The frozen design was built with the banned masters barred and repaired against the raised layer estimates, so it has no banned instance. ``make kit-update`` derives the update from the installed platform, and the ECO scripts in ``eco/`` repair the routed databases at the raised capacitance with only the changed nets routed again (``runs/kit_update``, ``runs/sfu_part_kit_eco_1``). The ECO's own sign-off configurations are ``signoff/sfu_part_eco.toml`` and ``signoff/sfu_top_eco.toml``.

@@ -68,9 +68,9 @@ The second top run (guides for the sequencer and the control port) reached -96.1
 
 :doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.
 
-:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed.
+:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree.
 
-Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the RTL):
+Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the partition RTL):
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,12 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 91,119
      - 399,683
      - FAIL: size, rtl, slack (hold), clocks, electrical; OPEN when run again with the constant registers listed (every miss pending)
+   * - :doc:`sfu_part_route_2`
+     - +16.2
+     - -5.3 (FF, shift)
+     - 90,847
+     - 406,898
+     - FAIL on three pending rows under which nothing failed any more (removed); slack open on hold at FF
    * - :doc:`sfu_top_route_1`
      - -287.1
      - -3.0

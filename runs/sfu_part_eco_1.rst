@@ -1,7 +1,7 @@
 Partition repair on the routed database, first attempt
 =====================================================
 
-The partition's remaining misses in ``runs/sfu_part_route_1`` all sit on the broadcast input registers and two signal nets. ``make part-eco`` (``flow/common/eco.tcl`` with ``flow/sfu_part/eco_clock.tcl``) was written to mend them on the routed database: extract it, split each clock leaf that clocks a port register more than 25 ps after the port registers' mean, repair slew and hold, and route only the changed nets again. It ran three times on the routed partition of commit d910117 and never reached the end of detailed routing, so it is not yet part of ``make part-final``.
+The partition's remaining misses in ``runs/sfu_part_route_1`` all sit on the broadcast input registers and two signal nets. ``make part-eco`` (then ``flow/common/eco.tcl``, now ``eco/round.tcl``, with ``flow/sfu_part/eco_clock.tcl``) was written to mend them on the routed database: extract it, split each clock leaf that clocks a port register more than 25 ps after the port registers' mean, repair slew and hold, and route only the changed nets again. It ran three times on the routed partition of commit d910117 and never reached the end of detailed routing, so it is not yet part of ``make part-final``.
 
 What the repair did
 -------------------
@@ -48,9 +48,30 @@ In every attempt the router's first iteration jumped from no violation to about 
      - 210
      - 896,789
 
-The count does not depend on how many nets are routed or on the fill, so the router reads the routed database itself as full of violations, while the same database ended detailed routing with none and passed DRC in sign-off. The cause has not been found. The first iteration of the original route had 3,944 violations at the same point. Settings that differ from the route stage were compared (none found), and the pre-routing step's SRAM move and strap-via removal are stored in the database.
+The count does not depend on how many nets are routed or on the fill, so the router reads the routed database itself as full of violations, while the same database ended detailed routing with none and passed DRC in sign-off. The first iteration of the original route had 3,944 violations at the same point.
+
+Cause
+-----
+
+The stage extracted parasitics in its own session before it routed, to time the database as sign-off does, and ``extract_parasitics`` rewrites the routed wires that it reads. The router's own checker (``drt::check_drc``) on one 20 x 20 um window of the routed database (20 to 40 um by 100 to 120 um), read alone and read then extracted:
+
+.. code-block:: text
+
+   5_2_route.odb as written by the route stage        25 violations
+   the same database after extract_parasitics     39,750 violations
+
+Scaled to the die, the second figure is about 2.4 million, which matches the first iteration's 897,000 at 30% of the die. A null repair of the same database with no extraction (read, incremental global route with no edit, detailed route of every net from its guides, ``-droute_end_iter 3``) ended its first iteration with 168 violations, against 22,020 in the original route. It was stopped in its second iteration, at about 25 GB, since routing every net again is not what a repair does.
+
+The settings of the route stage that the database does not store were compared as well and agree: the routing layers (M2 to M6) are stored in the database, neither stage passes via-in-pin layers, and the router's preamble (layers, default vias, track patterns, region queries) is the same in both logs.
+
+Fix
+---
+
+``eco/round.tcl`` (formerly ``flow/common/eco.tcl``) now reads parasitics from ``eco/extract.tcl``, which extracts in a session of its own and writes a SPEF, and it extracts again only after the repaired database is written. ``make part-eco`` runs both.
+
+ECO_TEST_SECTION
 
 Left open
 ---------
 
-The four partition misses stay as they were in ``runs/sfu_part_route_1``. The next attempt is the same edits ahead of global routing (a partition hook before ``global_route``), which costs a full detailed route of about 1.5 hours and 27 GB, so it must not run beside the top's routing and sign-off on this machine.
+The leaf split that this repair was written for is now made where the leaf is built, in the clock-tree stage (``runs/sfu_part_route_2``), so ``make part-eco`` stays out of the chain. The stage serves the kit-update ECO.
