@@ -83,17 +83,17 @@ part-grt: part-cts
 part-route: part-grt
 	$(call stage,sfu_part,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-part-final: part-eco
-	$(call stage,sfu_part,final,final,eco,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
+part-final: part-route
+	$(call stage,sfu_part,final,final,route,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
 
-# repair on the routed database, the last stage before fill: parasitics extracted in a session of their
-# own, the edits of ECO_EDITS if any, slew, setup and hold, then only the changed nets routed again
-# (runs/sfu_part_eco_1, runs/sfu_part_route_2)
+# repair on the routed database: parasitics extracted in a session of their own, the edits of ECO_EDITS
+# if any, slew, setup and hold, then only the changed nets routed again. Not part of the chain yet: its
+# detailed routing stopped converging at 157 violations (runs/sfu_part_eco_1).
 ECO_EDITS ?=
 part-eco: part-route
-	$(call stage,sfu_part,eco,route,route,5_route.odb,RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
+	$(call stage,sfu_part,eco,route,route,5_4_eco.odb,RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run && $(call orfs,sfu_part) $(if $(ECO_EDITS),ECO_EDITS_TCL=$(CURDIR)/$(ECO_EDITS)) \
-	  RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run, eco/extract.tcl eco/round.tcl $(ECO_EDITS))
+	  ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run, eco/extract.tcl eco/round.tcl $(ECO_EDITS))
 
 # views of the partition with its clock tree, one corner a session, from which the top is built while
 # the partition is routed; sign-off times the top with the routed partition's views
@@ -287,9 +287,8 @@ kit_stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)_eco/objects/asap
   --output $(BUILD)/$(1)_eco/results/asap7/$(1)/base/$(5) --files $(7) \
   --command "$(6)"
 
-# the round starts from copies of the frozen routed database before fill and its constraints: the
-# partition's closing repair round, the top's detailed route
-KIT_START_sfu_part := 5_4_eco_routed.odb
+# the round starts from copies of the frozen routed database before fill and its constraints
+KIT_START_sfu_part := 5_2_route.odb
 KIT_START_sfu_top := 5_2_route.odb
 kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
   cp $(call results,$(1))/$(KIT_START_$(1)) $(call results,$(1))/5_route.sdc $(BUILD)/$(1)_eco/results/asap7/$(1)/base/ && \

@@ -140,7 +140,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "5_route.odb"}]
 
 # the slack that the final extraction should confirm, after the database is written
 define_process_corner -ext_model_index 0 X

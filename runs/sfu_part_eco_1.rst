@@ -67,11 +67,34 @@ The settings of the route stage that the database does not store were compared a
 Fix
 ---
 
-``eco/round.tcl`` (formerly ``flow/common/eco.tcl``) now reads parasitics from ``eco/extract.tcl``, which extracts in a session of its own and writes a SPEF, and it extracts again only after the repaired database is written. ``make part-eco`` runs both.
+``eco/round.tcl`` (formerly ``flow/common/eco.tcl``) now reads parasitics from ``eco/extract.tcl``, which extracts in a session of its own and writes a SPEF, and it extracts again only after the repaired database is written. ``make part-eco`` runs both. Two further faults of the round were found on the second layout. With no edit it stopped with DRT-0626 (no guide at all), so a round without an edit now routes 21 two-pin nets, spread over the block, again. The incremental global route stopped with GRT-0116 on the congestion that the routed block already has, so it now allows congestion, as the flow's own repair after global routing does.
 
-ECO_TEST_SECTION
+Second layout
+-------------
+
+Both rounds ran on the routed partition of ``runs/sfu_part_route_2``.
+
+A null round (``ECO_REPAIR=0``, 21 nets routed again, in a build folder of its own with four threads) read the database without the rewritten wires: its first iteration stood at 89 violations at half of the die, against 22,726 in the route stage's first iteration. It was stopped there to free the machine for the round below, so it was not seen to end with no violation.
+
+The closing repair (``make part-eco``, eight threads) found no setup or slew to mend and repaired the 258 hold endpoints under its 10 ps margin, which placed 223 new and moved cells and changed 446 nets. The resizer had already taken the wires off those nets, and guides were cleared on the 90,264 others:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max 16.19
+   worst slack min 0.09
+   [INFO RSZ-0046] Found 258 endpoints with hold violations.
+   final |       0 |       3 |            0 |    +0.2% |  10.001 |   0.000 | gb_word[50]$_DFF_P_/SI
+   eco: 446 nets changed, 0 routed nets to route again
+   eco: guides cleared on 90264 nets that keep their wires
+   [INFO DRT-0199]   Number of violations = 666.     (first iteration)
+   [INFO DRT-0199]   Number of violations = 177.
+   [INFO DRT-0199]   Number of violations = 163.
+   [INFO DRT-0199]   Number of violations = 157.     (third to sixth iterations)
+
+The router's first iteration covered the whole die, as a full route does, in 27 GB and about 25 minutes on eight threads, and each later one took 2 to 15 minutes. From the third iteration on the count stayed at 157. The router cannot move a net that has no guide, so violations between the new cells or their nets and the wires of untouched nets stay where they are. The next round reads the router's violation report after a few iterations, destroys the wires of the untouched nets that it names, gives them guides with an incremental global route and routes again. That has not been run.
 
 Left open
 ---------
 
-The leaf split that this repair was written for is now made where the leaf is built, in the clock-tree stage (``runs/sfu_part_route_2``), so ``make part-eco`` stays out of the chain. The stage serves the kit-update ECO.
+The leaf split that this repair was written for is now made where the leaf is built, in the clock-tree stage (``runs/sfu_part_route_2``). ``make part-eco`` stays out of the chain until its detailed routing ends with no violation, and the kit-update ECO, which uses the same round, waits on it too.

@@ -92,7 +92,7 @@ Every check passed but slack. The three rows of the pending list for the port sk
      - pass
      - pass (DRC on 51 of 253 windows, LVS by tracing metal to pins)
 
-The hold misses left are on input-port paths at FF, the ``seq_beat`` inputs in ``func`` and ``scan_in[0]`` in ``shift``, by 1.9 and 5.3 ps. The flow repaired hold with a 10 ps margin after the tree and after global routing, and routing took more than that margin on these paths. They are what the repair on the routed database is for.
+The hold misses left are on input-port paths at FF, the ``seq_beat`` inputs in ``func`` and ``scan_in[0]`` in ``shift``, by 1.9 and 5.3 ps. The flow repaired hold with a 10 ps margin after the tree and after global routing, and routing took more than that margin on these paths. They are what the repair on the routed database is for, which mended them in timing but whose detailed routing did not converge (``runs/sfu_part_eco_1``).
 
 Timing at the kit update's capacitance
 --------------------------------------

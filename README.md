@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The design is not signed off. Both levels are at full size. The partition's second layout (`runs/sfu_part_route_2`) passes every check of its whole `signoff` run in both modes (`func` and `shift`) but hold, which it misses by 1.9 ps (`func`) and 5.3 ps (`shift`) at FF on input-port paths. The repair on the routed database that closes such misses is now a stage of the chain (`make part-eco`) and routes only the changed nets (`runs/sfu_part_eco_1`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed: its clock-tree stage was built twice and stopped on hold and setup misses whose causes need a change of the top's clock groups and of its synthesis (`runs/sfu_top_cts_3`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
+The design is not signed off. Both levels are at full size. The partition's second layout (`runs/sfu_part_route_2`) passes every check of its whole `signoff` run in both modes (`func` and `shift`) but hold, which it misses by 1.9 ps (`func`) and 5.3 ps (`shift`) at FF on input-port paths. The repair on the routed database (`make part-eco`) now reads the routed database cleanly and mends those paths in timing, but its detailed routing stopped converging at 157 violations between the new hold buffers and wires of untouched nets, so it is not yet part of the chain (`runs/sfu_part_eco_1`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed: its clock-tree stage was built twice and stopped on hold and setup misses whose causes need a change of the top's clock groups and of its synthesis (`runs/sfu_top_cts_3`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -17,10 +17,10 @@ Closed so far:
 - The project's own checks: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's change counter, each seen to fail on a bad input.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Partition: the hold misses above, for the repair on the routed database (`runs/sfu_part_route_2`).
+- Partition: the hold misses above. The repair round must route again the untouched nets that its router names in violations (`runs/sfu_part_eco_1`).
 - Top: with the stream register, 32 registers under each partition share a clock group with registers 230 um away in the north strip. The tree builder cloned the group roots ahead of their delay chains (4,667 hold buffers), and with the roots fixed the trees spanned both strips with leaf wires of up to 300 ps (hold -174 ps left). Flat synthesis lets ABC rebuild the evaluator's adder as a ripple carry (-68.8 ps after repair). The next build gives the stream registers clock groups of their own in the south strip and gives ABC a delay target (`runs/sfu_top_cts_3`).
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
-- The kit-update ECO ran on the partition's second layout as a trial (`runs/sfu_part_kit_eco_1`). The ECO of record, its sign-off at both levels, the hand-off views of the ECO and release 1.0 wait for a signed-off top.
+- The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views (`make handoff` is not written yet) and release 1.0 wait for routing rounds that converge and a signed-off top.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
@@ -56,7 +56,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), then the project's own checks below. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
-| `make part-eco` | The partition's repair on its routed database, the last stage before fill: extraction in a session of its own, slew, setup and hold repair, and only the changed nets routed again (`eco/round.tcl`). `make part-final` runs it. |
+| `make part-eco` | The partition's repair on its routed database: extraction in a session of its own, slew, setup and hold repair, and only the changed nets routed again (`eco/round.tcl`), written to `5_4_eco.odb`. Not part of the chain, since its detailed routing does not yet end with no violation (`runs/sfu_part_eco_1`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
 | `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own, and its own targets: instances changed, banned instances, SRAM placement and outline. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
