@@ -340,3 +340,30 @@ kit-update:
 
 kit-update-check: kit-update
 	$(PYTHON) eco/kit_update.py --out $(KIT_UPDATE) --check $(KIT_CHECK_ODB)
+
+# hand-off views of each level under build/handoff: GDS, final netlist, LEF abstract, Liberty at SS, TT and
+# FF (each written in a session of its own from the constraints without set_driving_cell), the SDC of each
+# mode, and the final SPEF under each corner's name, since one set of extraction rules serves every corner
+HANDOFF := $(BUILD)/handoff
+
+handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(2)/6_final.gds $(2)/6_final.v $(2)/$(1).lef $(HANDOFF)/$(1)/ && \
+  for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done && \
+  for corner in SS TT FF; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done && \
+  cp constraints/$(1).sdc $(HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+
+.PHONY: handoff handoff-part handoff-top top-abstract
+
+handoff: handoff-part handoff-top
+
+handoff-part: part-abstract
+	$(call handoff_copy,sfu_part,$(call results,sfu_part))
+
+# the top's views, one corner a session, as for the partition
+top-abstract: top-final
+	$(foreach corner,slow fast typical,$(call stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \
+	  ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) run,flow/common/abstract.tcl constraints/sfu_top.sdc) &&) true
+
+handoff-top: top-abstract
+	$(call handoff_copy,sfu_top,$(call results,sfu_top))

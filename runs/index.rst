@@ -92,7 +92,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - -5.3 (FF, shift)
      - 90,847
      - 406,898
-     - FAIL on three pending rows under which nothing failed any more (removed); slack open on hold at FF
+     - FAIL on three pending rows under which nothing failed any more; with them removed, slack OPEN (hold at FF) and clocks and electrical PASS
    * - :doc:`sfu_top_route_1`
      - -287.1
      - -3.0

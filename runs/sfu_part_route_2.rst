@@ -41,7 +41,14 @@ Sign-off
                       fail pending/slew/*: nothing fails under the pending row sfu_part:clocks:slew/*: remove the row
    SIGNOFF FAIL sfu_part (not signed off): 26 passed; failed: clocks, electrical; open: slack
 
-Every check passed but slack. The three rows of the pending list for the port skew, the clock slew and the signal slew failed only because nothing fails under them any more, and they were removed.
+Every check passed but slack. The three rows of the pending list for the port skew, the clock slew and the signal slew failed only because nothing fails under them any more, and they were removed. The three checks were then run again with the shortened list (``signoff run -j 4 signoff/sfu_part.toml --only slack,clocks,electrical``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 371 s
+   OPEN  slack        34 of 36 items passed, 371 s
+   PASS  clocks       10 of 10 items passed, 885 s
+   SIGNOFF PARTIAL sfu_part (not signed off): 2 passed; open: slack
 
 .. list-table::
    :header-rows: 1

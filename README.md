@@ -21,6 +21,7 @@ Open, with the figures in `signoff/pending` and `runs/`:
 - Top: with the stream register, 32 registers under each partition share a clock group with registers 230 um away in the north strip. The tree builder cloned the group roots ahead of their delay chains (4,667 hold buffers), and with the roots fixed the trees spanned both strips with leaf wires of up to 300 ps (hold -174 ps left). Flat synthesis lets ABC rebuild the evaluator's adder as a ripple carry (-68.8 ps after repair). The next build gives the stream registers clock groups of their own in the south strip and gives ABC a delay target (`runs/sfu_top_cts_3`).
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
 - The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views (`make handoff` is not written yet) and release 1.0 wait for routing rounds that converge and a signed-off top.
+- Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
@@ -59,6 +60,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make part-eco` | The partition's repair on its routed database: extraction in a session of its own, slew, setup and hold repair, and only the changed nets routed again (`eco/round.tcl`), written to `5_4_eco.odb`. Not part of the chain, since its detailed routing does not yet end with no violation (`runs/sfu_part_eco_1`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
 | `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own, and its own targets: instances changed, banned instances, SRAM placement and outline. |
+| `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
 | `make check-targets` | SLVT share, utilization, channels, keep-out, pin sides, outline, placed-cell total and banned masters, on both final databases. |
@@ -70,6 +72,18 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 `build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. The partition took 2 h 48 min from an empty build folder to its hand-off views on 8 threads (1 h 44 min of it detailed routing, in 26.5 GB), and its whole sign-off run 30 minutes at `-j 8`. The top took about 1 hour 50 minutes to GDS on the previous RTL, and its whole run with `drc` about 3 hours at `-j 6`. A full `make signoff` has not been timed in one piece, since the top of the current RTL does not yet reach GDS.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
+
+## Hand-off views
+
+`make handoff` writes, for each level, the GDS, the final netlist, the LEF abstract, Liberty at SS, TT and FF (each written in a session of its own from the constraints without `set_driving_cell`), the final SPEF under each corner's name, since one set of extraction rules serves every corner, and the SDC of both modes. They are built, not committed.
+
+| Level | Views | From |
+|---|---|---|
+| `sfu_part` | all of the above | the second layout, `runs/sfu_part_route_2` (hold open at FF by 1.9 and 5.3 ps) |
+| `sfu_top` | none yet | the top of the current RTL has not been routed (`runs/sfu_top_cts_3`) |
+| ECO of either level | none yet | the kit-update ECO has not been routed (`runs/sfu_part_kit_eco_1`) |
+
+The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
 ## Layout of the repository
 
