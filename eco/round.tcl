@@ -109,6 +109,9 @@ foreach net [$block getNets] {
 }
 puts "eco: guides cleared on $kept nets that keep their wires"
 
+# the placed and globally routed round, for a look at the router's start
+orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_pre_drt.odb
+
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
