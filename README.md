@@ -14,13 +14,13 @@ Closed so far:
 - The partition: setup +16.2 ps at SS with 5% OCV, port registers within 36.8 ps of their mean (limit 46.9), clock slew 45.7 ps (limit 60), no slew or capacitance miss, IR drop 0.80%, and DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants pass in its whole run (`runs/sfu_part_route_2`).
 - The RTL comparison of the top's synthesized netlist passes (5,474 of 5,474 registers proved) with the top synthesized flat and its small arrays as flip-flops (`runs/sfu_top_cts_3`).
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`).
-- The project's own checks: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's change counter, each seen to fail on a bad input.
+- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). Flat timing of the first layouts fails, and none of these has run on a layout of the current top RTL.
 
 Open, with the figures in `signoff/pending` and `runs/`:
 - Partition: the hold misses above. The repair round must route again the untouched nets that its router names in violations (`runs/sfu_part_eco_1`).
 - Top: with the stream register, 32 registers under each partition share a clock group with registers 230 um away in the north strip. The tree builder cloned the group roots ahead of their delay chains (4,667 hold buffers), and with the roots fixed the trees spanned both strips with leaf wires of up to 300 ps (hold -174 ps left). Flat synthesis lets ABC rebuild the evaluator's adder as a ripple carry (-68.8 ps after repair). The next build gives the stream registers clock groups of their own in the south strip and gives ABC a delay target (`runs/sfu_top_cts_3`).
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
-- The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views (`make handoff` is not written yet) and release 1.0 wait for routing rounds that converge and a signed-off top.
+- The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views of the ECO and of the top, and release 1.0 wait for routing rounds that converge and a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
