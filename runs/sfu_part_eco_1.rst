@@ -91,8 +91,9 @@ The closing repair (``make part-eco``, eight threads) found no setup or slew to 
    [INFO DRT-0199]   Number of violations = 177.
    [INFO DRT-0199]   Number of violations = 163.
    [INFO DRT-0199]   Number of violations = 157.     (third to sixth iterations)
+   [INFO DRT-0199]   Number of violations = 156.     (seventh to fourteenth iterations)
 
-The router's first iteration covered the whole die, as a full route does, in 27 GB and about 25 minutes on eight threads, and each later one took 2 to 15 minutes. From the third iteration on the count stayed at 157. The router cannot move a net that has no guide, so violations between the new cells or their nets and the wires of untouched nets stay where they are. The next round reads the router's violation report after a few iterations, destroys the wires of the untouched nets that it names, gives them guides with an incremental global route and routes again. That has not been run.
+The router's first iteration covered the whole die, as a full route does, in 27 GB and about 25 minutes on eight threads, and each later one took 2 to 15 minutes. From the third iteration on the count stayed at 157 and 156, and the run was stopped in its fifteenth iteration, after 1 h 25 min. The router cannot move a net that has no guide, so violations between the new cells or their nets and the wires of untouched nets stay where they are. The next round reads the router's violation report after a few iterations, destroys the wires of the untouched nets that it names, gives them guides with an incremental global route and routes again. That has not been run.
 
 Left open
 ---------
