@@ -40,7 +40,7 @@ Figures come from the runs named. The partition's second layout (`runs/sfu_part_
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make check-targets` |
 | Outline | about 4:1, long side south | 977.4 x 240.84 um, 4.06:1 | `make check-targets` |
-| Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.8% routed | `runs/sfu_part_route_2` |
+| Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.9% routed in the first layout | `runs/sfu_part_route_1` |
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
 | Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 756,625 = 27,673 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, second top layout |
