@@ -93,7 +93,16 @@ The closing repair (``make part-eco``, eight threads) found no setup or slew to 
    [INFO DRT-0199]   Number of violations = 157.     (third to sixth iterations)
    [INFO DRT-0199]   Number of violations = 156.     (seventh to fourteenth iterations)
 
-The router's first iteration covered the whole die, as a full route does, in 27 GB and about 25 minutes on eight threads, and each later one took 2 to 15 minutes. From the third iteration on the count stayed at 157 and 156, and the run was stopped in its fifteenth iteration, after 1 h 25 min. The router cannot move a net that has no guide, so violations between the new cells or their nets and the wires of untouched nets stay where they are. The next round reads the router's violation report after a few iterations, destroys the wires of the untouched nets that it names, gives them guides with an incremental global route and routes again. That has not been run.
+The router's first iteration covered the whole die, as a full route does, in 27 GB and about 25 minutes on eight threads, and each later one took 2 to 15 minutes. From the third iteration on the count stayed at 157 and 156, and the run was stopped in its fifteenth iteration, after 1 h 25 min. The same round was run again in a build folder of its own with ``DETAILED_ROUTE_END_ITERATION=2``, so that the router wrote its violation report, which the round then read as a failure (163 violations, and nets left unrouted). By rule, layer and source:
+
+.. code-block:: text
+
+   violations 163
+   types  Metal Spacing 154, Short 5, Lef58EolKeepOut 3, Lef58SpacingEndOfLine 1
+   layers M2 97, M1 62, M3 4
+   srcs   net:VDD 75, net:VSS 61, net:clknet_0_hop\/entries\[2\].entry_clk 11, net:clknet_0_combine.clk 10, ...
+
+Nearly all are spacing on M1 and M2 against the supply rails and against the root nets of the clock trees (``clknet_0_*``), which carry the tree's double-spacing rule. The router cannot move a net that has no guide, and the rails are fixed, so the new cells' nets have to find room among wires that stay where they are. The next round reads the router's report after a few iterations, destroys the wires of the signal and clock nets that it names, gives them guides with an incremental global route and routes again, and keeps new cells a site away from the clock roots' wires. That has not been run.
 
 Left open
 ---------
