@@ -95,6 +95,19 @@ The builder clones no fixed driver, so the group roots are now fixed while the t
      - -174.1
      - 90
 
+Synthesis with ABC's area script
+--------------------------------
+
+ABC's area script (``ABC_AREA = 1``) maps with ``map``, which aims at the least delay, where the speed script's ``&nf`` recovers area up to the longest path. The top was synthesized once more with it, on the RTL of this build, in a work folder of its own, and both netlists were timed in ``sta`` at SS with the top's SDC, an ideal clock and no wires:
+
+.. code-block:: text
+
+   speed script (this build)   adder sum[1]  arrival 891.3 ps   22,849 cells
+   area script                 adder sum[1]  arrival 805.6 ps   24,060 cells
+                               worst D path  stats_word[30..34]/D  818.4 ps, slack +73.1 ps
+
+The top's configuration now sets ``ABC_AREA = 1``. No layout of that synthesis has been built.
+
 Next
 ----
 

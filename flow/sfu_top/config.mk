@@ -24,6 +24,11 @@ export SYNTH_BLACKBOXES = sfu_part
 # unpaired.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_HIERARCHICAL = 0
+# ABC's speed script maps without a delay target, so flat it relaxed every path towards the top's longest
+# and built the evaluator's float adder as a chain of 12 MAJx2 cells (891 ps at SS, ideal clock, no
+# wires; runs/sfu_top_cts_3). The area script maps for delay: the same path took 806 ps and the worst
+# register path had +73 ps, for 5% more cells (sta on the synthesized netlist, runs/sfu_top_cts_3).
+export ABC_AREA = 1
 export ADDITIONAL_LEFS = $(PART_VIEWS)/sfu_part.lef
 # the SRAM views only let the front end accept the partition's own files, which it reads too
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
