@@ -83,17 +83,33 @@ part-grt: part-cts
 part-route: part-grt
 	$(call stage,sfu_part,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-part-final: part-route
-	$(call stage,sfu_part,final,final,route,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
+# the final stage reads the hold repair's routed and filled database, which part-eco writes over the
+# route stage's 5_route.odb
+part-final: part-eco
+	$(call stage,sfu_part,final,final,eco,6_final.gds,do-finish do-gds,flow/common/pre_final.tcl)
 
-# repair on the routed database: parasitics extracted in a session of their own, the edits of ECO_EDITS
-# if any, slew, setup and hold, then only the changed nets routed again. Not part of the chain yet: its
-# detailed routing stopped converging at 157 violations (runs/sfu_part_eco_1).
+# hold repair on the routed database: parasitics extracted in a session of their own, hold endpoints timed
+# as sign-off times them (one mode and corner a session), delay buffers in front of those under the margin
+# of eco/hold_fix.tcl, and only the changed nets routed again, every other net keeping its wires and
+# guides. ECO_EDITS names further edits for a trial.
 ECO_EDITS ?=
+ECO_HOLD_SESSIONS := func:fast func:typical func:slow shift:fast shift:typical shift:slow
+eco_objects = $(BUILD)/$(1)/objects/asap7/$(1)/base
+# $(1) the flow command, $(2) the block's objects folder
+eco_hold_ends = $(foreach s,$(ECO_HOLD_SESSIONS),$(1) ECO_MODE=$(word 1,$(subst :, ,$(s))) \
+  ECO_CORNER=$(word 2,$(subst :, ,$(s))) ECO_MARGIN=5 ECO_SPEF=$(2)/eco_before.spef \
+  ECO_SDC_DIR=$(CURDIR)/constraints RUN_SCRIPT=$(CURDIR)/eco/hold_ends.tcl \
+  RUN_LOG_NAME_STEM=5_4_hold_ends_$(subst :,_,$(s)) run &&)
+eco_hold_tables = $(foreach s,$(ECO_HOLD_SESSIONS),$(1)/hold_ends_$(subst :,_,$(s)).tsv)
 part-eco: part-route
 	$(call stage,sfu_part,eco,route,route,5_4_eco.odb,RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract run && $(call orfs,sfu_part) $(if $(ECO_EDITS),ECO_EDITS_TCL=$(CURDIR)/$(ECO_EDITS)) \
-	  ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run, eco/extract.tcl eco/round.tcl $(ECO_EDITS))
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run && $(call eco_hold_ends,$(call orfs,sfu_part),$(call eco_objects,sfu_part)) \
+	  $(call orfs,sfu_part) ECO_REPAIR=0 \
+	  'ECO_EDITS_TCL=$(CURDIR)/eco/hold_fix.tcl $(if $(ECO_EDITS),$(CURDIR)/$(ECO_EDITS))' \
+	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_part))' \
+	  ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  cp $(call results,sfu_part)/5_4_eco.odb $(call results,sfu_part)/5_route.odb, \
+	  eco/extract.tcl eco/hold_ends.tcl eco/hold_fix.tcl eco/round.tcl $(ECO_EDITS))
 
 # views of the partition with its clock tree, one corner a session, from which the top is built while
 # the partition is routed; sign-off times the top with the routed partition's views
@@ -287,20 +303,30 @@ kit_stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)_eco/objects/asap
   --output $(BUILD)/$(1)_eco/results/asap7/$(1)/base/$(5) --files $(7) \
   --command "$(6)"
 
-# the round starts from copies of the frozen routed database before fill and its constraints
-KIT_START_sfu_part := 5_2_route.odb
+# The round starts from copies of the frozen routed database before fill and its constraints: at the
+# partition the hold repair's routed database, at the top the route stage's. The partition's round
+# replaces the banned masters, repairs slew and setup at the update's capacitance, and mends hold as
+# sign-off times it (eco/hold_fix.tcl); the top's round repairs slew, setup and hold in its own session.
+KIT_START_sfu_part := 5_4_eco_routed.odb
 KIT_START_sfu_top := 5_2_route.odb
+kit_objects = $(BUILD)/$(1)_eco/objects/asap7/$(1)/base
+KIT_ROUND_sfu_part = ECO_REPAIR=0 'ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl $(CURDIR)/eco/repair_setup.tcl \
+  $(CURDIR)/eco/hold_fix.tcl' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_part))'
+KIT_ROUND_sfu_top = ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl
+KIT_HOLD_sfu_part = $(call eco_hold_ends,$(call kit_orfs,sfu_part,ECO_START=$(KIT_START_sfu_part)),$(call kit_objects,sfu_part))
+KIT_HOLD_sfu_top =
 kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
   cp $(call results,$(1))/$(KIT_START_$(1)) $(call results,$(1))/5_route.sdc $(BUILD)/$(1)_eco/results/asap7/$(1)/base/ && \
   $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run) && \
-  $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl \
+  $(KIT_HOLD_$(1)) $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) $(KIT_ROUND_$(1)) \
   RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run)
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
 
 KIT_PART_VIEWS := PART_VIEWS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base
-eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
+eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl eco/repair_setup.tcl eco/hold_ends.tcl eco/hold_fix.tcl \
+  $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
   $(KIT_UPDATE)/rcx_patterns.rules
 
 .PHONY: part-kit-eco top-kit-eco kit-eco check-eco

@@ -38,10 +38,10 @@ remove_fillers
 lassign [eco_snapshot $block] nets_before insts_before
 global_route -start_incremental
 
-# the block's own edits, then repair of what extraction shows; ECO_REPAIR=0 makes a null round, which
+# the block's own edits (a list of scripts), then repair of what extraction shows; ECO_REPAIR=0 makes a null round, which
 # must route with no violation
-if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
-  uplevel #0 [list source $::env(ECO_EDITS_TCL)]
+if {[info exists ::env(ECO_EDITS_TCL)]} {
+  foreach edits $::env(ECO_EDITS_TCL) { uplevel #0 [list source $edits] }
 }
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   repair_design_helper
@@ -74,6 +74,46 @@ dict for {name place} $insts_after {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
   }
 }
+# ECO_NEIGHBOR_UM: the signal nets of the cells within that distance of a new or moved cell are routed
+# again too, so that the router can move the wires that crowd the new pins; without it the router has to
+# fit the new nets among wires that keep their place (runs/sfu_part_eco_1)
+if {[info exists ::env(ECO_NEIGHBOR_UM)] && $::env(ECO_NEIGHBOR_UM) > 0} {
+  set reach [expr {round($::env(ECO_NEIGHBOR_UM) * [$block getDbUnitsPerMicron])}]
+  set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+  set areas [dict create]
+  set touched 0
+  dict for {name place} $insts_after {
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $place} { continue }
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+      for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+        dict lappend areas $bx,$by $area
+      }
+    }
+    incr touched
+  }
+  set neighbours 0
+  set before [dict size $dirty]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]
+    if {![dict exists $areas $key]} { continue }
+    set near 0
+    foreach area [dict get $areas $key] {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} { set near 1; break }
+    }
+    if {!$near} { continue }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+      dict set dirty [$net getName] 1
+    }
+  }
+  puts "eco: $neighbours cells within $::env(ECO_NEIGHBOR_UM) um of $touched new or moved cells add [expr {[dict size $dirty] - $before}] signal nets"
+}
 # The router stops without a single guide, so a round with no edit routes a few two-pin signal nets again,
 # spread over the block, to show that it reads the routed database with no violation.
 if {[dict size $dirty] == 0} {
@@ -100,14 +140,19 @@ puts "eco: [dict size $dirty] nets changed, $destroyed routed nets to route agai
 # the routed block is full in places, so the changed nets may overflow there; detailed routing settles them
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# the router takes every net that has guides, and would route the whole block again over its wires
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} { continue }
-  $net clearGuides
-  incr kept
+# Every other net keeps its wires and the guides of the route stage, which the database stores. With the
+# guides cleared (runs/sfu_part_eco_1) the router could not move the wires around the new pins, and its
+# count stood at 156, most of them spacing between clock nets it had touched and the rails; with the
+# guides kept it may rip up and route again any net in a window with a violation, as the route stage does.
+if {[info exists ::env(ECO_CLEAR_GUIDES)] && $::env(ECO_CLEAR_GUIDES)} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $dirty [$net getName]]} { continue }
+    $net clearGuides
+    incr kept
+  }
+  puts "eco: guides cleared on $kept nets that keep their wires"
 }
-puts "eco: guides cleared on $kept nets that keep their wires"
 
 # the placed and globally routed round, for a look at the router's start
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_pre_drt.odb
