@@ -187,6 +187,14 @@ top-report:
 	PLACE_REPORT_ODB=3_place.odb $(call run_script,sfu_top,flow/common/report_place.tcl)
 	$(call image,sfu_top,3_place.odb,seq[./]* stats_eval[./]* bcast[./]* cfg_port[./]*,1600)
 
+# layout pictures of a later database for the run records: make image-part IMAGE=6_final.odb
+IMAGE ?= 6_final.odb
+.PHONY: image-part image-top
+image-part:
+	$(call image,sfu_part,$(IMAGE),lanes*0*lane* lanes*1*lane* hop*,500)
+image-top:
+	$(call image,sfu_top,$(IMAGE),seq[./]* stats_eval[./]* bcast[./]* cfg_port[./]*,1600)
+
 # continuous integration: the partition through global placement, then its checks
 # the placement and supply checks run with the functional constraints only
 ci-flow: part-gpl

@@ -11,21 +11,23 @@ set trunk_cell BUFx10_ASAP7_75t_L
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# {group {pin arrival, register mean}} at the slow corner, in ps; a register belongs to the group of the
-# partition pin nearest in x, as clock_trunk.tcl assigned it
+# {group {pin arrival, register mean}} at the slow corner, in ps; a register belongs to the group whose
+# root's tree reaches it (groups 8 and up are the south strip's, on the partition of their number less 8)
 proc group_arrivals {} {
   global block
   estimate_parasitics -placement
   set groups [lsort -integer [array names ::group_partitions]]
-  for {set index 0} {$index < [llength $::partition_pin_x]} {incr index} { set total($index) 0.0; set count($index) 0 }
+  foreach index $groups {
+    foreach net [clock_leaf_nets $block clktop_group${index}_out] { set owner([$net getName]) $index }
+    set total($index) 0.0
+    set count($index) 0
+  }
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
-    set nearest 0
-    for {set index 1} {$index < [llength $::partition_pin_x]} {incr index} {
-      if {abs([lindex $::partition_pin_x $index] - $x) < abs([lindex $::partition_pin_x $nearest] - $x)} { set nearest $index }
-    }
-    set total($nearest) [expr {$total($nearest) + [dict get $corners slow] * 1e12}]
-    incr count($nearest)
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![info exists owner([$net getName])]} { continue }
+    set index $owner([$net getName])
+    set total($index) [expr {$total($index) + [dict get $corners slow] * 1e12}]
+    incr count($index)
   }
   set found {}
   foreach index $groups {

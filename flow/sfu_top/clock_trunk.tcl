@@ -57,18 +57,18 @@ proc trunk_node {name items} {
   return [list $x [list node $name $west $east]]
 }
 
-proc trunk_build {tree x_parent net} {
-  global trunk_cell trunk_y
+proc trunk_build {tree x_parent net y} {
+  global trunk_cell
   lassign $tree x body
   if {[lindex $body 0] eq "pin"} {
     [lindex $body 1] connect $net
     return
   }
   lassign $body kind name west east
-  set net [trunk_run $name $x_parent $trunk_y $x $trunk_y $net]
-  set net [trunk_buffer $trunk_cell $name $x $trunk_y $net]
-  trunk_build $west $x $net
-  trunk_build $east $x $net
+  set net [trunk_run $name $x_parent $y $x $y $net]
+  set net [trunk_buffer $trunk_cell $name $x $y $net]
+  trunk_build $west $x $net $y
+  trunk_build $east $x $net $y
 }
 
 # feed from the clock pin, up beside the keep-out to the strip above the partitions
@@ -80,35 +80,64 @@ set keepout [[lindex [$block getBlockages] 0] getBBox]
 set feed_x [expr {[$keepout xMax] / double($dbu) + 4.0}]
 set net [trunk_buffer $trunk_cell clktrunk_root $pin_x 2.0 $root_net]
 set net [trunk_run clktrunk_feed_a $pin_x 2.0 $feed_x 2.0 $net]
+set south_feed $net
 set net [trunk_run clktrunk_feed_b $feed_x 2.0 $feed_x $trunk_y $net]
 set net [trunk_run clktrunk_feed_c $feed_x $trunk_y $root_x $trunk_y $net]
-trunk_build $tree $root_x $net
+trunk_build $tree $root_x $net $trunk_y
 
-# the top's registers on the clock port go to a group for each partition, the one nearest in x; each group
-# hangs from the trunk buffer that drives its partition, so that its registers and the partition's share
-# the trunk, and the tree builder makes a local tree for each group
+# The top's registers on the clock port go to a group for each partition, the one nearest in x. In the
+# strip above the partitions each group hangs from the trunk buffer that drives its partition, so that its
+# registers and the partition's share the trunk, and the tree builder makes a local tree for each group.
+# The stream registers stand in the strip below the partitions, 230 um away: one tree for both strips had
+# leaf wires of 300 ps and left hold at -174 ps (runs/sfu_top_cts_3). The registers below the partitions
+# therefore take groups of their own (numbered 8 and up), each on a root in the south strip under its
+# partition, fed by a second trunk along that strip from the feed's foot. Only the root and the first
+# feed run are common to both trunks; each group's delay chain is set to the same target.
 set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_root"} { lappend sinks $iterm }
 }
 set ::partition_pin_x [lmap item $pins {expr {[lindex $item 0] * $dbu}}]
+set part_bottom [tcl::mathfunc::min {*}[lmap item $pins {[[[lindex $item 1] getInst] getBBox] yMin}]]
+set south_y 4.0
 foreach iterm $sinks {
   lassign [pin_centre $iterm] x y
   set nearest 0
   for {set index 1} {$index < [llength $pins]} {incr index} {
     if {abs([lindex $::partition_pin_x $index] - $x) < abs([lindex $::partition_pin_x $nearest] - $x)} { set nearest $index }
   }
+  if {$y < $part_bottom} { incr nearest [llength $pins] }
   lappend members($nearest) $iterm
 }
 set group_nets {}
+set south_items {}
 array unset ::group_partitions
 foreach index [lsort -integer [array names members]] {
-  lassign [lindex $pins $index] pin_x iterm
+  set part [expr {$index % [llength $pins]}]
+  lassign [lindex $pins $part] pin_x iterm
   set ::group_partitions($index) [[$iterm getInst] getName]
-  set net [trunk_buffer $trunk_cell clktop_group$index $pin_x [expr {$trunk_y - 1.0}] [$iterm getNet]]
+  if {$index < [llength $pins]} {
+    set net [trunk_buffer $trunk_cell clktop_group$index $pin_x [expr {$trunk_y - 1.0}] [$iterm getNet]]
+  } else {
+    # the root's input joins the south trunk below
+    set spare [odb::dbNet_create $block clktop_group${index}_feed]
+    $spare setSigType CLOCK
+    set net [trunk_buffer $trunk_cell clktop_group$index $pin_x $south_y $spare]
+    set input [[$block findInst clktop_group$index] findITerm A]
+    $input disconnect
+    odb::dbNet_destroy $spare
+    lappend south_items [list $pin_x $input]
+  }
   foreach sink $members($index) { $sink connect $net }
   lappend group_nets [$net getName]
-  puts "clock_trunk: group $index with [llength $members($index)] registers"
+  puts "clock_trunk: group $index ($::group_partitions($index), [expr {$index < [llength $pins] ? "north" : "south"}]) with [llength $members($index)] registers"
+}
+if {[llength $south_items]} {
+  set south_items [lsort -real -index 0 $south_items]
+  set south_tree [trunk_node clksouth $south_items]
+  set net [trunk_run clksouth_feed $feed_x [expr {$south_y - 1.0}] [lindex $south_tree 0] [expr {$south_y - 1.0}] $south_feed]
+  trunk_build $south_tree [lindex $south_tree 0] $net [expr {$south_y - 1.0}]
+  puts "clock_trunk: south trunk to [llength $south_items] groups"
 }
 global_connect
 detailed_placement

@@ -50,7 +50,7 @@ proc report_clock_targets {label parts groups} {
   set means [group_means $groups]
   foreach name $parts { puts [format "post_grt: %s, %s clock pin %.1f ps" $label $name [slow_arrival $name/clk_core]] }
   foreach index $groups {
-    set target [expr {[slow_arrival [lindex $parts $index]/clk_core] + $::part_port_latency}]
+    set target [expr {[slow_arrival [group_part $parts $index]/clk_core] + $::part_port_latency}]
     puts [format "post_grt: %s, group %d, %d delay stages, registers %.1f ps, target %.1f ps" \
       $label $index [chain_length $index] [dict get $means $index] $target]
   }
@@ -62,10 +62,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sfu_part"} { lappend parts [list [lindex [$inst getLocation] 0] [$inst getName]] }
 }
 set parts [lmap item [lsort -integer -index 0 $parts] {lindex $item 1}]
+# groups 8 and up stand in the south strip, on the partition of their number less 8
 set groups {}
-for {set index 0} {$index < [llength $parts]} {incr index} {
+for {set index 0} {$index < 2 * [llength $parts]} {incr index} {
   if {[$block findInst clktop_group$index] ne "NULL"} { lappend groups $index }
 }
+proc group_part {parts index} { lindex $parts [expr {$index % [llength $parts]}] }
 
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
@@ -139,7 +141,7 @@ route_edits pins
 global_route -start_incremental
 set means [group_means $groups]
 foreach index $groups {
-  set target [expr {[slow_arrival [lindex $parts $index]/clk_core] + $::part_port_latency}]
+  set target [expr {[slow_arrival [group_part $parts $index]/clk_core] + $::part_port_latency}]
   set change [expr {round(($target - [dict get $means $index]) / $stage_delay)}]
   set length [chain_length $index]
   set root [$block findInst clktop_group$index]
