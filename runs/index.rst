@@ -68,7 +68,7 @@ The second top run (guides for the sequencer and the control port) reached -96.1
 
 :doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.
 
-:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree.
+:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree, and :doc:`sfu_top_grt_4` its fourth build, with clock groups of their own for the stream registers, stopped at global routing, and the synthesis trials that followed.
 
 Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the partition RTL):
 
@@ -93,6 +93,12 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 90,847
      - 406,898
      - FAIL on three pending rows under which nothing failed any more; with them removed, slack OPEN (hold at FF) and clocks and electrical PASS
+   * - :doc:`sfu_part_eco_2`
+     - +16.1
+     - +4.2
+     - 90,878
+     - 406,940
+     - PASS, after the repair on the routed database of ``sfu_part_route_2`` (31 hold buffers); the first whole run failed only on the pending hold row, which was then removed
    * - :doc:`sfu_top_route_1`
      - -287.1
      - -3.0

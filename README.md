@@ -6,19 +6,18 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The design is not signed off. Both levels are at full size. The partition's second layout (`runs/sfu_part_route_2`) passes every check of its whole `signoff` run in both modes (`func` and `shift`) but hold, which it misses by 1.9 ps (`func`) and 5.3 ps (`shift`) at FF on input-port paths. The repair on the routed database (`make part-eco`) now reads the routed database cleanly and mends those paths in timing, but its detailed routing stopped converging at 157 violations between the new hold buffers and wires of untouched nets, so it is not yet part of the chain (`runs/sfu_part_eco_1`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed: its clock-tree stage was built twice and stopped on hold and setup misses whose causes need a change of the top's clock groups and of its synthesis (`runs/sfu_top_cts_3`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
+The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed yet: its fourth build reached global routing with hold met and setup missed by 123 ps inside the evaluator, and the synthesis has since been changed to keep the evaluator's arithmetic units as modules (`runs/sfu_top_grt_4`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
 - The RTL of both levels. Its benches pass every run, with 99.6% of lines and 97.9% of branches covered in the partition and 98.6% and 97.7% in the top. Mutants: 26 of 30 caught in the partition's draw and in the top's, against a bar of 26, since the top bench compares every output bit for bit with the bit-accurate model and has a case that reaches the low bits of the lanes.
-- The partition: setup +16.2 ps at SS with 5% OCV, port registers within 36.8 ps of their mean (limit 46.9), clock slew 45.7 ps (limit 60), no slew or capacitance miss, IR drop 0.80%, and DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants pass in its whole run (`runs/sfu_part_route_2`).
+- The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`); `make part-eco` times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation. Port registers stood within 36.8 ps of their mean (limit 46.9), clock slew at 45.7 ps (limit 60), IR drop at 0.80% in the route stage's run.
 - The RTL comparison of the top's synthesized netlist passes (5,474 of 5,474 registers proved) with the top synthesized flat and its small arrays as flip-flops (`runs/sfu_top_cts_3`).
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`).
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). Flat timing of the first layouts fails, and none of these has run on a layout of the current top RTL.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Partition: the hold misses above. The repair round must route again the untouched nets that its router names in violations (`runs/sfu_part_eco_1`).
-- Top: with the stream register, 32 registers under each partition share a clock group with registers 230 um away in the north strip. The tree builder cloned the group roots ahead of their delay chains (4,667 hold buffers), and with the roots fixed the trees spanned both strips with leaf wires of up to 300 ps (hold -174 ps left). Flat synthesis lets ABC rebuild the evaluator's adder as a ripple carry (-68.8 ps after repair). The next build gives the stream registers clock groups of their own in the south strip and gives ABC a delay target (`runs/sfu_top_cts_3`).
+- Top: the stream registers under the partitions now have clock groups of their own on a south trunk, which met hold after global routing (+18.5 ps in the stage's view, 7,523 hold buffers in all). Setup missed by 123.4 ps after global routing, every failing endpoint inside the evaluator's adder, multiplier and polynomial, because flat synthesis lets ABC relax them towards the top's longest path. ABC's area script, a delay target and mapping each unit on its own did not cure it; keeping the four arithmetic units as modules through synthesis did (+90.2 ps in `sta` with an ideal clock), and the next build uses it (`runs/sfu_top_grt_4`).
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
 - The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views of the ECO and of the top, and release 1.0 wait for routing rounds that converge and a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
@@ -28,12 +27,12 @@ RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both f
 
 ## Targets and results
 
-Figures come from the runs named. The partition's second layout (`runs/sfu_part_route_2`) was built on the flow of commit 7b535ee with the partition RTL of commit af48109 and signed off whole. The top's second layout (`runs/sfu_top_route_2`) was built on the flow of commit 82f673b with the RTL of commit 2f31bef and has had the timing and layout checks only. Flat timing comes from the first layouts (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
+Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, and signed off whole. The top's second layout (`runs/sfu_top_route_2`) was built on the flow of commit 82f673b with the RTL of commit 2f31bef and has had the timing and layout checks only. Flat timing comes from the first layouts (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.2 ps; top -61.4 ps on 52 spine endpoints of the previous RTL; flat -250.9 ps on the first layouts | `runs/sfu_part_route_2`, `runs/sfu_top_route_2`, `runs/flat_sta` |
-| Hold, 8 ps uncertainty, SS to FF | met | partition -1.9 ps (`func`) and -5.3 ps (`shift`) at FF, SS and TT met; top -2.8 ps at FF; flat -92.9 ps on the first layouts | same runs |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top -61.4 ps on 52 spine endpoints of the previous RTL; flat -250.9 ps on the first layouts | `runs/sfu_part_eco_2`, `runs/sfu_top_route_2`, `runs/flat_sta` |
+| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top -2.8 ps at FF; flat -92.9 ps on the first layouts | same runs |
 | Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; the top's own registers pass; all partitions' port registers 61.5 ps from their mean in flat timing of the first layouts | same runs |
 | Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) with the stream and spine stages of commit e12c573; 20 in the layouts of the previous RTL | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
@@ -57,7 +56,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), then the project's own checks below. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
-| `make part-eco` | The partition's repair on its routed database: extraction in a session of its own, slew, setup and hold repair, and only the changed nets routed again (`eco/round.tcl`), written to `5_4_eco.odb`. Not part of the chain, since its detailed routing does not yet end with no violation (`runs/sfu_part_eco_1`). |
+| `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
 | `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own, and its own targets: instances changed, banned instances, SRAM placement and outline. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
@@ -69,7 +68,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. The partition took 2 h 48 min from an empty build folder to its hand-off views on 8 threads (1 h 44 min of it detailed routing, in 26.5 GB), and its whole sign-off run 30 minutes at `-j 8`. The top took about 1 hour 50 minutes to GDS on the previous RTL, and its whole run with `drc` about 3 hours at `-j 6`. A full `make signoff` has not been timed in one piece, since the top of the current RTL does not yet reach GDS.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. The partition took 2 h 48 min from an empty build folder to its routed layout and views on 8 threads (1 h 44 min of it detailed routing, in 26.5 GB), then about an hour for the hold repair on the routed database, and its whole sign-off run 33 to 45 minutes at `-j 8`. The top took about 1 hour 50 minutes to GDS on the previous RTL, and its whole run with `drc` about 3 hours at `-j 6`. A full `make signoff` has not been timed in one piece, since the top of the current RTL does not yet reach GDS.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
@@ -79,7 +78,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 
 | Level | Views | From |
 |---|---|---|
-| `sfu_part` | all of the above | the second layout, `runs/sfu_part_route_2` (hold open at FF by 1.9 and 5.3 ps) |
+| `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
 | `sfu_top` | none yet | the top of the current RTL has not been routed (`runs/sfu_top_cts_3`) |
 | ECO of either level | none yet | the kit-update ECO has not been routed (`runs/sfu_part_kit_eco_1`) |
 
