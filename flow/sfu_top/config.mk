@@ -29,6 +29,12 @@ export SYNTH_HIERARCHICAL = 0
 # wires; runs/sfu_top_cts_3). The area script maps for delay: the same path took 806 ps and the worst
 # register path had +73 ps, for 5% more cells (sta on the synthesized netlist, runs/sfu_top_cts_3).
 export ABC_AREA = 1
+# Flat, ABC still maps the evaluator's float adder for the top's longest path: its stage arrived at
+# 806 ps in sta and missed by 123 ps after global routing (runs/sfu_top_grt_4). Kept as modules through
+# synthesis, the adder, multiplier, polynomial and mean units are each mapped for their own longest path:
+# the adder stage took 653 ps and the worst register path had +90 ps (runs/sfu_top_grt_4).
+export SYNTH_KEEP_MODULES = sfu_fp32_add$$sfu_top.stats_eval.adder sfu_fp32_mul$$sfu_top.stats_eval.multiplier \
+  sfu_stats_poly$$sfu_top.stats_eval.poly sfu_stats_mean$$sfu_top.stats_eval.mean_adder
 export ADDITIONAL_LEFS = $(PART_VIEWS)/sfu_part.lef
 # the SRAM views only let the front end accept the partition's own files, which it reads too
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
