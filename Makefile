@@ -271,7 +271,7 @@ fourstate:
 	RTL_DIR=$(RTL_DIR) scripts/fourstate.sh
 
 # every level from RTL to GDS, the whole sign-off run of each, and the project's own checks
-.PHONY: signoff signoff-part signoff-top own-checks
+.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks
 SIGNOFF_RUN := signoff run -j 8 --record
 
 signoff: signoff-part signoff-top own-checks
@@ -281,6 +281,13 @@ signoff-part: part-abstract
 
 signoff-top: top-final
 	$(SIGNOFF_RUN) signoff/sfu_top.toml --out $(BUILD)/signoff/sfu_top
+
+# the kit-update ECO's whole runs, at the update's extraction rules, against the frozen layouts
+signoff-part-eco: part-kit-eco
+	$(SIGNOFF_RUN) signoff/sfu_part_eco.toml --out $(BUILD)/signoff/sfu_part_eco
+
+signoff-top-eco: top-kit-eco
+	$(SIGNOFF_RUN) signoff/sfu_top_eco.toml --out $(BUILD)/signoff/sfu_top_eco
 
 own-checks: signoff-part signoff-top
 	$(MAKE) --no-print-directory -k -j 4 flat-sta check-targets fourstate scan-flush
@@ -337,7 +344,7 @@ eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl eco/repair_setu
   $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
   $(KIT_UPDATE)/rcx_patterns.rules
 
-.PHONY: part-kit-eco top-kit-eco kit-eco check-eco
+.PHONY: part-kit-eco top-kit-eco kit-eco check-eco check-eco-part check-eco-top
 
 part-kit-eco: kit-update part-final
 	@$(call kit_orfs,sfu_part,vars) >/dev/null
@@ -359,8 +366,10 @@ top-kit-eco: part-kit-eco top-final
 kit-eco: part-kit-eco top-kit-eco
 
 # the ECO's own targets at both levels: instances changed, banned instances, SRAMs and outline
-check-eco:
+check-eco: check-eco-part check-eco-top
+check-eco-part:
 	$(call eco_check,sfu_part)
+check-eco-top:
 	$(call eco_check,sfu_top)
 
 # the kit update, derived from the installed platform on every run, and the scaled extraction rules
