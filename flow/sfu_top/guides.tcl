@@ -27,8 +27,67 @@ set halo 4.0
 set left [expr {$west / double($dbu) + $halo}]
 set right [expr {$east / double($dbu) - $halo}]
 
+# The control port's answer registers (cfg_port.core.prm_rdata_q, 32 bits for each partition, flattened
+# as partition * 32 + bit) stand beside their partition's parameter pins, at its east end in the north
+# strip. Held with the rest of the control port at the west end, the register of u_part_7 missed setup by
+# 102 ps from that partition's pins at global routing (runs/sfu_top_grt_5).
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sfu_part"} { lappend parts [list [[$inst getBBox] xMax] $inst] }
+}
+set parts [lsort -integer -index 0 $parts]
+set answers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^cfg_port\.core\.prm_rdata_q\[([0-9]+)\]} [$inst getName] -> bit]} {
+    dict lappend answers [expr {$bit / 32}] $inst
+  }
+}
+if {[dict size $answers] != [llength $parts]} {
+  error "guides: answer registers for [dict size $answers] partitions, [llength $parts] partitions"
+}
+
 # the sequencer below the keep-out, next to the stream control pins; the control port at the
 # west end of the north strip, next to its pins
-set guides [list \
-  {seq.*} [list $left [expr {[$core yMin] / double($dbu)}] $right [expr {[$keepout yMin] / double($dbu) - 1.0}]] \
-  {cfg_port.*} [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / double($dbu) + 2.0}] 120.0 [expr {[$core yMax] / double($dbu)}]]]
+set guides {}
+dict for {part insts} $answers {
+  set east [expr {[lindex $parts $part 0] / double($dbu)}]
+  lappend guides [list names $insts [list [expr {$east - 24.0}] [expr {$strip_bottom / double($dbu) + 2.0}] $east \
+    [expr {[$core yMax] / double($dbu)}]]]
+}
+lappend guides [list match {seq.*} [list $left [expr {[$core yMin] / double($dbu)}] $right [expr {[$keepout yMin] / double($dbu) - 1.0}]]]
+lappend guides [list match {cfg_port.*} [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / double($dbu) + 2.0}] 120.0 \
+  [expr {[$core yMax] / double($dbu)}]]]
+
+# The top's own form of the guided placement: each guide takes a list of instances or a name pattern,
+# and an instance joins the first guide that takes it, so that the answer registers leave the control
+# port's guide. Guides hold for the skip-io placement only, as in the common form.
+proc guides_place {guides} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set taken [dict create]
+  set groups {}
+  foreach guide $guides {
+    lassign $guide kind spec box
+    set name guide[llength $groups]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    set candidates [expr {$kind eq "names" ? $spec : [$block getInsts]}]
+    foreach inst $candidates {
+      if {[dict exists $taken [$inst getName]]} { continue }
+      if {$kind eq "match" && ![string match $spec [$inst getName]]} { continue }
+      $group addInst $inst
+      dict set taken [$inst getName] 1
+      incr members
+    }
+    if {$members == 0} { error "guides: guide $name ($kind) takes no instance" }
+    puts "guides: $members instances held to $box"
+    lappend groups $group $region
+  }
+  global_placement -skip_io -density [place_density_with_lb_addon]
+  foreach {group region} $groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}

@@ -1,0 +1,36 @@
+Top with the evaluator's units kept as modules, stopped in the repair after global routing
+=========================================================================================
+
+The fifth top build takes the synthesis of commit f18a3f1: the top flat, but for the evaluator's adder, multiplier, polynomial and mean units, which are kept as modules so that ABC maps each for its own longest path (``runs/sfu_top_grt_4``). Clock structure, RTL and partition views are those of the fourth build. It was built with ``make top-route PART_VIEWS_TARGET= NUM_CORES=6`` and stopped during the timing repair after global routing, which had stood at the same worst path for over a thousand iterations. Figures are read from the stage logs; no sign-off check was run.
+
+Placement
+---------
+
+.. code-block:: text
+
+   kit wires: setup WNS -88.5 ps, TNS -365.9 ps, hold WNS -16.2 ps     (fourth build: -78.1 ps, TNS -5,253.0 ps)
+   -88.5     6      scan_en                                   u_part_0/scan_en
+   -31.6     23     stats_eval.adder_a[14]$_DFF_P_/QN         stats_eval.adder/adder.add_smaller[3]$_DFF_P_/D
+   -23.9     6      u_part_7/prm_rdata[23]                    cfg_port.core.prm_rdata_q[247]$_DFF_P_/D
+
+The evaluator's total negative slack fell from 5,253 to 366 ps. The scan enable paths are long wires that sign-off holds constant in the functional mode; repair shortens them.
+
+Clock tree
+----------
+
+The groups were set as in the fourth build (north chains of 3 to 14 stages, south chains of 20 to 21). After the tree, repair left setup at -41.2 ps on 27 endpoints, the worst ``cfg_port.core.prm_rdata_q[247]``, and hold repair put 5,498 buffers on 3,887 endpoints:
+
+.. code-block:: text
+
+   final |  4 | 447 | 82 | 4 | 63 | +0.0% | -41.228 | -18.0 | -75.1 | 27 | cfg_port.core.prm_rdata_q[247]$_DFF_P_/D
+   final |  0 | 5498 |  0 | +0.2% | 20.029 | 0.000 | seq.epsilon_pending[12]$_SDFFE_PN0P_/SI
+
+Global routing
+--------------
+
+Repair after global routing found 373 setup endpoints and 112 slew misses. Its total negative slack fell from -1,811.5 to -496.3 ps, while the worst path stayed at -102.4 ps, on the same register, from iteration 330 to iteration 1,046, when the build was stopped.
+
+Cause
+-----
+
+``cfg_port.core.prm_rdata_q`` holds each partition's answer to a parameter read, registered beside the partition before the control port merges the eight (commit 2f31bef). With the top synthesized flat, these registers are named ``cfg_port.core.*`` and so fall under the placement guide that holds the control port at the west end of the north strip for the first placement. The register of ``u_part_7``, at the east end, then stays far from the partition pins that feed it, although the partition's output budget leaves the top only 420 ps from those pins to the register. ``flow/sfu_top/guides.tcl`` now holds each partition's 32 answer registers beside that partition's parameter pins, at its east end in the north strip, and lets an instance join only the first guide that takes it. The sixth build starts from placement with that change.
