@@ -222,7 +222,7 @@ ci-abstract: part-floorplan
 # continuous integration, the README's test command
 SIGNOFF_CI := signoff run -j 4
 
-.PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-early ci-abstract
+.PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-early ci-early-part ci-early-top ci-abstract
 
 ci-model:
 	$(PYTHON) model/sfu_ref.py --self-test
@@ -238,13 +238,18 @@ ci-function-part:
 ci-function-top:
 	signoff run -j 6 signoff/sfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_top
 
-ci-early: ci-abstract
-	$(MAKE) --no-print-directory top-synth PART_VIEWS_TARGET= PART_VIEWS=$(CI_VIEWS)
+# the partition's early run starts once its floorplan exists, beside the views and the top's synthesis
+ci-early: ci-early-part ci-early-top
+
+ci-early-part: part-floorplan
 	$(SIGNOFF_CI) signoff/sfu_part.toml --early $(call results,sfu_part)/2_floorplan.odb --out $(BUILD)/signoff/early_sfu_part
+
+ci-early-top: ci-abstract
+	$(MAKE) --no-print-directory top-synth PART_VIEWS_TARGET= PART_VIEWS=$(CI_VIEWS)
 	$(SIGNOFF_CI) signoff/sfu_top.toml -D views=$(CI_VIEWS) --early $(call results,sfu_top)/1_2_yosys.v --out $(BUILD)/signoff/early_sfu_top
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-model ci-function-part ci-function-top ci-early
+	$(MAKE) --no-print-directory -j 5 ci-model ci-function-part ci-function-top ci-early-part ci-early-top
 
 # targets that the sign-off tool does not measure, on the final databases of both levels
 .PHONY: check-targets flat-sta

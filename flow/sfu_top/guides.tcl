@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 set parts [lsort -integer -index 0 $parts]
 set answers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^cfg_port\.core\.prm_rdata_q\[([0-9]+)\]} [$inst getName] -> bit]} {
+  if {[regexp {^cfg_port\.core\.prm_rdata_q\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
     dict lappend answers [expr {$bit / 32}] $inst
   }
 }
@@ -58,31 +58,51 @@ lappend guides [list match {seq.*} [list $left [expr {[$core yMin] / double($dbu
 lappend guides [list match {cfg_port.*} [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / double($dbu) + 2.0}] 120.0 \
   [expr {[$core yMax] / double($dbu)}]]]
 
-# The top's own form of the guided placement: each guide takes a list of instances or a name pattern,
-# and an instance joins the first guide that takes it, so that the answer registers leave the control
-# port's guide. Guides hold for the skip-io placement only, as in the common form.
+# The top's own form of the guided placement. A pattern guide holds the instances that it matches to its
+# region for the skip-io placement, as the common form does; an instance joins the first guide that takes
+# it, so that the answer registers leave the control port's guide. A list guide puts its instances on a
+# grid in its box and holds them there for the skip-io placement, since eight small regions made the
+# placer diverge (GPL-0305, GPL-0307); the next placement starts from there and is free to move them.
 proc guides_place {guides} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set taken [dict create]
   set groups {}
+  set held {}
   foreach guide $guides {
     lassign $guide kind spec box
+    if {$kind eq "names"} {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      set columns [expr {int(ceil(sqrt([llength $spec] * double($x2 - $x1) / max(1, $y2 - $y1))))}]
+      set rows [expr {int(ceil([llength $spec] / double($columns)))}]
+      set index 0
+      foreach inst $spec {
+        if {[dict exists $taken [$inst getName]]} { continue }
+        set x [expr {$x1 + ($index % $columns + 0.5) * ($x2 - $x1) / $columns}]
+        set y [expr {$y1 + ($index / $columns + 0.5) * ($y2 - $y1) / $rows}]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        dict set taken [$inst getName] 1
+        incr index
+      }
+      if {$index == 0} { error "guides: a list guide takes no instance" }
+      puts "guides: $index instances put in $box"
+      continue
+    }
     set name guide[llength $groups]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
     set group [odb::dbGroup_create $region $name]
     set members 0
-    set candidates [expr {$kind eq "names" ? $spec : [$block getInsts]}]
-    foreach inst $candidates {
-      if {[dict exists $taken [$inst getName]]} { continue }
-      if {$kind eq "match" && ![string match $spec [$inst getName]]} { continue }
+    foreach inst [$block getInsts] {
+      if {[dict exists $taken [$inst getName]] || ![string match $spec [$inst getName]]} { continue }
       $group addInst $inst
       dict set taken [$inst getName] 1
       incr members
     }
-    if {$members == 0} { error "guides: guide $name ($kind) takes no instance" }
-    puts "guides: $members instances held to $box"
+    if {$members == 0} { error "guides: no instance matches $spec" }
+    puts "guides: $members instances of $spec held to $box"
     lappend groups $group $region
   }
   global_placement -skip_io -density [place_density_with_lb_addon]
@@ -90,4 +110,5 @@ proc guides_place {guides} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
+  foreach inst $held { $inst setPlacementStatus PLACED }
 }
