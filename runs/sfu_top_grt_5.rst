@@ -33,4 +33,17 @@ Repair after global routing found 373 setup endpoints and 112 slew misses. Its t
 Cause
 -----
 
-``cfg_port.core.prm_rdata_q`` holds each partition's answer to a parameter read, registered beside the partition before the control port merges the eight (commit 2f31bef). With the top synthesized flat, these registers are named ``cfg_port.core.*`` and so fall under the placement guide that holds the control port at the west end of the north strip for the first placement. The register of ``u_part_7``, at the east end, then stays far from the partition pins that feed it, although the partition's output budget leaves the top only 420 ps from those pins to the register. ``flow/sfu_top/guides.tcl`` now holds each partition's 32 answer registers beside that partition's parameter pins, at its east end in the north strip, and lets an instance join only the first guide that takes it. The sixth build starts from placement with that change.
+``cfg_port.core.prm_rdata_q`` holds each partition's answer to a parameter read, registered beside the partition before the control port merges the eight (commit 2f31bef). With the top synthesized flat, these registers are named ``cfg_port.core.*`` and so fall under the placement guide that holds the control port at the west end of the north strip for the first placement. The register of ``u_part_7``, at the east end, then stays far from the partition pins that feed it, although the partition's output budget leaves the top only 420 ps from those pins to the register. ``flow/sfu_top/guides.tcl`` now puts each partition's 32 answer registers beside that partition's parameter pins, at its east end in the north strip, for the first placement, and lets an instance join only the first guide that takes it. Held there by eight regions of 24 or 48 by 10 um, the skip-io placement diverged twice (GPL-0307, then GPL-0305), so the registers are set on a grid in their box and held fixed for that placement only; the next placement starts from there and is free to move them.
+
+Sixth build, placement
+----------------------
+
+The sixth build starts from placement with that change. After placement every one of the 20 worst paths at the slow corner is a scan enable path, which sign-off holds constant in the functional mode, and every other register path has more than -26.9 ps before repair:
+
+.. code-block:: text
+
+   kit wires: setup WNS -107.2 ps, TNS -406.8 ps, hold WNS -16.2 ps
+   -107.2    6      scan_en       u_part_0/scan_en
+   -27.0     10     scan_en       stream_data[1]$_DFF_P_/SE
+
+Its clock tree and global routing were still running when this record was written.
