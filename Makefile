@@ -279,7 +279,7 @@ fourstate:
 .PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks
 SIGNOFF_RUN := signoff run -j 8 --record
 
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks
 
 signoff-part: part-abstract
 	$(SIGNOFF_RUN) signoff/sfu_part.toml --out $(BUILD)/signoff/sfu_part
@@ -367,6 +367,10 @@ top-kit-eco: part-kit-eco top-final
 	$(call kit_stage,sfu_top,final,final,round,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
 	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
+	$(foreach corner,slow fast typical,$(call kit_stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \
+	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=6_final.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) run),flow/common/abstract.tcl \
+	  constraints/sfu_top.sdc) &&) true
 
 kit-eco: part-kit-eco top-kit-eco
 
@@ -394,15 +398,24 @@ kit-update-check: kit-update
 # mode, and the final SPEF under each corner's name, since one set of extraction rules serves every corner
 HANDOFF := $(BUILD)/handoff
 
-handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
-  cp $(2)/6_final.gds $(2)/6_final.v $(2)/$(1).lef $(HANDOFF)/$(1)/ && \
-  for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done && \
-  for corner in SS TT FF; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done && \
-  cp constraints/$(1).sdc $(HANDOFF)/$(1)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+# block, results folder, hand-off folder (the block's name unless given)
+handoff_dir = $(HANDOFF)/$(or $(3),$(1))
+handoff_copy = mkdir -p $(handoff_dir) && \
+  cp $(2)/6_final.gds $(2)/6_final.v $(2)/$(1).lef $(handoff_dir)/ && \
+  for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(handoff_dir)/; done && \
+  for corner in SS TT FF; do cp $(2)/6_final.spef $(handoff_dir)/$(1)_$$corner.spef; done && \
+  cp constraints/$(1).sdc $(handoff_dir)/$(1).func.sdc && cp constraints/$(1).shift.sdc $(handoff_dir)/$(1).shift.sdc
 
-.PHONY: handoff handoff-part handoff-top top-abstract
+.PHONY: handoff handoff-part handoff-top handoff-part-eco handoff-top-eco top-abstract
 
-handoff: handoff-part handoff-top
+handoff: handoff-part handoff-top handoff-part-eco handoff-top-eco
+
+# the kit-update ECO's views, from its own build folders, with SPEF from the update's extraction rules
+handoff-part-eco: part-kit-eco
+	$(call handoff_copy,sfu_part,$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base,sfu_part_eco)
+
+handoff-top-eco: top-kit-eco
+	$(call handoff_copy,sfu_top,$(BUILD)/sfu_top_eco/results/asap7/sfu_top/base,sfu_top_eco)
 
 handoff-part: part-abstract
 	$(call handoff_copy,sfu_part,$(call results,sfu_part))
