@@ -331,7 +331,7 @@ KIT_START_sfu_part := 5_4_eco_routed.odb
 KIT_START_sfu_top := 5_2_route.odb
 kit_objects = $(BUILD)/$(1)_eco/objects/asap7/$(1)/base
 KIT_ROUND_sfu_part = ECO_REPAIR=0 'ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl $(CURDIR)/eco/repair_setup.tcl \
-  $(CURDIR)/eco/hold_fix.tcl' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_part))'
+  $(CURDIR)/eco/hold_fix.tcl $(CURDIR)/eco/unchanged.tcl' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_part))'
 KIT_ROUND_sfu_top = ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl
 KIT_HOLD_sfu_part = $(call eco_hold_ends,$(call kit_orfs,sfu_part,ECO_START=$(KIT_START_sfu_part)),$(call kit_objects,sfu_part))
 KIT_HOLD_sfu_top =
@@ -346,6 +346,7 @@ eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUI
 
 KIT_PART_VIEWS := PART_VIEWS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base
 eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl eco/repair_setup.tcl eco/hold_ends.tcl eco/hold_fix.tcl \
+  eco/unchanged.tcl \
   $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
   $(KIT_UPDATE)/rcx_patterns.rules
 
