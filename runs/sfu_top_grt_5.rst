@@ -46,4 +46,20 @@ The sixth build starts from placement with that change. After placement every on
    -107.2    6      scan_en       u_part_0/scan_en
    -27.0     10     scan_en       stream_data[1]$_DFF_P_/SE
 
-Its clock tree and global routing were still running when this record was written.
+Sixth build, clock tree and global routing
+------------------------------------------
+
+.. image:: images/sfu_top_grt_6.png
+   :width: 100%
+
+After the tree, repair met setup (+3.9 ps in the stage's view, ``stats_eval.stats_word[0]`` the worst) and hold repair put 5,593 buffers on 3,775 endpoints. After global routing, the partition clock pins stood at 645.4 to 665.1 ps and the register groups within -9.9 to +11.2 ps of their targets; repair took setup to -22.8 ps on 39 endpoints and hold repair added 1,369 buffers on 824 endpoints:
+
+.. code-block:: text
+
+   final |  2 | 436 |  39 |  1 | 24 | +0.0% |   3.874 |   0.0 |    0.0 | 10 | stats_eval.stats_word[0]$_DFFE_PP_/D   (tree)
+   final |  0 | 592 | 110 |  6 | 72 | +0.0% | -22.811 | -57.2 | -160.9 | 39 | stats_eval.stats_word[0]$_DFFE_PP_/D   (global route)
+   tns max -202.60
+   wns max -25.29
+   worst slack min 10.85
+
+A session on the global-routed database (slow corner, global-route parasitics) found 20 failing endpoints, every one a bit of ``stats_eval.stats_word`` at -25.3 ps, the evaluator's mean path, and no hold endpoint under 5 ps at the fast corner. The spines, the stream and the answer registers meet. Detailed routing of this build was started with ``make top-route``; it had not ended when this record was written.
