@@ -52,7 +52,7 @@ Sixth build, clock tree and global routing
 .. image:: images/sfu_top_grt_6.png
    :width: 100%
 
-After the tree, repair met setup (+3.9 ps in the stage's view, ``stats_eval.stats_word[0]`` the worst) and hold repair put 5,593 buffers on 3,775 endpoints. After global routing, the partition clock pins stood at 645.4 to 665.1 ps and the register groups within -9.9 to +11.2 ps of their targets; repair took setup to -22.8 ps on 39 endpoints and hold repair added 1,369 buffers on 824 endpoints:
+After the tree, repair met setup (+3.9 ps in the stage's view, ``stats_eval.stats_word[0]`` the worst) and hold repair put 5,593 buffers on 3,775 endpoints. After global routing, the partition clock pins stood at 645.4 to 665.1 ps and the register groups 1 to 15 within -10.7 to +11.2 ps of their targets; repair took setup to -22.8 ps on 39 endpoints and hold repair added 1,369 buffers on 824 endpoints:
 
 .. code-block:: text
 
