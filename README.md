@@ -17,9 +17,9 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). Flat timing of the first layouts fails, and none of these has run on a layout of the current top RTL.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Top: the stream registers under the partitions now have clock groups of their own on a south trunk, which met hold after global routing (+18.5 ps in the stage's view, 7,523 hold buffers in all). Setup missed by 123.4 ps after global routing, every failing endpoint inside the evaluator's adder, multiplier and polynomial, because flat synthesis lets ABC relax them towards the top's longest path. ABC's area script, a delay target and mapping each unit on its own did not cure it; keeping the four arithmetic units as modules through synthesis did (+90.2 ps in `sta` with an ideal clock), and the next build uses it (`runs/sfu_top_grt_4`).
+- Top: the sixth build of the current RTL reached global routing with hold met (+10.9 ps in the stage's view) and setup missed by 25.3 ps at SS on the evaluator's mean path into `stats_eval.stats_word`, 20 endpoints and nothing else (`runs/sfu_top_grt_5`). Three causes were found and changed on the way: the stream registers below the partitions now have clock groups of their own on a south trunk (hold had been -174 ps, `runs/sfu_top_cts_3`); the evaluator's adder, multiplier, polynomial and mean units are kept as modules through synthesis, since flat ABC relaxed them towards the top's longest path (-123.4 ps, `runs/sfu_top_grt_4`); the control port's answer registers are placed beside their partitions (-102.4 ps, `runs/sfu_top_grt_5`). Its detailed routing, final stage and whole sign-off run have not been made.
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
-- The kit-update ECO was tried on the partition's second layout up to its detailed routing: setup is +0.24 ps at SS at the update's capacitance with no repair, and no instance is banned (`runs/sfu_part_kit_eco_1`). It routes with the same round as the repair above. The ECO of record, its sign-off at both levels, the hand-off views of the ECO and of the top, and release 1.0 wait for routing rounds that converge and a signed-off top.
+- The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run is recorded there. At the top it waits for a routed top. Release 1.0 waits for a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
@@ -79,8 +79,9 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | Level | Views | From |
 |---|---|---|
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
-| `sfu_top` | none yet | the top of the current RTL has not been routed (`runs/sfu_top_cts_3`) |
-| ECO of either level | none yet | the kit-update ECO has not been routed (`runs/sfu_part_kit_eco_1`) |
+| `sfu_top` | none yet | the top of the current RTL has not been routed (`runs/sfu_top_grt_5`) |
+| `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
+| `sfu_top` after the kit-update ECO | none yet | waits for a routed top |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
