@@ -64,4 +64,4 @@ After the tree, repair met setup (+3.9 ps in the stage's view, ``stats_eval.stat
 
 A session on the global-routed database (slow corner, global-route parasitics) found 20 failing endpoints, every one a bit of ``stats_eval.stats_word`` at -25.3 ps, the evaluator's mean path, and no hold endpoint under 5 ps at the fast corner. The spines, the stream and the answer registers meet. Detailed routing of this build was started with ``make top-route``; it had not ended when this record was written.
 
-The failing path at global routing (slow corner) starts at ``stats_eval.mean_adder/normalized_4[4]`` and runs through a chain of twelve alternating NAND3x2 and NOR3x2 cells, a carry-style chain in the mean unit, then through ten two-input cells into ``stats_eval.stats_word[0]``: 881 ps of data path. The capturing register's clock arrives 129.5 ps before the launching one's, of which clock reconvergence pessimism gives back 95.4 ps. A shorter structure for that chain in the RTL, or the capturing leaf clocked later, would each cover the 25.3 ps; neither has been tried.
+The failing path at global routing (slow corner) starts at ``stats_eval.mean_adder/normalized_4[4]`` and runs through a NOR2 and eleven alternating NAND3x2 and NOR3x2 cells, a carry-style chain in the mean unit, then through 18 more cells, two of them buffers, into ``stats_eval.stats_word[0]``: 881 ps of data path. The capturing register's clock arrives 129.5 ps before the launching one's, of which clock reconvergence pessimism gives back 95.4 ps. A shorter structure for that chain in the RTL, or the capturing leaf clocked later, would each cover the 25.3 ps; neither has been tried.
