@@ -99,6 +99,12 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 90,878
      - 406,940
      - PASS, after the repair on the routed database of ``sfu_part_route_2`` (31 hold buffers); the first whole run failed only on the pending hold row, which was then removed
+   * - :doc:`sfu_part_kit_eco_2`
+     - +0.2
+     - +5.6
+     - 90,878
+     - 406,940
+     - PASS (``signoff/sfu_part_eco.toml``), the kit-update ECO of ``sfu_part_eco_2`` at the update's extraction rules; the round changed no instance
    * - :doc:`sfu_top_route_1`
      - -287.1
      - -3.0

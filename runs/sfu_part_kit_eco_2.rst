@@ -25,7 +25,7 @@ Extraction with the update's rules ran in a session of its own, then ``eco/hold_
    hold_fix: 6 tables, 25658 endpoints read, 0 under 5 ps given 0 buffers
    eco: the edits changed no instance and no net; the routed database is the round's result
 
-At the update's capacitance setup falls from +16.1 to +0.16 ps at SS in the round's own view, hold rises at every corner (the extra wire capacitance slows the short paths too), no banned master is in use and no slew or capacitance limit is broken, so the round changes nothing. ``eco/unchanged.tcl`` then writes the routed database, with fill, as the round's result. Before it existed, the same round routed 21 two-pin nets again to test the router: on four threads its first iteration took 41 minutes and found 79 violations, and the second stood at 78 at 60% of the die when it was stopped, so a round with no edit no longer routes.
+At the update's capacitance setup falls from +16.1 to +0.16 ps at SS in the round's own view, hold rises at every corner (the extra wire capacitance slows the short paths too), no banned master is in use and repair finds no slew or capacitance limit broken, so the round changes nothing. ``eco/unchanged.tcl`` then writes the routed database, with fill, as the round's result. Before it existed, the same round routed 21 two-pin nets again to test the router: on four threads its first iteration took 41 minutes and found 79 violations, and the second stood at 78 at 60% of the die when it was stopped, so a round with no edit no longer routes.
 
 The final stage, the GDS and the views at SS, TT and FF (one corner a session) were then built from that database, with the update's extraction rules for the final SPEF.
 
@@ -44,3 +44,18 @@ Sign-off
 --------
 
 ``make signoff-part-eco NUM_CORES=8`` runs ``signoff/sfu_part_eco.toml`` whole, with every corner extracted by the update's rules and the frozen final database as the ``[frozen]`` start.
+It passed (27 minutes beside a top detailed route on six threads):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 392 s
+   PASS  corners      14 of 14 items passed, 400 s
+   PASS  slack        36 of 36 items passed, 401 s
+   PASS  frozen       5 of 5 items passed, 494 s
+   PASS  drc          3 of 3 items passed, 1373 s
+   PASS  rtl          7 of 7 items passed, 1612 s
+   figures: cell_area_um2=11756 wire_length_um=4.0694e+05 power_mw=35.033 period_ns=0.937
+            setup_slack_ns=0.000157 hold_slack_ns=0.005643 timed_endpoints=42843
+   SIGNOFF PASS sfu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +0.16 ps at the update's capacitance, as the round's own view had it: the margin is nearly gone, and any further rise in wire capacitance, or a top that reads the partition's inputs later than its budgets, would need a repair round with a setup margin. Hold is +5.6 ps, IR drop, DRC, LVS, gate simulation and the RTL comparison pass as in the first sign-off.

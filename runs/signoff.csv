@@ -12,6 +12,19 @@ sfu_part,setup_slack_ns,0.016144
 sfu_part,synth_cells,82918
 sfu_part,timed_endpoints,42843
 sfu_part,wire_length_um,406940
+sfu_part_eco,bench_chain_hop_cycles,4
+sfu_part_eco,cell_area_um2,11756
+sfu_part_eco,core_area_um2,23393.8
+sfu_part_eco,die_area_um2,24102.5
+sfu_part_eco,excepted_endpoints,0
+sfu_part_eco,exceptions,1
+sfu_part_eco,hold_slack_ns,0.005643
+sfu_part_eco,period_ns,0.937
+sfu_part_eco,power_mw,35.0329
+sfu_part_eco,setup_slack_ns,0.000157
+sfu_part_eco,synth_cells,82918
+sfu_part_eco,timed_endpoints,42843
+sfu_part_eco,wire_length_um,406940
 sfu_top,bench_elements_per_cycle,16
 sfu_top,bench_pass2_latency_cycles,20
 sfu_top,cell_area_um2,3555.89

@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed yet: its fourth build reached global routing with hold met and setup missed by 123 ps inside the evaluator, and the synthesis has since been changed to keep the evaluator's arithmetic units as modules (`runs/sfu_top_grt_4`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
+The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed yet: its fourth build reached global routing with hold met and setup missed by 123 ps inside the evaluator, and the synthesis has since been changed to keep the evaluator's arithmetic units as modules (`runs/sfu_top_grt_4`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -19,7 +19,7 @@ Closed so far:
 Open, with the figures in `signoff/pending` and `runs/`:
 - Top: the sixth build of the current RTL reached global routing with hold met (+10.9 ps in the stage's view) and setup missed by 25.3 ps at SS on the evaluator's mean path into `stats_eval.stats_word`, 20 endpoints and nothing else (`runs/sfu_top_grt_5`). Three causes were found and changed on the way: the stream registers below the partitions now have clock groups of their own on a south trunk (hold had been -174 ps, `runs/sfu_top_cts_3`); the evaluator's adder, multiplier, polynomial and mean units are kept as modules through synthesis, since flat ABC relaxed them towards the top's longest path (-123.4 ps, `runs/sfu_top_grt_4`); the control port's answer registers are placed beside their partitions (-102.4 ps, `runs/sfu_top_grt_5`). Its detailed routing, final stage and whole sign-off run have not been made.
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
-- The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run is recorded there. At the top it waits for a routed top. Release 1.0 waits for a signed-off top.
+- The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top it waits for a routed top. Release 1.0 waits for a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
