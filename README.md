@@ -52,7 +52,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 934 s (15.6 minutes) from a clean clone of commit 32ac167 with an empty HOME on 15 cores, beside a top clock-tree build on 6 threads and the kit-update ECO on 4 to 8; the partition's synthesis (11 minutes) and the top's mutants lead it. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 809 s (13.5 minutes) from a clean clone of commit a67c895 with an empty HOME on 15 cores, beside a top detailed route on 6 threads; the partition's synthesis (about 11 minutes) and the top's mutants lead it. |
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), then the project's own checks below. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
