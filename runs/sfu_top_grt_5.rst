@@ -62,6 +62,25 @@ After the tree, repair met setup (+3.9 ps in the stage's view, ``stats_eval.stat
    wns max -25.29
    worst slack min 10.85
 
-A session on the global-routed database (slow corner, global-route parasitics) found 20 failing endpoints, every one a bit of ``stats_eval.stats_word`` at -25.3 ps, the evaluator's mean path, and no hold endpoint under 5 ps at the fast corner. The spines, the stream and the answer registers meet. Detailed routing of this build was started with ``make top-route``; it had not ended when this record was written.
+A session on the global-routed database (slow corner, global-route parasitics) found 20 failing endpoints, every one a bit of ``stats_eval.stats_word`` at -25.3 ps, the evaluator's mean path, and no hold endpoint under 5 ps at the fast corner. The spines, the stream and the answer registers meet. Sixth build, detailed routing
+-----------------------------
+
+``make top-route`` then routed the sixth build with no violation in 1 h 12 min on six threads (12.8 GB at its peak), and found no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12120.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1817.    (iteration 1, 27.6 min)
+   [INFO DRT-0199]   Number of violations = 1153.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 411662 um.
+   Total number of vias = 353103.
+
+.. image:: images/sfu_top_route_6.png
+   :width: 100%
+
+The picture (``make image-top IMAGE=5_route.odb``) is the routed database. Its final stage, GDS and whole sign-off run have not been made, so no timing of the routed top is on record.
 
 The failing path at global routing (slow corner) starts at ``stats_eval.mean_adder/normalized_4[4]`` and runs through a NOR2 and eleven alternating NAND3x2 and NOR3x2 cells, a carry-style chain in the mean unit, then through 18 more cells, two of them buffers, into ``stats_eval.stats_word[0]``: 881 ps of data path. The capturing register's clock arrives 129.5 ps before the launching one's, of which clock reconvergence pessimism gives back 95.4 ps. A shorter structure for that chain in the RTL, or the capturing leaf clocked later, would each cover the 25.3 ps; neither has been tried.

@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed to the end yet: its sixth build reached global routing with hold met and setup missed by 25.3 ps on one path of the evaluator, and its detailed routing was running when these figures were written (`runs/sfu_top_grt_5`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
+The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed to the end yet: its sixth build reached global routing with hold met and setup missed by 25.3 ps on one path of the evaluator, and was then routed with no violation, but its final stage and sign-off run have not been made (`runs/sfu_top_grt_5`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -16,7 +16,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). Flat timing of the first layouts fails, and none of these has run on a layout of the current top RTL.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Top: the sixth build of the current RTL reached global routing with hold met (+10.9 ps in the stage's view) and setup missed by 25.3 ps at SS on the evaluator's mean path into `stats_eval.stats_word`, 20 endpoints and nothing else (`runs/sfu_top_grt_5`). Three causes were found and changed on the way: the stream registers below the partitions now have clock groups of their own on a south trunk (hold had been -174 ps, `runs/sfu_top_cts_3`); the evaluator's adder, multiplier, polynomial and mean units are kept as modules through synthesis, since flat ABC relaxed them towards the top's longest path (-123.4 ps, `runs/sfu_top_grt_4`); the control port's answer registers are placed beside their partitions (-102.4 ps, `runs/sfu_top_grt_5`). Its detailed routing, final stage and whole sign-off run have not been made.
+- Top: the sixth build of the current RTL reached global routing with hold met (+10.9 ps in the stage's view) and setup missed by 25.3 ps at SS on the evaluator's mean path into `stats_eval.stats_word`, 20 endpoints and nothing else (`runs/sfu_top_grt_5`). Three causes were found and changed on the way: the stream registers below the partitions now have clock groups of their own on a south trunk (hold had been -174 ps, `runs/sfu_top_cts_3`); the evaluator's adder, multiplier, polynomial and mean units are kept as modules through synthesis, since flat ABC relaxed them towards the top's longest path (-123.4 ps, `runs/sfu_top_grt_4`); the control port's answer registers are placed beside their partitions (-102.4 ps, `runs/sfu_top_grt_5`). It was then routed with no violation in 1 h 12 min; its final stage and whole sign-off run have not been made.
 - The RTL comparison of the top: with the top synthesized flat and its small arrays as flip-flops, it proved 5,474 of 5,474 registers on the synthesized netlist (`runs/sfu_top_cts_3`). The current synthesis keeps four of the evaluator's units as modules, and its netlist has not been compared that way. A trial comparison of a synthesized netlist read as the final database (`signoff run --only rtl -D top=...`) gave 220 of 4,379 registers differing, the same for the flat and the kept-module netlists, which has not been looked into.
 - The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
 - The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top it waits for a routed top. Release 1.0 waits for a signed-off top.
