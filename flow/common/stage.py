@@ -13,8 +13,9 @@ import yaml
 
 LISTINGS = {"RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V"}
 
-# the thread count changes no result, and the sources reach later stages through the previous stage
-RUNNERS = {"OPENROAD_ARGS", "YOSYS_DEPENDENCIES"}
+# the thread count changes no result, the sources reach later stages through the previous stage, and
+# PART_VIEWS_TARGET only chooses which make target refreshes the partition views before the top
+RUNNERS = {"OPENROAD_ARGS", "YOSYS_DEPENDENCIES", "PART_VIEWS_TARGET"}
 
 
 def stage_variables(flow_home, stage):
