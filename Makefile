@@ -42,7 +42,7 @@ image = IMAGE_ODB=$(call results,$(1))/$(2) IMAGE_BOXES=$(call reports,$(1))/$(b
   -rd image=$(call reports,$(1))/$(basename $(2)).png -rd width=$(4) -r flow/common/layout_image.py
 
 .PHONY: part-vars part-synth part-floorplan part-gpl part-place part-report part-abstract part-cts-views \
-  part-cts part-grt part-route part-eco part-final top-cts top-grt top-route top-final \
+  part-cts part-grt part-route part-eco part-final top-cts top-grt top-route top-eco top-final \
   top-vars top-synth top-floorplan top-place top-report ci-flow check-floorplan-part \
   check-floorplan-top
 
@@ -96,8 +96,9 @@ ECO_EDITS ?=
 ECO_HOLD_SESSIONS := func:fast func:typical func:slow shift:fast shift:typical shift:slow
 eco_objects = $(BUILD)/$(1)/objects/asap7/$(1)/base
 # $(1) the flow command, $(2) the block's objects folder
+# $(3) a prefix: $(3)_CORNER gives a session further variables
 eco_hold_ends = $(foreach s,$(ECO_HOLD_SESSIONS),$(1) ECO_MODE=$(word 1,$(subst :, ,$(s))) \
-  ECO_CORNER=$(word 2,$(subst :, ,$(s))) ECO_MARGIN=5 ECO_SPEF=$(2)/eco_before.spef \
+  ECO_CORNER=$(word 2,$(subst :, ,$(s))) $(if $(3),$($(3)_$(word 2,$(subst :, ,$(s))))) ECO_MARGIN=5 ECO_SPEF=$(2)/eco_before.spef \
   ECO_SDC_DIR=$(CURDIR)/constraints RUN_SCRIPT=$(CURDIR)/eco/hold_ends.tcl \
   RUN_LOG_NAME_STEM=5_4_hold_ends_$(subst :,_,$(s)) run &&)
 eco_hold_tables = $(foreach s,$(ECO_HOLD_SESSIONS),$(1)/hold_ends_$(subst :,_,$(s)).tsv)
@@ -178,9 +179,33 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,sfu_top,route,route,grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Clock, setup and hold edits on the routed top, timed with the routed partition's views, which the
+# top's earlier stages do not read (they take the views of the partition's clock-tree stage): parasitics
+# extracted in a session of their own, hold endpoints timed one mode and corner a session, then one
+# round: more delay stages in the chains of the register groups whose launched paths miss hold
+# (eco/clock_skew.tcl), setup repair by repair_timing (eco/setup_sizing.tcl), slew by stronger drivers
+# (eco/slew_fix.tcl), the hold tables moved by what those edits changed (eco/hold_snapshot.tcl,
+# eco/hold_shift.tcl), delay buffers in front of what is left under the margin (eco/hold_fix.tcl), and
+# only the changed nets routed again.
+TOP_ECO_VIEWS = PART_VIEWS=$(call results,sfu_part)
+SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
+TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/setup_sizing.tcl eco/slew_fix.tcl eco/hold_shift.tcl \
+  eco/hold_fix.tcl
+top-eco: top-route part-abstract
+	$(call stage,sfu_top,eco,route,route,5_4_eco.odb,$(TOP_ECO_VIEWS) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run && \
+	  $(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS),$(call eco_objects,sfu_top),TOP_HOLD) \
+	  $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(TOP_ECO_EDITS))' \
+	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
+	  ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  cp $(call results,sfu_top)/5_4_eco.odb $(call results,sfu_top)/5_route.odb, \
+	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl $(TOP_ECO_EDITS) \
+	  $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
+
 # the partition's layout joins only the GDS merge, so that a new partition GDS reruns no earlier stage
-top-final: top-route part-final
-	$(call stage,sfu_top,final,final,route,6_final.gds,ADDITIONAL_GDS=$(call results,sfu_part)/6_final.gds do-finish do-gds, \
+top-final: top-eco part-final
+	$(call stage,sfu_top,final,final,eco,6_final.gds,ADDITIONAL_GDS=$(call results,sfu_part)/6_final.gds do-finish do-gds, \
 	  flow/common/pre_final.tcl $(call results,sfu_part)/6_final.gds)
 
 top-report:
@@ -324,17 +349,24 @@ kit_stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)_eco/objects/asap
   --command "$(6)"
 
 # The round starts from copies of the frozen routed database before fill and its constraints: at the
-# partition the hold repair's routed database, at the top the route stage's. The partition's round
+# partition and at the top the hold repair's routed database (part-eco, top-eco). The partition's round
 # replaces the banned masters, repairs slew and setup at the update's capacitance, and mends hold as
-# sign-off times it (eco/hold_fix.tcl); the top's round repairs slew, setup and hold in its own session.
+# sign-off times it (eco/hold_fix.tcl); the top's round does the same with the edits of its own hold
+# repair (top-eco), against the partition ECO's views.
 KIT_START_sfu_part := 5_4_eco_routed.odb
-KIT_START_sfu_top := 5_2_route.odb
+KIT_START_sfu_top := 5_4_eco_routed.odb
 kit_objects = $(BUILD)/$(1)_eco/objects/asap7/$(1)/base
 KIT_ROUND_sfu_part = ECO_REPAIR=0 'ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl $(CURDIR)/eco/repair_setup.tcl \
   $(CURDIR)/eco/hold_fix.tcl $(CURDIR)/eco/unchanged.tcl' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_part))'
-KIT_ROUND_sfu_top = ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl
+# the clock edits of top-eco are not repeated (their stage names would clash): what the raised
+# capacitance leaves under the hold margin takes delay buffers, as at the partition
+KIT_TOP_EDITS = eco/hold_snapshot.tcl eco/replace_banned.tcl eco/setup_sizing.tcl eco/slew_fix.tcl eco/hold_shift.tcl \
+  eco/hold_fix.tcl \
+  eco/unchanged.tcl
+KIT_ROUND_sfu_top = ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))'
 KIT_HOLD_sfu_part = $(call eco_hold_ends,$(call kit_orfs,sfu_part,ECO_START=$(KIT_START_sfu_part)),$(call kit_objects,sfu_part))
-KIT_HOLD_sfu_top =
+KIT_TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_typical.lib $(SRAM_VIEWS)'
+KIT_HOLD_sfu_top = $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_START_sfu_top)),$(call kit_objects,sfu_top),KIT_TOP_HOLD)
 kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
   cp $(call results,$(1))/$(KIT_START_$(1)) $(call results,$(1))/5_route.sdc $(BUILD)/$(1)_eco/results/asap7/$(1)/base/ && \
   $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run) && \
@@ -363,7 +395,7 @@ part-kit-eco: kit-update part-final
 
 top-kit-eco: part-kit-eco top-final
 	@$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) vars) >/dev/null
-	$(call kit_stage,sfu_top,round,route,,5_route.odb,$(call kit_start,sfu_top,$(KIT_PART_VIEWS)),$(eco_files) \
+	$(call kit_stage,sfu_top,round,route,,5_route.odb,$(call kit_start,sfu_top,$(KIT_PART_VIEWS)),$(eco_files) $(KIT_TOP_EDITS) \
 	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,final,final,round,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \

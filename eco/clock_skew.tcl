@@ -1,0 +1,147 @@
+# Clock edits for eco/round.tcl (ECO_EDITS_TCL) at the top: a register group whose launched paths miss
+# hold gets more delay stages in the chain between the trunk and its root, so that its clock reaches the
+# registers later. The groups were set at the slow corner to their partition's clock pin plus the
+# partition's port-register latency (flow/sfu_top/clock_groups.tcl); the chain of small buffers shrinks
+# more from SS to FF than the partition's own tree, so at FF the south groups launch into the
+# partitions' stream inputs too early (hold -19.6 to -37.0 ps at FF in the top's sixth layout, with
+# 69.6 ps or more of hold left at the same registers' inputs and 240 ps or more of setup on the
+# launched paths).
+#
+# ECO_HOLD_ENDS    the tables of eco/hold_ends.tcl, one for each mode and corner
+# A group takes stages only when every check on its registers keeps its margin: the hold of the paths
+# it captures loses at most ECO_CLOCK_STEP_MAX a stage, the setup of the paths it launches at most
+# ECO_CLOCK_COST a stage. The stage's key hashes this file, so a change here reruns the round.
+set settings {
+  ECO_HOLD_MARGIN 5
+  ECO_CLOCK_CELL BUFx4_ASAP7_75t_L
+  ECO_CLOCK_STEP 13
+  ECO_CLOCK_STEP_MAX 15
+  ECO_CLOCK_COST 28
+  ECO_HOLD_KEEP 30
+}
+# ECO_HOLD_MARGIN     hold slack to reach at every corner and mode (ps), as eco/hold_fix.tcl
+# ECO_CLOCK_CELL      the groups' own delay cell (flow/sfu_top/clock_groups.tcl)
+# ECO_CLOCK_STEP      the least delay that one stage adds at FF (ps): 13.3 to 13.6 ps a stage of the
+#                     chains in the hold report at FF of the sixth layout
+# ECO_CLOCK_STEP_MAX  the most delay that one stage adds at FF (ps)
+# ECO_CLOCK_COST      the most delay that one stage adds at SS (ps): 23 to 26.6 ps a stage at SS
+# ECO_HOLD_KEEP       setup slack that the launched paths keep (ps)
+dict for {name value} $settings {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
+}
+if {![info exists ::env(ECO_HOLD_ENDS)] || $::env(ECO_HOLD_ENDS) eq ""} { error "clock_skew: ECO_HOLD_ENDS is not set" }
+set margin $::env(ECO_HOLD_MARGIN)
+set step $::env(ECO_CLOCK_STEP)
+set step_max $::env(ECO_CLOCK_STEP_MAX)
+set cost $::env(ECO_CLOCK_COST)
+set keep $::env(ECO_HOLD_KEEP)
+set master [[ord::get_db] findMaster $::env(ECO_CLOCK_CELL)]
+if {$master eq "NULL"} { error "clock_skew: no master $::env(ECO_CLOCK_CELL)" }
+
+# the least hold and setup slack of each endpoint over the tables
+set hold [dict create]
+set setup [dict create]
+foreach table $::env(ECO_HOLD_ENDS) {
+  if {![file exists $table]} { error "clock_skew: $table is missing" }
+  set handle [open $table]
+  set rows 0
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} { continue }
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]]} {
+      error "clock_skew: $table: unreadable line '$line'"
+    }
+    lassign $fields pin slack late
+    if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} { dict set hold $pin $slack }
+    if {![dict exists $setup $pin] || $late < [dict get $setup $pin]} { dict set setup $pin $late }
+    incr rows
+  }
+  close $handle
+  if {$rows == 0} { error "clock_skew: $table has no endpoint" }
+}
+
+set block [ord::get_db_block]
+
+# the group of a register: the root whose tree drives its clock pin (clktop_groupN, its leaves
+# clkbuf_*_clktop_groupN_out)
+proc register_group {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {clktop_group(\d+)} [[$iterm getInst] getName] -> index]} { return $index }
+  }
+  return ""
+}
+
+# hold misses by launching group: each endpoint under the margin, traced back to its start registers
+set need [dict create]
+set launched [dict create]
+dict for {name slack} $hold {
+  if {$slack >= $margin} { continue }
+  set pin [get_pins $name]
+  if {$pin eq ""} { error "clock_skew: no pin $name in the database" }
+  foreach start [get_fanin -to $pin -flat -startpoints_only] {
+    if {[$start is_top_level_port]} { continue }
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL"} { continue }
+    set index [register_group $inst]
+    if {$index eq ""} { continue }
+    set short [expr {$margin - $slack}]
+    if {![dict exists $need $index] || $short > [dict get $need $index]} { dict set need $index $short }
+  }
+}
+
+# each group's stages, bounded by the hold it captures and the setup it launches
+set edits {}
+dict for {index short} $need {
+  set stages [expr {int(ceil($short / double($step)))}]
+  set capture_hold 1e9
+  set launch_setup 1e9
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[register_group $inst] ne $index} { continue }
+    incr registers
+    # the tables name pins as the timer does, with no escapes in the instance name
+    foreach input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set name [get_full_name $input]
+      if {[dict exists $hold $name]} { set capture_hold [expr {min($capture_hold, [dict get $hold $name])}] }
+    }
+    foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      foreach end [get_fanout -from $output -flat -endpoints_only] {
+        set name [get_full_name $end]
+        if {[dict exists $setup $name]} { set launch_setup [expr {min($launch_setup, [dict get $setup $name])}] }
+      }
+    }
+  }
+  if {$capture_hold > 1e6} { error "clock_skew: group $index: no input of its $registers registers is in the hold tables" }
+  if {$launch_setup > 1e6} { error "clock_skew: group $index: no path that its $registers registers launch is in the hold tables" }
+  set left_hold [expr {$capture_hold - $stages * $step_max}]
+  set left_setup [expr {$launch_setup - $stages * $cost}]
+  puts [format "clock_skew: group %s, %d registers, launched hold short by %.2f ps: %d stages; captured hold %.2f -> %.2f ps, launched setup %.2f -> %.2f ps" \
+    $index $registers $short $stages $capture_hold $left_hold $launch_setup $left_setup]
+  if {$left_hold < $margin || $left_setup < $keep} {
+    puts "clock_skew: group $index cannot take $stages stages, left to eco/hold_fix.tcl"
+    continue
+  }
+  lappend edits $index $stages
+}
+
+# the stages go between the chain and the group's root, at the root's place; the round places them
+foreach {index stages} $edits {
+  set root [$block findInst clktop_group$index]
+  if {$root eq "NULL"} { error "clock_skew: no root clktop_group$index" }
+  set input [$root findITerm A]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [$input getNet]
+    set inst [odb::dbInst_create $block $master clktop_group${index}_eco_delay$stage]
+    $inst setLocation {*}[$root getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set out [odb::dbNet_create $block clktop_group${index}_eco_delay${stage}_out]
+    $out setSigType CLOCK
+    [$inst findITerm Y] connect $out
+    $input connect $out
+  }
+}
+global_connect
+puts "clock_skew: [expr {[llength $edits] / 2}] groups given stages, [tcl::mathop::+ 0 {*}[dict values $edits]] in all"
