@@ -285,13 +285,16 @@ check-targets:
 
 # flat timing from the sign-off outputs of both levels, one session for each mode and corner (make -j 4)
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+# the sign-off outputs that flat timing reads; a partial run's --out serves while the whole run goes on
+FLAT_TOP_OUT ?= $(BUILD)/signoff/sfu_top
+FLAT_PART_OUT ?= $(BUILD)/signoff/sfu_part
 
 flat-sta: $(addprefix flat-sta-,$(FLAT_RUNS))
 
 flat-sta-%:
 	@mkdir -p $(BUILD)/flat_sta
-	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_TOP_OUT=$(BUILD)/signoff/sfu_top \
-	  FLAT_PART_OUT=$(BUILD)/signoff/sfu_part FLAT_REPORTS=$(BUILD)/flat_sta/$(basename $*)/$(subst .,,$(suffix $*)) \
+	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
+	  FLAT_PART_OUT=$(FLAT_PART_OUT) FLAT_REPORTS=$(BUILD)/flat_sta/$(basename $*)/$(subst .,,$(suffix $*)) \
 	  sta -no_init -no_splash -threads 2 -exit scripts/flat_sta.tcl > $(BUILD)/flat_sta/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD)/flat_sta/$*.log; exit $$status
 
