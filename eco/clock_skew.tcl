@@ -1,16 +1,17 @@
 # Clock edits for eco/round.tcl (ECO_EDITS_TCL) at the top: a register group whose launched paths miss
 # hold gets more delay stages in the chain between the trunk and its root, so that its clock reaches the
 # registers later. The groups were set at the slow corner to their partition's clock pin plus the
-# partition's port-register latency (flow/sfu_top/clock_groups.tcl); the chain of small buffers shrinks
-# more from SS to FF than the partition's own tree, so at FF the south groups launch into the
-# partitions' stream inputs too early (hold -19.6 to -37.0 ps at FF in the top's sixth layout, with
-# 69.6 ps or more of hold left at the same registers' inputs and 240 ps or more of setup on the
-# launched paths).
+# partition's port-register latency (flow/sfu_top/clock_groups.tcl). In the top's sixth layout the south
+# groups launched into the partitions' stream inputs too early at FF (hold -19.6 to -37.0 ps), with
+# 240 ps or more of setup on those paths at SS and 69.6 ps or more of hold at the same registers' data
+# inputs at FF; their scan inputs from other groups had 14 to 36 ps.
 #
 # ECO_HOLD_ENDS    the tables of eco/hold_ends.tcl, one for each mode and corner
-# A group takes stages only when every check on its registers keeps its margin: the hold of the paths
-# it captures loses at most ECO_CLOCK_STEP_MAX a stage, the setup of the paths it launches at most
-# ECO_CLOCK_COST a stage. The stage's key hashes this file, so a change here reruns the round.
+# A group takes stages only when the paths they worsen can bear it: the setup of the paths it launches
+# out of the group loses at most ECO_CLOCK_COST a stage and must keep ECO_HOLD_KEEP; the hold of the paths
+# it captures from outside the group loses at most ECO_CLOCK_STEP_MAX a stage, and an input that this puts
+# under the margin must have the setup slack for the buffers that eco/hold_fix.tcl then gives it. Paths
+# inside the group keep their slack. The stage's key hashes this file, so a change here reruns the round.
 set settings {
   ECO_HOLD_MARGIN 5
   ECO_CLOCK_CELL BUFx4_ASAP7_75t_L
@@ -18,6 +19,8 @@ set settings {
   ECO_CLOCK_STEP_MAX 15
   ECO_CLOCK_COST 28
   ECO_HOLD_KEEP 30
+  ECO_HOLD_STEP 8
+  ECO_HOLD_COST 35
 }
 # ECO_HOLD_MARGIN     hold slack to reach at every corner and mode (ps), as eco/hold_fix.tcl
 # ECO_CLOCK_CELL      the groups' own delay cell (flow/sfu_top/clock_groups.tcl)
@@ -26,6 +29,10 @@ set settings {
 # ECO_CLOCK_STEP_MAX  the most delay that one stage adds at FF (ps)
 # ECO_CLOCK_COST      the most delay that one stage adds at SS (ps): 23 to 26.6 ps a stage at SS
 # ECO_HOLD_KEEP       setup slack that the launched paths keep (ps)
+# ECO_HOLD_STEP       ECO_HOLD_COST: eco/hold_fix.tcl's delay buffer, at least this hold delay at FF and at
+#                     most this setup delay at SS (ps); a captured input from outside the group that the
+#                     stages put under the margin must have the setup slack for the buffers that
+#                     eco/hold_fix.tcl then puts in front of it
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
@@ -35,6 +42,8 @@ set step $::env(ECO_CLOCK_STEP)
 set step_max $::env(ECO_CLOCK_STEP_MAX)
 set cost $::env(ECO_CLOCK_COST)
 set keep $::env(ECO_HOLD_KEEP)
+set hold_step $::env(ECO_HOLD_STEP)
+set hold_cost $::env(ECO_HOLD_COST)
 set master [[ord::get_db] findMaster $::env(ECO_CLOCK_CELL)]
 if {$master eq "NULL"} { error "clock_skew: no master $::env(ECO_CLOCK_CELL)" }
 
@@ -73,6 +82,18 @@ proc register_group {inst} {
   return ""
 }
 
+# whether every start point of the paths into a pin is a register of the group
+proc same_group_starts {pin index} {
+  set starts [get_fanin -to $pin -flat -startpoints_only]
+  if {[llength $starts] == 0} { return 0 }
+  foreach start $starts {
+    if {[$start is_top_level_port]} { return 0 }
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL" || [register_group $inst] ne $index} { return 0 }
+  }
+  return 1
+}
+
 # hold misses by launching group: each endpoint under the margin, traced back to its start registers
 set need [dict create]
 set launched [dict create]
@@ -98,18 +119,39 @@ dict for {index short} $need {
   set capture_hold 1e9
   set launch_setup 1e9
   set registers 0
+  set inside 0
+  set buffered 0
+  set blocked {}
   foreach inst [$block getInsts] {
     if {[register_group $inst] ne $index} { continue }
     incr registers
-    # the tables name pins as the timer does, with no escapes in the instance name
+    # the tables name pins as the timer does, with no escapes in the instance name; a path between two
+    # registers of the group keeps its slack, since both ends take the same stages
     foreach input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
       set name [get_full_name $input]
-      if {[dict exists $hold $name]} { set capture_hold [expr {min($capture_hold, [dict get $hold $name])}] }
+      if {![dict exists $hold $name]} { continue }
+      if {[same_group_starts $input $index]} { incr inside; continue }
+      set slack [dict get $hold $name]
+      set capture_hold [expr {min($capture_hold, $slack)}]
+      # under the margin after the stages: buffers in front of it, which its setup must afford; the
+      # stages give its setup at least their delay at FF
+      set after [expr {$slack - $stages * $step_max}]
+      if {$after < $margin} {
+        set buffers [expr {int(ceil(($margin - $after) / double($hold_step)))}]
+        set room [expr {[dict get $setup $name] + $stages * $step - $buffers * $hold_cost}]
+        if {$room < $keep} {
+          lappend blocked [format "%s hold %.2f -> %.2f ps, setup left %.2f ps" $name $slack $after $room]
+        } else {
+          incr buffered
+        }
+      }
     }
     foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
       foreach end [get_fanout -from $output -flat -endpoints_only] {
         set name [get_full_name $end]
-        if {[dict exists $setup $name]} { set launch_setup [expr {min($launch_setup, [dict get $setup $name])}] }
+        if {![dict exists $setup $name]} { continue }
+        if {![$end is_top_level_port] && [register_group [sta::sta_to_db_inst [$end instance]]] eq $index} { continue }
+        set launch_setup [expr {min($launch_setup, [dict get $setup $name])}]
       }
     }
   }
@@ -117,9 +159,10 @@ dict for {index short} $need {
   if {$launch_setup > 1e6} { error "clock_skew: group $index: no path that its $registers registers launch is in the hold tables" }
   set left_hold [expr {$capture_hold - $stages * $step_max}]
   set left_setup [expr {$launch_setup - $stages * $cost}]
-  puts [format "clock_skew: group %s, %d registers, launched hold short by %.2f ps: %d stages; captured hold %.2f -> %.2f ps, launched setup %.2f -> %.2f ps" \
-    $index $registers $short $stages $capture_hold $left_hold $launch_setup $left_setup]
-  if {$left_hold < $margin || $left_setup < $keep} {
+  puts [format "clock_skew: group %s, %d registers, launched hold short by %.2f ps: %d stages; captured hold %.2f -> %.2f ps (%d inputs fed from the group only left out, %d to take buffers), launched setup %.2f -> %.2f ps" \
+    $index $registers $short $stages $capture_hold $left_hold $inside $buffered $launch_setup $left_setup]
+  foreach line $blocked { puts "clock_skew: group $index: captured input without the setup for buffers: $line" }
+  if {[llength $blocked] || $left_setup < $keep} {
     puts "clock_skew: group $index cannot take $stages stages, left to eco/hold_fix.tcl"
     continue
   }
