@@ -1,0 +1,81 @@
+Top: final stage of the sixth build, and its repair on the routed database
+==========================================================================
+
+The sixth top build (``runs/sfu_top_grt_5``) was routed with no violation. ``make top-final PART_VIEWS_TARGET= NUM_CORES=6`` (commit 28294fc) then wrote its GDS with the routed partition's layout merged in, and the first sign-off of its timing and logic groups showed what the build's own view had not: the top's earlier stages time the partitions with the views of the partition's clock-tree stage, and sign-off with the routed partition's views.
+
+Sign-off of the routed top before the repair
+--------------------------------------------
+
+``signoff run -j 6 signoff/sfu_top.toml --only timing`` and ``--only logic`` (commit 28294fc, own ``--out`` each):
+
+.. code-block:: text
+
+   OPEN  slack        25 of 30 items passed
+         fail setup/func/SS: -0.07474 ns, part_rst_n[0]$_DFF_P_/QN to u_part_0/rst_core_n; 31 of 10615 endpoints miss
+         fail hold/func/TT: -0.007155 ns, stream_data[43]$_DFF_P_/QN to u_part_1/in_data[11]; 6 of 10537 endpoints miss
+         fail hold/func/FF: -0.036966 ns, stream_data[43]$_DFF_P_/QN to u_part_1/in_data[11]; 177 of 10537 endpoints miss
+         (shift the same, 180 endpoints at FF)
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst place11264/A 0.3417 ns (at most 0.32)
+   OPEN  rtl          5 of 6 items passed
+         fail registers: 220 of 4379 registers' next states differ from the RTL
+   PASS  parasitics, corners, size, equiv, structure, crossings
+
+The evaluator's mean path, -25.3 ps after global routing, met. Flat timing of the same layout (``scripts/flat_sta.tcl`` on those outputs and the partition's sign-off outputs) failed setup by 183.9 ps at SS and hold by 45.8 ps at FF, with the port registers of all partitions within 29.3 ps of their mean (limit 30).
+
+Causes
+------
+
+Hold. Each register group's clock was set at the slow corner to its partition's clock pin plus the partition's port-register latency (``flow/sfu_top/clock_groups.tcl``). Timed one mode and corner a session with the routed partition's views, the stream registers of the south groups 8 to 15 launch into the partitions' stream inputs too early at FF, by the following worst hold slack on the paths they launch, while those paths keep 240 ps or more of setup at SS and the registers' data inputs 69.6 ps or more of hold at FF (a session of one corner, the sign-off's parasitics):
+
+.. code-block:: text
+
+   group   registers   hold of launched paths, FF   setup of launched paths, SS
+   8       32          -27.4                        465.8
+   9       32          -37.0                        508.2
+   10      33          -27.5                        497.4
+   11      31          -19.6                        501.0
+   12      32          -27.3                        240.0
+   13      32          -36.4                        508.6
+   14      32          -29.9                        517.3
+   15      32          -30.8                        514.5
+
+The stage's own view after global routing had read hold as met (+10.9 ps), with the clock-tree views of the partition and estimated wires; why it read these paths 40 to 50 ps better than sign-off was not traced further. The routed view's hold constraint at ``in_data[11]`` at FF is 136.1 ps against 153.3 ps in the clock-tree view, so the views alone do not explain it. The other hold misses are 13 answer registers of ``u_part_5`` (``cfg_port.core.prm_rdata_q``, -17.2 ps at FF).
+
+Setup. Two families. The parameter spine's far end: ``cfg_port.core.prm_wdata`` at the west end to ``prm_wdata_q`` beside partitions 6 and 7, 0.83 ns of buffered wire, with the launch clock (group 2) 128 ps later than the capture (group 7), -58.7 ps; the answers come back the other way (``prm_rdata_q`` of group 7 to ``cfg_port.core.access_rdata``, -11.6 ps), so the round trip is short of time in both directions and no clock skew mends it. And the reset of ``u_part_0``: synthesis merged ``seq.result_reset_delay[0]`` into ``part_rst_n[0]``, since both load ``core_rst_n`` and neither has a reset, so the register that feeds ``u_part_0``'s ``rst_core_n`` also feeds the sequencer and sits between them, 0.76 ns of wire away, with a 532 ps edge at the partition's pin (-74.7 ps).
+
+Flat timing. The partition's views are written without a driving cell, so their input constraints hold for a sharp edge. The 532 ps edge at ``rst_core_n`` made the partition's own input buffer take 323 ps, so flat timing read -183.9 ps where the views read -74.7; likewise ``prm_valid_q[5]`` into ``u_part_5`` (205 ps at the pin, -63.1 ps flat). The flat hold misses are the same stream paths as above, 9 ps worse than in the views.
+
+Slew. ``place11264/A``, at the far end of a 130 um wire from a BUFx5 (35 fF of wire), 341.7 ps against 320.
+
+RTL comparison. The 220 registers that differ and the 28 without a partner come from the same merging: flat synthesis folds reset-less registers whose next state equals another register's (``seq.seq_k`` into ``seq.row_k``, both loading ``beat_k`` on ``sample_valid``; ``seq.result_reset_delay[0]`` into ``part_rst_n[0]``) or a constant. From independent start states a merged netlist differs for a cycle, so the comparison cannot pair them, and the result valid and end delay chains behind ``seq.result_reset_delay`` differ with them. Listed as moved registers (``[[retimed]]`` in ``signoff/sfu_top.common.toml``: the 28 bits named only in the RTL and ``seq.result_reset_delay``), the comparison passes, 6 of 6 items, with what they feed resting on the random runs; listing only the 28 left the 220 differing, and listing the two delay chains as well was not needed.
+
+The repair, ``make top-eco``
+----------------------------
+
+A stage on the route stage's database before fill, like the partition's hold repair, timed with the routed partition's views (``PART_VIEWS`` set to the partition's results): extraction in a session of its own, hold tables one mode and corner a session (the typical corner with the partition's typical view), then one round (``eco/round.tcl``) with these edits, in order:
+
+- ``eco/hold_snapshot.tcl``: this session's hold and setup slack at every table endpoint.
+- ``eco/clock_skew.tcl``: delay stages between a group's chain and its root, as many as the worst launched hold needs at 13 ps a stage at FF, where the paths the stages worsen can bear them. Paths inside the group keep their slack; a captured input from outside the group that the stages put under the margin must have the setup slack for the hold buffers it will need. Seven south groups took 22 stages; group 12 was refused (a path it launches had 52.9 ps of setup), and group 5 (the answer registers) too.
+- ``eco/setup_sizing.tcl``: ``repair_timing -setup`` on the extracted wires, 95 instances resized (35 up, 60 Vt swaps), worst setup in the round's view -74.7 to +20.1 ps. ``repair_design`` is left out: with read parasitics and no estimate it repairs against wire-load models, and in a trial it inserted 58 buffers for 63 slew misses where sign-off found one.
+- ``eco/pin_slew.tcl``: a BUFx4 at each partition input pin whose edge is over 100 ps and whose setup slack is under half the edge plus 20 ps: 3 of the 260 pins over 100 ps (``u_part_0/seq_row[0]`` 618 ps, ``u_part_0/rst_core_n`` 515 ps, ``u_part_5/prm_valid`` 199 ps, each then under 25 ps).
+- ``eco/slew_fix.tcl``: ``place11265`` from BUFx5 to BUFx8.
+- ``eco/hold_shift.tcl``: the tables moved by what the edits changed (895 endpoints).
+- ``eco/hold_fix.tcl``: 99 buffers in front of the 47 endpoints left under 5 ps.
+
+Two earlier rounds were stopped. The first read the captured inputs' hold by the database's escaped names, found none of the bracketed ones, and so put 22 stages on the groups while their scan inputs from other groups lost up to 60 ps of hold; it was stopped in detailed routing, and the script now fails if a group's inputs are not found in the tables. The second counted every captured input as losing the stages' delay, refused all eight groups because of their scan inputs, and left 177 stream endpoints to delay buffers in the 6.5 um strip under the partitions; it was stopped before routing. The third, with the present clock edit, was stopped before its edits to add the partition pin buffers, once flat timing of the unrepaired layout had shown the two slow edges.
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -74.74
+   worst slack min -36.97
+   clock_skew: group 9, 32 registers, launched hold short by 41.97 ps: 4 stages; captured hold 25.96 -> -34.04 ps (30 inputs fed from the group only left out, 1 to take buffers), launched setup 508.25 -> 396.25 ps
+   clock_skew: group 12 cannot take 3 stages, left to eco/hold_fix.tcl
+   clock_skew: 7 groups given stages, 22 in all
+   final |  0 |  95 |  0 |  0 |  3 | +0.0% |  20.107 |  0.0 |  0.0 |  0 | stats_eval.row_token\[55\]$_DFFE_PP_/D
+   pin_slew: 2040 partition input pins timed, 260 over 100 ps, 3 of them with too little setup slack for it
+   slew_fix: place11264/A: driver place11265 is now BUFx8_ASAP7_75t_R
+   hold_shift: 895 endpoints moved by the edits, hold by up to 158.96 ps; 6 tables written
+   hold_fix: 6 tables, 15195 endpoints read, 47 under 5 ps given 99 buffers
+   eco: 339 nets changed, 215 routed nets to route again
