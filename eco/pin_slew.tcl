@@ -5,21 +5,28 @@
 # rst_core_n, 532 ps at the pin and -183.9 ps flat against -74.7 ps in the views, and prm_valid_q[5]
 # into u_part_5, 205 ps at the pin and -63.1 ps flat.
 #
-# A partition input pin gets a buffer in front of it, at the pin, so that the long wire ends on the
-# buffer's input and the pin sees the buffer's edge, where its slew (the worst of the corners loaded) is
-# over ECO_PIN_SLEW and its setup slack in this session is under ECO_PIN_SHARE of that slew plus
-# ECO_PIN_MARGIN: the first path above lost 109 ps, 0.21 of its pin's slew, in flat timing.
-
+# A partition input pin whose edge (the worst of the corners loaded) is over ECO_PIN_SLEW and whose
+# setup slack in this session is under ECO_PIN_SHARE of that edge plus ECO_PIN_MARGIN is mended in two
+# steps: first the driver of its net takes stronger masters of its family while the edge stays over the
+# limit and the pin's slack grows; then, if the edge is still over ECO_PIN_BUFFER, a buffer goes in front
+# of the pin, at the pin, so that the long wire ends on the buffer and the pin sees the buffer's edge.
+# In the round that buffered every such pin, u_part_0/rst_core_n (515 ps) met after routing, while
+# u_part_5/prm_valid (199 ps) went from about +40 to -46.7 ps: on a moderate edge the buffer's own delay
+# at SS (90 ps for a BUFx4 on a 163 ps edge) outweighs what it saves. This session's timing of a new
+# buffer is not used to judge it: it read rst_core_n at -9.3 ps after the buffer, where the routed round
+# met. The first path above lost 109 ps, 0.21 of its pin's edge, in flat timing.
 set settings {
   ECO_PIN_SLEW 100
   ECO_PIN_SHARE 0.5
   ECO_PIN_MARGIN 20
+  ECO_PIN_BUFFER 300
   ECO_PIN_CELL BUFx4_ASAP7_75t_R
 }
 # ECO_PIN_SLEW  the largest slew at a partition input pin at SS (ps); the partition's own sign-off
 #               drives its inputs from a BUFx2 through its port budget
 # ECO_PIN_SHARE, ECO_PIN_MARGIN  the setup that a slow edge may cost inside the partition: half the
 #               slew, and the margin of the flow's setup repair (ps)
+# ECO_PIN_BUFFER the edge after the driver's resizing over which the pin takes a buffer (ps)
 # ECO_PIN_CELL  the buffer in front of the pin
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
@@ -57,17 +64,67 @@ foreach inst [$block getInsts] {
 if {$timed == 0} { error "pin_slew: no partition input pin was timed" }
 puts "pin_slew: $timed partition input pins timed, $slow over $limit ps, [llength $pins] of them with too little setup slack for it"
 
-set index 0
+# stronger masters of a cell's family that the flow allows, weakest first (as eco/slew_fix.tcl)
+proc pin_stronger {name} {
+  if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+)(f?)_(ASAP7_.*)$} $name -> family drive fast suffix]} { return {} }
+  set drive_of {{drive} { expr {[string index $drive 0] eq "p" ? double("0.[string range $drive 1 end]") : double($drive)} }}
+  set own [apply $drive_of $drive]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+)(f?)_(ASAP7_.*)$} $other -> other_family other_drive other_fast other_suffix]} { continue }
+      if {$other_family ne $family || $other_suffix ne $suffix} { continue }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $other]} { set banned 1 } }
+      if {$banned} { continue }
+      set value [apply $drive_of $other_drive]
+      if {$value > $own} { lappend found [list $value $other] }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }]
+}
+
+set resized 0
+set buffered 0
 foreach entry [lsort -real -decreasing -index 1 $pins] {
   lassign $entry pin slew
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  set location [lmap v [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] {
-    expr {$v / double([$block getDbUnitsPerMicron])}
-  }]
-  insert_buffer -buffer_cell $::env(ECO_PIN_CELL) -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
-    -buffer_name eco_pin_$index -net_name eco_pin_net_$index
-  puts [format "pin_slew: %s %.1f ps -> %.1f ps" [get_full_name $pin] $slew [pin_slew $pin]]
-  incr index
+  set name [get_full_name $pin]
+  set slack [get_property $pin slack_max]
+  # the driver of the pin's net, stronger while the edge stays over the limit and the slack grows
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne ""} {
+    foreach master [pin_stronger [[$driver getMaster] getName]] {
+      if {[pin_slew $pin] <= $limit} { break }
+      set was [[$driver getMaster] getName]
+      set before [get_property $pin slack_max]
+      replace_cell [get_cells [$driver getName]] $master
+      if {[get_property $pin slack_max] < $before} {
+        replace_cell [get_cells [$driver getName]] $was
+        break
+      }
+      incr resized
+    }
+  }
+  set after_sizing [pin_slew $pin]
+  set slack_sized [get_property $pin slack_max]
+  set result [format "%s: edge %.1f ps, setup %.1f ps; driver %s: %.1f ps, %.1f ps" $name $slew $slack \
+    [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}] $after_sizing $slack_sized]
+  if {$after_sizing > $::env(ECO_PIN_BUFFER)} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [lmap v [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] {
+      expr {$v / double([$block getDbUnitsPerMicron])}
+    }]
+    insert_buffer -buffer_cell $::env(ECO_PIN_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location $location -buffer_name eco_pin_$buffered -net_name eco_pin_net_$buffered
+    incr buffered
+    append result [format "; buffer: edge %.1f ps" [pin_slew $pin]]
+  }
+  puts "pin_slew: $result"
 }
-puts "pin_slew: $index buffers"
+puts "pin_slew: $resized driver resizes, $buffered buffers"
