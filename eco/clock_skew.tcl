@@ -8,7 +8,8 @@
 #
 # ECO_HOLD_ENDS    the tables of eco/hold_ends.tcl, one for each mode and corner
 # A group takes stages only when the paths they worsen can bear it: the setup of the paths it launches
-# out of the group loses at most ECO_CLOCK_COST a stage and must keep ECO_HOLD_KEEP; the hold of the paths
+# out of the group, timed path by path in this session, loses at most ECO_CLOCK_COST a stage and must
+# keep ECO_HOLD_KEEP; the hold of the paths
 # it captures from outside the group loses at most ECO_CLOCK_STEP_MAX a stage, and an input that this puts
 # under the margin must have the setup slack for the buffers that eco/hold_fix.tcl then gives it. Paths
 # inside the group keep their slack. The stage's key hashes this file, so a change here reruns the round.
@@ -122,6 +123,7 @@ dict for {index short} $need {
   set inside 0
   set buffered 0
   set blocked {}
+  set members {}
   foreach inst [$block getInsts] {
     if {[register_group $inst] ne $index} { continue }
     incr registers
@@ -146,17 +148,18 @@ dict for {index short} $need {
         }
       }
     }
-    foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-      foreach end [get_fanout -from $output -flat -endpoints_only] {
-        set name [get_full_name $end]
-        if {![dict exists $setup $name]} { continue }
-        if {![$end is_top_level_port] && [register_group [sta::sta_to_db_inst [$end instance]]] eq $index} { continue }
-        set launch_setup [expr {min($launch_setup, [dict get $setup $name])}]
-      }
-    }
+    lappend members [get_cells [$inst getName]]
+  }
+  # the setup of the paths that the group launches out of the group, timed path by path in this session
+  # (an endpoint's own slack may come from another launch)
+  foreach end [find_timing_paths -from $members -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port] && [register_group [sta::sta_to_db_inst [$pin instance]]] eq $index} { continue }
+    set launch_setup [expr {min($launch_setup, [$end slack] * 1e12)}]
   }
   if {$capture_hold > 1e6} { error "clock_skew: group $index: no input of its $registers registers is in the hold tables" }
-  if {$launch_setup > 1e6} { error "clock_skew: group $index: no path that its $registers registers launch is in the hold tables" }
+  if {$launch_setup > 1e6} { error "clock_skew: group $index: no path that its $registers registers launch was timed" }
   set left_hold [expr {$capture_hold - $stages * $step_max}]
   set left_setup [expr {$launch_setup - $stages * $cost}]
   puts [format "clock_skew: group %s, %d registers, launched hold short by %.2f ps: %d stages; captured hold %.2f -> %.2f ps (%d inputs fed from the group only left out, %d to take buffers), launched setup %.2f -> %.2f ps" \
