@@ -68,7 +68,7 @@ The second top run (guides for the sequencer and the control port) reached -96.1
 
 :doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.
 
-:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree, and :doc:`sfu_top_grt_4` its fourth build, with clock groups of their own for the stream registers, stopped at global routing, and the synthesis trials that followed; :doc:`sfu_top_grt_5` the fifth, with the evaluator's units kept as modules, stopped in the repair after global routing on the control port's answer registers, and the sixth, with those registers placed beside their partitions, routed with no violation (not yet through its final stage or sign-off).
+:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree, and :doc:`sfu_top_grt_4` its fourth build, with clock groups of their own for the stream registers, stopped at global routing, and the synthesis trials that followed; :doc:`sfu_top_grt_5` the fifth, with the evaluator's units kept as modules, stopped in the repair after global routing on the control port's answer registers, and the sixth, with those registers placed beside their partitions, routed with no violation; :doc:`sfu_top_eco_1` its final stage, sign-off with the routed partition's views, the causes of its misses and its repair on the routed database.
 
 Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the partition RTL):
 
@@ -117,6 +117,12 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 27,673
      - 403,521
      - timing and layout checks only: FAIL on one stale pending row and on goals (no bench in the run); slack and electrical open
+   * - :doc:`sfu_top_eco_1`
+     - -74.7 before the repair; +9.4 in the round's view after it
+     - -37.0 (FF) before; +1.4 in the round's view after
+     - 36,765
+     - 411,812
+     - before the repair: timing and logic groups, slack, electrical and rtl open; the previous repair round: hold and slew pass, setup -46.7 ps on one path, port skew over on one group; the whole run of the present round not finished
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

@@ -1,6 +1,11 @@
 Top: final stage of the sixth build, and its repair on the routed database
 ==========================================================================
 
+.. image:: images/sfu_top_eco_1.png
+   :width: 100%
+
+The picture (``make image-top IMAGE=6_final.odb``) is the final layout after the repair: partitions hatched, the keep-out red, the evaluator (orange), sequencer (blue), broadcast (green) and control port (purple).
+
 The sixth top build (``runs/sfu_top_grt_5``) was routed with no violation. ``make top-final PART_VIEWS_TARGET= NUM_CORES=6`` (commit 28294fc) then wrote its GDS with the routed partition's layout merged in, and the first sign-off of its timing and logic groups showed what the build's own view had not: the top's earlier stages time the partitions with the views of the partition's clock-tree stage, and sign-off with the routed partition's views.
 
 Sign-off of the routed top before the repair
@@ -56,14 +61,12 @@ The repair, ``make top-eco``
 A stage on the route stage's database before fill, like the partition's hold repair, timed with the routed partition's views (``PART_VIEWS`` set to the partition's results): extraction in a session of its own, hold tables one mode and corner a session (the typical corner with the partition's typical view), then one round (``eco/round.tcl``) with these edits, in order:
 
 - ``eco/hold_snapshot.tcl``: this session's hold and setup slack at every table endpoint.
-- ``eco/clock_skew.tcl``: delay stages between a group's chain and its root, as many as the worst launched hold needs at 13 ps a stage at FF, where the paths the stages worsen can bear them. Paths inside the group keep their slack; a captured input from outside the group that the stages put under the margin must have the setup slack for the hold buffers it will need. Seven south groups took 22 stages; group 12 was refused (a path it launches had 52.9 ps of setup), and group 5 (the answer registers) too.
+- ``eco/clock_skew.tcl``: delay stages between a group's chain and its root, as many as the worst launched hold needs at 13 ps a stage at FF, where the paths the stages worsen can bear them: the setup of what the group launches out of the group, timed path by path, keeps 30 ps at 28 ps a stage; a captured input from outside the group that the stages put under the margin must have the setup slack for the hold buffers it will then need. Paths inside the group keep their slack. All eight south groups took stages, 25 in all (2 to 4 each); group 5 (the answer registers) was refused.
 - ``eco/setup_sizing.tcl``: ``repair_timing -setup`` on the extracted wires, 95 instances resized (35 up, 60 Vt swaps), worst setup in the round's view -74.7 to +20.1 ps. ``repair_design`` is left out: with read parasitics and no estimate it repairs against wire-load models, and in a trial it inserted 58 buffers for 63 slew misses where sign-off found one.
-- ``eco/pin_slew.tcl``: a BUFx4 at each partition input pin whose edge is over 100 ps and whose setup slack is under half the edge plus 20 ps: 3 of the 260 pins over 100 ps (``u_part_0/seq_row[0]`` 618 ps, ``u_part_0/rst_core_n`` 515 ps, ``u_part_5/prm_valid`` 199 ps, each then under 25 ps).
+- ``eco/pin_slew.tcl``: partition input pins whose edge is over 100 ps and whose setup slack is under half the edge plus 20 ps, 3 of the 260 pins over 100 ps: the net's driver made stronger (9 resizes), then a BUFx4 at the pin where the edge stays over 300 ps (``u_part_0/seq_row[0]`` 618 ps and ``u_part_0/rst_core_n`` 515 ps, each then under 18 ps). ``u_part_5/prm_valid`` (199 ps) kept no buffer: its driver went to INVx8 (152 ps).
 - ``eco/slew_fix.tcl``: ``place11265`` from BUFx5 to BUFx8.
-- ``eco/hold_shift.tcl``: the tables moved by what the edits changed (895 endpoints).
-- ``eco/hold_fix.tcl``: 99 buffers in front of the 47 endpoints left under 5 ps.
-
-Two earlier rounds were stopped. The first read the captured inputs' hold by the database's escaped names, found none of the bracketed ones, and so put 22 stages on the groups while their scan inputs from other groups lost up to 60 ps of hold; it was stopped in detailed routing, and the script now fails if a group's inputs are not found in the tables. The second counted every captured input as losing the stages' delay, refused all eight groups because of their scan inputs, and left 177 stream endpoints to delay buffers in the 6.5 um strip under the partitions; it was stopped before routing. The third, with the present clock edit, was stopped before its edits to add the partition pin buffers, once flat timing of the unrepaired layout had shown the two slow edges.
+- ``eco/hold_shift.tcl``: the tables moved by what the edits changed (1,005 endpoints).
+- ``eco/hold_fix.tcl``: 45 buffers in front of the 22 endpoints left under 5 ps.
 
 .. code-block:: text
 
@@ -71,11 +74,40 @@ Two earlier rounds were stopped. The first read the captured inputs' hold by the
    worst slack max -74.74
    worst slack min -36.97
    clock_skew: group 9, 32 registers, launched hold short by 41.97 ps: 4 stages; captured hold 25.96 -> -34.04 ps (30 inputs fed from the group only left out, 1 to take buffers), launched setup 508.25 -> 396.25 ps
-   clock_skew: group 12 cannot take 3 stages, left to eco/hold_fix.tcl
-   clock_skew: 7 groups given stages, 22 in all
+   clock_skew: group 12, 32 registers, launched hold short by 32.34 ps: 3 stages; captured hold 24.08 -> -20.92 ps (30 inputs fed from the group only left out, 1 to take buffers), launched setup 222.82 -> 138.82 ps
+   clock_skew: 8 groups given stages, 25 in all
    final |  0 |  95 |  0 |  0 |  3 | +0.0% |  20.107 |  0.0 |  0.0 |  0 | stats_eval.row_token\[55\]$_DFFE_PP_/D
    pin_slew: 2040 partition input pins timed, 260 over 100 ps, 3 of them with too little setup slack for it
+   pin_slew: u_part_5/prm_valid: edge 198.5 ps, setup 35.4 ps; driver INVx8_ASAP7_75t_L: 152.3 ps, 63.1 ps
    slew_fix: place11264/A: driver place11265 is now BUFx8_ASAP7_75t_R
-   hold_shift: 895 endpoints moved by the edits, hold by up to 158.96 ps; 6 tables written
-   hold_fix: 6 tables, 15195 endpoints read, 47 under 5 ps given 99 buffers
-   eco: 339 nets changed, 215 routed nets to route again
+   hold_shift: 1005 endpoints moved by the edits, hold by up to 165.84 ps; 6 tables written
+   hold_fix: 6 tables, 15195 endpoints read, 22 under 5 ps given 45 buffers
+   eco: 264 nets changed, 192 routed nets to route again
+   [INFO DRT-0199]   Number of violations = 1678.   (iteration 0, 21.9 min)
+   [INFO DRT-0199]   Number of violations = 165.    (iteration 1, 23.9 min)
+   [INFO DRT-0199]   Number of violations = 140.    (iteration 2, 1.8 min)
+   [INFO DRT-0199]   Number of violations = 4.      (iteration 3, 1.6 min)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max 9.43
+   worst slack min 1.43
+
+The stage took 1 h 15 min on six threads (commit f2ffd3f), 49.6 min of it detailed routing at 14.5 GB. Wire length went from 411,931 to 411,812 um and vias to 353,658.
+
+Rounds that were stopped or replaced
+------------------------------------
+
+- The first read the captured inputs' hold by the database's escaped names, found none of the bracketed ones, and so put 22 stages on seven groups while their scan inputs from other groups lost up to 60 ps of hold; it was stopped in detailed routing, and the script now fails if a group's inputs are not found in the tables.
+- The second counted every captured input as losing the stages' delay, refused all eight groups because of their scan inputs, and left 177 stream endpoints to delay buffers in the 6.5 um strip under the partitions; it was stopped before routing. The third was stopped before its edits, to add the partition pin buffers.
+- The fourth routed with no violation (``eco: after`` setup -46.7 ps, hold +1.2 ps). Its sign-off of the timing group (``--only timing``, own ``--out``) passed hold at every corner in both modes, and slew, and failed setup on one path and the port registers' clock skew: it had buffered ``u_part_5/prm_valid``, whose 199 ps edge then cost the buffer's 90 ps at SS (-46.7 ps), and it had given group 12 no stages, because an endpoint's slack came from another launch. With 7 of the 8 south groups delayed, group 12's 32 registers stood 92 ps before the mean of the 266 port registers (limit 46.9 ps). Before the repair 257 of the 266 had been over, the south groups some 90 ps early at every corner: the stages that mend hold also bring the stream registers to their partitions' port registers. The fifth, with the pin buffer limited to edges over 300 ps, was stopped to time the launched setup path by path, which let group 12 take its stages.
+
+Flat timing of the fourth round (``scripts/flat_sta.tcl`` on its sign-off outputs): setup -79.2 ps at SS on ``prm_valid_q[5]`` into ``u_part_5`` (15 endpoints), hold -21.9 ps at FF in ``shift`` on ``scan_in`` into the partitions' first scan registers (31 endpoints) and 0.0 ps on one endpoint at SS; the port registers of all partitions within 29.5 ps of their mean. ``u_part_5/prm_valid``'s register is clocked by group 3 and placed far from partition 5, and its path reads 32 ps worse flat than in the views even with a sharp edge.
+
+Banned masters. ``make check-targets`` on the final databases found three BUFx12f (``place10682``, ``place11090``, ``place11152``), which the kit update bans and the flow bars: the round's session reads the database and its Liberty only, and so ``repair_timing`` had no barred list. ``eco/setup_sizing.tcl`` now sets it (commit 2ee9603); the layout under sign-off was made before that change.
+
+Sign-off of the repaired top
+----------------------------
+
+The whole run of this layout (``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6``, ``-j 8 --record``, started at commit 61a1599 with the setup, hold and slew rows removed from ``signoff/pending``) was still running when this record was written.

@@ -2,24 +2,24 @@
 
 Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming inference processor, one of twenty on the chip. It takes BF16 rows 16 elements per beat on a 256-bit stream with no backpressure, gathers each row's statistics in a first pass and returns the normalized row in a second, as a base-2 softmax or as a layer norm with gamma and beta. It is implemented in ASAP7 at 1.067 GHz (`clk_core`, 937 ps), as a top `sfu_top` with eight copies of one hardened partition `sfu_part`. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top level of runs/sfu_top_route_2, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the compute block in the gap between partitions 4 and 5 around the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
+![Routed and repaired top level of runs/sfu_top_eco_1, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
 
 ## Status
 
-The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL, with a register stage on the stream and beside each partition on the spines, has not been routed to the end yet: its sixth build reached global routing with hold met and setup missed by 25.3 ps on one path of the evaluator, and was then routed with no violation, but its final stage and sign-off run have not been made (`runs/sfu_top_grt_5`). The top's figures below come from its second layout, of the previous RTL (`runs/sfu_top_route_2`).
+The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL now reaches GDS: its sixth build was routed with no violation, and `make top-eco` repairs it on the routed database against the routed partition's views (group clock stages, setup sizing, partition pin edges, slew and hold buffers), after which it routed again with no violation and reads setup +9.4 ps and hold +1.4 ps in the round's own view (`runs/sfu_top_eco_1`). The previous round of that repair passed sign-off's hold, slew and RTL comparison and failed one setup path and the port registers' clock skew, both changed in the present round. The whole sign-off run of the repaired top had not finished when these figures were written, so no top figure below is signed off.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
 - The RTL of both levels. Its benches pass every run, with 99.6% of lines and 97.9% of branches covered in the partition and 98.6% and 97.7% in the top. Mutants: 26 of 30 caught in the partition's draw and in the top's, against a bar of 26, since the top bench compares every output bit for bit with the bit-accurate model and has a case that reaches the low bits of the lanes.
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`); `make part-eco` times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation. Port registers stood within 36.8 ps of their mean (limit 46.9), clock slew at 45.7 ps (limit 60), IR drop at 0.80% in the route stage's run.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`).
-- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). Flat timing of the first layouts fails, and none of these has run on a layout of the current top RTL.
+- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the repaired top's layout (`runs/sfu_top_eco_1`) the scan flush passes through all 36 chains and the four-state reset simulation passes; `make check-targets` fails only on the three BUFx12f above, and flat timing fails as below.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Top: the sixth build of the current RTL reached global routing with hold met (+10.9 ps in the stage's view) and setup missed by 25.3 ps at SS on the evaluator's mean path into `stats_eval.stats_word`, 20 endpoints and nothing else (`runs/sfu_top_grt_5`). Three causes were found and changed on the way: the stream registers below the partitions now have clock groups of their own on a south trunk (hold had been -174 ps, `runs/sfu_top_cts_3`); the evaluator's adder, multiplier, polynomial and mean units are kept as modules through synthesis, since flat ABC relaxed them towards the top's longest path (-123.4 ps, `runs/sfu_top_grt_4`); the control port's answer registers are placed beside their partitions (-102.4 ps, `runs/sfu_top_grt_5`). It was then routed with no violation in 1 h 12 min; its final stage and whole sign-off run have not been made.
-- The RTL comparison of the top: with the top synthesized flat and its small arrays as flip-flops, it proved 5,474 of 5,474 registers on the synthesized netlist (`runs/sfu_top_cts_3`). The current synthesis keeps four of the evaluator's units as modules, and its netlist has not been compared that way. A trial comparison of a synthesized netlist read as the final database (`signoff run --only rtl -D top=...`) gave 220 of 4,379 registers differing, the same for the flat and the kept-module netlists, which has not been looked into.
-- The top's second layout, of the previous RTL, missed setup by 61.4 ps at SS on the spines, hold by 2.8 ps at FF and slew on 53 pins (`runs/sfu_top_route_2`). Its whole run with `drc` and flat timing of the current layouts are still to be made.
-- The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top it waits for a routed top. Release 1.0 waits for a signed-off top.
+- Top sign-off: the whole run of the repaired layout (`make signoff-top`, `-j 8 --record`) had not finished. Before the repair the routed top missed setup by 74.7 ps at SS on 31 endpoints and hold by 37.0 ps at FF on 177, all with the routed partition's views, and the RTL comparison had 220 of 4,379 registers differing (`runs/sfu_top_eco_1`). Causes: the south register groups' clocks stood about 90 ps before the partitions' port registers at every corner (which also failed the port registers' clock skew, 257 of 266 over); the parameter spine's far end and its answers back make a round trip that no clock skew mends; synthesis merged `seq.result_reset_delay[0]` into `part_rst_n[0]`, leaving the reset of `u_part_0` on a long wire with a 532 ps edge; and the same merging of reset-less registers is what the RTL comparison could not pair. The merged registers are now listed for the comparison (`[[retimed]]`), which then passes.
+- The top's repaired layout has three BUFx12f, which the kit update bans: the repair's session had no barred list. `eco/setup_sizing.tcl` now sets it, so the next `make top-eco` builds a layout without them, and the whole top run has to be made again on that layout. `make check-targets` fails on them, and passes every other target (763,773 placed cells, 1.01 times the corrected plan).
+- Flat timing of the repaired top's previous round fails: setup -79.2 ps at SS from `prm_valid_q[5]` into `u_part_5` (the register sits far from partition 5, and the path reads 32 ps worse flat than in the views), and hold -21.9 ps at FF in `shift` from `scan_in` into the partitions' first scan registers; the port registers of all partitions stand within 29.5 ps of their mean (limit 30). The partition's views are written without a driving cell, and flat timing reads some paths through a partition pin worse than the views do; the top's repair does not yet see that.
+- The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top its round is written (the same edits as `make top-eco`, after the banned masters are replaced) and has not run. Release 1.0 waits for a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 
@@ -27,13 +27,13 @@ RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both f
 
 ## Targets and results
 
-Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, and signed off whole. The top's second layout (`runs/sfu_top_route_2`) was built on the flow of commit 82f673b with the RTL of commit 2f31bef and has had the timing and layout checks only. Flat timing comes from the first layouts (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
+Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, and signed off whole. The top's figures come from its sixth build, of the current RTL, repaired on the routed database by `make top-eco` at commit f2ffd3f (`runs/sfu_top_eco_1`): the round's own view after routing, the sign-off timing group of the previous round, and the project's checks on the final databases; its whole sign-off run had not finished. Flat timing comes from the previous round of the top's repair. Bench figures come from the bench runs of the current RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top -61.4 ps on 52 spine endpoints of the previous RTL; flat -250.9 ps on the first layouts | `runs/sfu_part_eco_2`, `runs/sfu_top_route_2`, `runs/flat_sta` |
-| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top -2.8 ps at FF; flat -92.9 ps on the first layouts | same runs |
-| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; the top's own registers pass; all partitions' port registers 61.5 ps from their mean in flat timing of the first layouts | same runs |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +9.4 ps in the repair round's view (-74.7 ps before the repair, sign-off's timing group); flat -79.2 ps on one path into `u_part_5` | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_1` |
+| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +1.4 ps in the repair round's view (-37.0 ps at FF before it; the previous round passed sign-off's hold); flat -21.9 ps at FF in `shift` on `scan_in` paths | same runs |
+| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top: 257 of 266 over before the repair (90 ps), 32 over in the previous round (group 12 without stages), not yet measured on the present one; all partitions' port registers within 29.5 ps of their mean in flat timing | same runs |
 | Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) with the stream and spine stages of commit e12c573; 20 in the layouts of the previous RTL | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
@@ -42,9 +42,9 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.9% routed in the first layout | `runs/sfu_part_route_1` |
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
-| Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 756,625 = 27,673 at the top + 8 x 91,119 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, second top layout |
+| Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 763,773 = 36,765 at the top + 8 x 90,876 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, repaired top |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) on the second layout | sign-off `ir` |
-| Masters banned by the kit update | none | 0 at both levels | `make check-targets`, `eco/check_eco.tcl` |
+| Masters banned by the kit update | none | partition 0; top 3 BUFx12f from the repair's setup sizing, barred from the next round | `make check-targets`, `eco/check_eco.tcl` |
 
 ## Building and testing
 
@@ -53,9 +53,10 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above, as CI runs them (`.ci/run`). It took 809 s (13.5 minutes) from a clean clone of commit a67c895 with an empty HOME on 15 cores, beside a top detailed route on 6 threads; the partition's synthesis (about 11 minutes) and the top's mutants lead it. |
-| `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece, since the top of the current RTL does not yet reach GDS. |
+| `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
-| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
+| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
+| `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), slew (`eco/slew_fix.tcl`) and hold buffers (`eco/hold_fix.tcl`), and only the changed nets routed again. It took 1 h 15 min on six threads, 50 minutes of it detailed routing in 14.5 GB (`runs/sfu_top_eco_1`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
 | `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` writes the partition ECO's views. |
@@ -68,7 +69,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. The partition took 2 h 48 min from an empty build folder to its routed layout and views on 8 threads (1 h 44 min of it detailed routing, in 26.5 GB), then about an hour for the hold repair on the routed database, and its whole sign-off run 33 to 45 minutes at `-j 8`. The top took about 1 hour 50 minutes to GDS on the previous RTL, and its whole run with `drc` about 3 hours at `-j 6`. A full `make signoff` has not been timed in one piece, since the top of the current RTL does not yet reach GDS.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. The partition took 2 h 48 min from an empty build folder to its routed layout and views on 8 threads (1 h 44 min of it detailed routing, in 26.5 GB), then about an hour for the hold repair on the routed database, and its whole sign-off run 33 to 45 minutes at `-j 8`. The top of the current RTL took about 3 hours to its routed layout on 6 threads (1 h 12 min of it detailed routing), then 1 h 15 min for its repair on the routed database and a few minutes for fill and GDS; its whole run with `drc` took about 3 hours at `-j 6` on the first layout. A full `make signoff` has not been timed in one piece.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
@@ -79,7 +80,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | Level | Views | From |
 |---|---|---|
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
-| `sfu_top` | none yet | the top of the current RTL has not been routed (`runs/sfu_top_grt_5`) |
+| `sfu_top` | none yet | the repaired top (`runs/sfu_top_eco_1`) has not finished its whole sign-off run |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
 | `sfu_top` after the kit-update ECO | none yet | waits for a routed top |
 
