@@ -134,3 +134,23 @@ Routed layout
    flat_sta shift slow: setup 389.6 ps, hold -92.9 ps, port registers within 61.5 ps of their mean, 2 checks failed
 
 The worst hold misses are the same in both modes, with more of them in shift: paths into the top's registers, whose groups were tuned 80 ps or more too late (``runs/sfu_top_route_1``). Shift has no setup miss at 10 ns. The port register spread is the partition's own (the broadcast input registers, 60.8 ps in its own run) plus the trunk's. A clean pass has not been seen, so the pass branches of the slack and arrival checks are untested. The second top layout (``runs/sfu_top_route_2``) has not been timed flat.
+
+Sixth top build
+---------------
+
+Flat timing of the top's sixth build, from the outputs of sign-off's timing group (``FLAT_TOP_OUT`` naming them) and the partition's whole run, before the top's repair on the routed database and after its previous round (``runs/sfu_top_eco_1``):
+
+.. code-block:: text
+
+   before the repair
+   flat_sta func slow:  setup -183.9 ps, hold 3.8 ps,   port registers within 29.3 ps of their mean, 1 checks failed
+   flat_sta func fast:  setup 240.9 ps,  hold -45.8 ps, port registers within 26.3 ps of their mean, 1 checks failed
+   flat_sta shift slow: setup 96.0 ps,   hold 0.7 ps,   port registers within 29.3 ps of their mean, all checks passed
+   flat_sta shift fast: setup 386.1 ps,  hold -45.8 ps, port registers within 26.3 ps of their mean, 1 checks failed
+   after the previous repair round
+   flat_sta func slow:  setup -79.2 ps,  hold -0.0 ps,  port registers within 29.5 ps of their mean, 2 checks failed
+   flat_sta shift slow: setup 101.1 ps,  hold -0.0 ps,  port registers within 29.5 ps of their mean, 1 checks failed
+   flat_sta shift fast: setup 389.7 ps,  hold -21.9 ps, port registers within 27.0 ps of their mean, 1 checks failed
+   (func fast: the session ended after reading the parasitics, with no verdict)
+
+Before the repair, the worst setup path is the reset of ``u_part_0``, whose 532 ps edge at the partition pin made the partition's input buffer take 323 ps (-74.7 ps in the views), and the hold misses are the stream registers into the partitions' ``in_q``, 9 ps worse than in the views. After the previous round, the setup miss is ``prm_valid_q[5]`` into ``u_part_5``, 32 ps worse flat than in the views, and the hold misses are ``scan_in`` paths in ``shift``. The partitions' port registers now stand within the 30 ps limit at both corners, so the arrival check's pass branch has been seen; the slack checks have not passed on a real layout yet.
