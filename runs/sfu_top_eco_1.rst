@@ -110,4 +110,32 @@ Banned masters. ``make check-targets`` on the final databases found three BUFx12
 Sign-off of the repaired top
 ----------------------------
 
-The whole run of this layout (``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6``, ``-j 8 --record``, started at commit 61a1599 with the setup, hold and slew rows removed from ``signoff/pending``) was still running when this record was written.
+The whole run of this layout: ``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6`` (``signoff run -j 8 --record``, own ``--out build/signoff/sfu_top``), started at commit 61a1599 with the setup, hold and slew rows removed from ``signoff/pending``. Every check but ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had its verdict after 28 min:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       14 of 16 items passed
+         fail port_skew/func/TT/clk_core: 0.051631 ns (at most 0.04685), cfg_port.core.prm_rdata_q[255]$_DFF_P_/CLK at 0.7809, mean 0.7292; 1 of 266 port registers over
+         fail port_skew/func/FF/clk_core: 0.055726 ns (at most 0.04685), cfg_port.core.prm_rdata_q[255]$_DFF_P_/CLK at 0.6595, mean 0.6038; 92 of 266 port registers over
+   PASS  lock, size, placement, structure, grid, design, parasitics, equiv, corners, crossings, macros, exceptions,
+         bench, constrained, sdc, routing, gatesim, coverage, power, rtl, ir, mutants, lvs
+
+Worst slack, each mode and corner (``worst`` in each ``sta.tsv``):
+
+.. code-block:: text
+
+   mode   corner   setup (ps)   hold (ps)
+   func   SS         +9.4        +16.3
+   func   TT       +190.7         +8.8
+   func   FF       +256.7         +4.8
+   shift  SS       +101.1        +16.3
+   shift  TT       +282.2         +8.8
+   shift  FF       +389.7         +4.8
+
+The port registers' clock skew. The mean is that of every ``clk_core`` sink. The stream registers' stages were counted for hold at FF at 13 ps a stage and take about 25 ps at SS, so at SS the stream registers stand within the window (0.918 to 0.965 ns against a mean of 0.943) and at FF three south groups stay 48 to 52 ps before the mean (0.552 to 0.556 ns against 0.604). ``cfg_port.core.prm_rdata_q[255]``, on a group 5 leaf at the east end, stands after the mean by 45.7 ps at SS, 51.6 at TT and 55.7 at FF. Before the repair 257 of the 266 were over at every corner, the stream registers 90 ps before the mean. The row ``sfu_top:clocks:port_skew/*`` in ``signoff/pending`` now holds it. The next round counts the south groups' stages for the window at every corner as well as for hold, and takes ``prm_rdata_q[255]`` nearer the mean.
+
+The run was still in ``drc`` when this record was written; its verdict is not yet on record. The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
+
+Own checks on the final databases of this layout: ``make scan-flush`` passes (71,971 flops on 36 chains, 284,396 register values over 4 patterns, 0 wrong), ``make fourstate`` passes (2,046 ``clk_core`` and 192 ``clk_cfg`` edges, 16 results), and ``make check-targets`` passes every target but the banned masters (763,773 placed cells, 1.01 times the corrected plan; SLVT 0%; keep-out clear). Flat timing of this layout has not been run; that of the previous round is above.
