@@ -43,7 +43,7 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
 | Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 763,773 = 36,765 at the top + 8 x 90,876 (fill, decap and taps aside) and 16 SRAMs | `make check-targets`, repaired top |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) on the second layout | sign-off `ir` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) on the repaired sixth build (the same as on the second layout) | sign-off `ir`, `runs/sfu_top_eco_1` |
 | Masters banned by the kit update | none | partition 0; top 3 BUFx12f from the repair's setup sizing, barred from the next round | `make check-targets`, `eco/check_eco.tcl` |
 
 ## Building and testing
