@@ -284,7 +284,8 @@ check-targets:
 	TARGETS_TOP_ODB=$(call results,sfu_top)/6_final.odb TARGETS_PART_ODB=$(call results,sfu_part)/6_final.odb \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/check_targets.tcl
 
-# flat timing from the sign-off outputs of both levels, one session for each mode and corner (make -j 4)
+# flat timing from the sign-off outputs of both levels, one session for each mode and corner (make -j 2:
+# each session takes about 11.6 GB)
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 # the sign-off outputs that flat timing reads; a partial run's --out serves while the whole run goes on
 FLAT_TOP_OUT ?= $(BUILD)/signoff/sfu_top
@@ -323,8 +324,11 @@ signoff-part-eco: part-kit-eco
 signoff-top-eco: top-kit-eco
 	$(SIGNOFF_RUN) signoff/sfu_top_eco.toml --out $(BUILD)/signoff/sfu_top_eco
 
+# a flat session of the whole unit takes about 11.6 GB, so two run side by side: four with the top's
+# sign-off beside them ran the machine (47 GB) out of memory
 own-checks: signoff-part signoff-top
-	$(MAKE) --no-print-directory -k -j 4 flat-sta check-targets fourstate scan-flush
+	status=0; $(MAKE) --no-print-directory -k -j 2 flat-sta || status=1; \
+	  $(MAKE) --no-print-directory -k -j 3 check-targets fourstate scan-flush || status=1; exit $$status
 
 # scan shift and capture simulation of the netlists of both levels
 .PHONY: scan-flush

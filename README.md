@@ -64,7 +64,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
 | `make check-targets` | SLVT share, utilization, channels, keep-out, pin sides, outline, placed-cell total and banned masters, on both final databases. |
-| `make -j 4 flat-sta` | Flat timing of the whole unit in `sta` from the sign-off outputs of both levels, each mode at SS and FF. |
+| `make -j 2 flat-sta` | Flat timing of the whole unit in `sta` from the sign-off outputs of both levels, each mode at SS and FF. Each session takes about 11.6 GB, so no more than two side by side. |
 | `make check-floorplan-part`, `make check-floorplan-top` | The floorplan and scan chain check of one placed level. |
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
