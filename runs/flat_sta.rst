@@ -151,6 +151,6 @@ Flat timing of the top's sixth build, from the outputs of sign-off's timing grou
    flat_sta func slow:  setup -79.2 ps,  hold -0.0 ps,  port registers within 29.5 ps of their mean, 2 checks failed
    flat_sta shift slow: setup 101.1 ps,  hold -0.0 ps,  port registers within 29.5 ps of their mean, 1 checks failed
    flat_sta shift fast: setup 389.7 ps,  hold -21.9 ps, port registers within 27.0 ps of their mean, 1 checks failed
-   (func fast: the session ended after reading the parasitics, with no verdict)
+   (func fast: the session was killed for memory after reading the parasitics, with no verdict)
 
 Before the repair, the worst setup path is the reset of ``u_part_0``, whose 532 ps edge at the partition pin made the partition's input buffer take 323 ps (-74.7 ps in the views), and the hold misses are the stream registers into the partitions' ``in_q``, 9 ps worse than in the views. After the previous round, the setup miss is ``prm_valid_q[5]`` into ``u_part_5``, 32 ps worse flat than in the views, and the hold misses are ``scan_in`` paths in ``shift``. The partitions' port registers now stand within the 30 ps limit at both corners, so the arrival check's pass branch has been seen; the slack checks have not passed on a real layout yet.
