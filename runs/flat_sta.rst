@@ -154,3 +154,14 @@ Flat timing of the top's sixth build, from the outputs of sign-off's timing grou
    (func fast: the session was killed for memory after reading the parasitics, with no verdict)
 
 Before the repair, the worst setup path is the reset of ``u_part_0``, whose 532 ps edge at the partition pin made the partition's input buffer take 323 ps (-74.7 ps in the views), and the hold misses are the stream registers into the partitions' ``in_q``, 9 ps worse than in the views. After the previous round, the setup miss is ``prm_valid_q[5]`` into ``u_part_5``, 32 ps worse flat than in the views, and the hold misses are ``scan_in`` paths in ``shift``. The partitions' port registers now stand within the 30 ps limit at both corners, so the arrival check's pass branch has been seen; the slack checks have not passed on a real layout yet.
+
+After the repair of record (``runs/sfu_top_eco_1``), on its whole run's outputs:
+
+.. code-block:: text
+
+   flat_sta func slow:  setup -1.2 ps,  hold 0.7 ps,   port registers within 29.4 ps of their mean, 1 checks failed
+   flat_sta func fast:  setup 278.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
+   flat_sta shift slow: setup 101.1 ps, hold 0.7 ps,   port registers within 29.4 ps of their mean, all checks passed
+   flat_sta shift fast: setup 389.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
+
+``shift`` at SS is the first flat session to pass every check on a real layout, so each check's pass branch has now been seen. The setup miss is ``prm_valid_q[5]`` into ``u_part_5``; the hold misses are ``scan_in`` into the partitions' first scan registers and ``in_row_end`` into ``seq.sample_row_end``.

@@ -138,11 +138,13 @@ The port registers' clock skew. The mean is that of every ``clk_core`` sink. The
 
 The run was still in ``drc`` when this record was written; its verdict is not yet on record. The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
 
-Own checks on the final databases of this layout: ``make scan-flush`` passes (71,971 flops on 36 chains, 284,396 register values over 4 patterns, 0 wrong), ``make fourstate`` passes (2,046 ``clk_core`` and 192 ``clk_cfg`` edges, 16 results), and ``make check-targets`` passes every target but the banned masters (763,773 placed cells, 1.01 times the corrected plan; SLVT 0%; keep-out clear). Flat timing of this layout (``make flat-sta-func.slow``, ``flat-sta-func.fast`` on the whole run's outputs; the ``shift`` sessions were stopped when four sessions beside the run ran the machine out of memory):
+Own checks on the final databases of this layout: ``make scan-flush`` passes (71,971 flops on 36 chains, 284,396 register values over 4 patterns, 0 wrong), ``make fourstate`` passes (2,046 ``clk_core`` and 192 ``clk_cfg`` edges, 16 results), and ``make check-targets`` passes every target but the banned masters (763,773 placed cells, 1.01 times the corrected plan; SLVT 0%; keep-out clear). Flat timing of this layout (``make flat-sta-*`` on the whole run's outputs, two sessions at a time after four beside the run had run the machine out of memory):
 
 .. code-block:: text
 
-   flat_sta func slow: setup -1.2 ps, hold 0.7 ps, port registers within 29.4 ps of their mean, 1 checks failed
-   flat_sta func fast: setup 278.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
+   flat_sta func slow:  setup -1.2 ps,  hold 0.7 ps,   port registers within 29.4 ps of their mean, 1 checks failed
+   flat_sta func fast:  setup 278.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
+   flat_sta shift slow: setup 101.1 ps, hold 0.7 ps,   port registers within 29.4 ps of their mean, all checks passed
+   flat_sta shift fast: setup 389.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
 
 The setup miss is ``prm_valid_q[5]`` into ``u_part_5`` (3 endpoints; -79.2 ps in the previous round, whose pin buffer this round left out in favour of an INVx8 driver). The hold misses are ``scan_in`` into the partitions' first scan registers (-21.6 ps into ``u_part_4``, 15 endpoints in all) and ``in_row_end`` into ``seq.sample_row_end`` (-4.7 ps), paths that the views read as met.
