@@ -182,8 +182,9 @@ top-route: top-grt
 # Clock, setup and hold edits on the routed top, timed with the routed partition's views, which the
 # top's earlier stages do not read (they take the views of the partition's clock-tree stage): parasitics
 # extracted in a session of their own, hold endpoints timed one mode and corner a session, then one
-# round: more delay stages in the chains of the register groups whose launched paths miss hold
-# (eco/clock_skew.tcl), setup repair by repair_timing (eco/setup_sizing.tcl), buffers in front of the
+# round: more delay stages in the chains of the register groups whose launched paths miss hold, as many
+# as keep their port registers in sign-off's window (eco/clock_skew.tcl), a late port register's clock
+# one level up its tree (eco/port_clock.tcl), setup repair by repair_timing (eco/setup_sizing.tcl), buffers in front of the
 # partition pins whose slow edge the views do not show (eco/pin_slew.tcl), slew by stronger drivers
 # (eco/slew_fix.tcl), the hold tables moved by what those edits changed (eco/hold_snapshot.tcl,
 # eco/hold_shift.tcl), delay buffers in front of what is left under the margin (eco/hold_fix.tcl), and
@@ -191,8 +192,8 @@ top-route: top-grt
 TOP_ECO_VIEWS = PART_VIEWS=$(call results,sfu_part)
 SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
-TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/setup_sizing.tcl eco/pin_slew.tcl eco/slew_fix.tcl \
-  eco/hold_shift.tcl eco/hold_fix.tcl
+TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/setup_sizing.tcl eco/pin_slew.tcl \
+  eco/slew_fix.tcl eco/hold_shift.tcl eco/hold_fix.tcl
 top-eco: top-route part-abstract
 	$(call stage,sfu_top,eco,route,route,5_4_eco.odb,$(TOP_ECO_VIEWS) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run && \

@@ -22,6 +22,8 @@ set settings {
   ECO_HOLD_KEEP 30
   ECO_HOLD_STEP 8
   ECO_HOLD_COST 35
+  ECO_PORT_WINDOW 46.85
+  ECO_PORT_MARGIN 5
 }
 # ECO_HOLD_MARGIN     hold slack to reach at every corner and mode (ps), as eco/hold_fix.tcl
 # ECO_CLOCK_CELL      the groups' own delay cell (flow/sfu_top/clock_groups.tcl)
@@ -34,6 +36,9 @@ set settings {
 #                     most this setup delay at SS (ps); a captured input from outside the group that the
 #                     stages put under the margin must have the setup slack for the buffers that
 #                     eco/hold_fix.tcl then puts in front of it
+# ECO_PORT_WINDOW     sign-off's window for registers on port paths about the mean clock arrival of all
+#                     the clock's registers, 5% of the period (ps)
+# ECO_PORT_MARGIN     kept inside that window (ps)
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
@@ -115,8 +120,68 @@ dict for {name slack} $hold {
 
 # each group's stages, bounded by the hold it captures and the setup it launches
 set edits {}
+# Registers on port paths must stay within ECO_PORT_WINDOW of the mean clock arrival at every corner. The
+# hold count alone left three south groups 48 to 52 ps before the mean at FF (a stage takes 13 ps there
+# and about 25 ps at SS). A group whose registers take data from an input port takes the count that puts
+# them inside the window at both corners of this session, if there is one at or above its hold count,
+# else the largest that keeps them inside at SS.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+lassign [::clock_arrival::measure clk_core] clock_name clock_pins clock_means
+if {![dict exists $clock_means slow] || ![dict exists $clock_means fast]} { error "clock_skew: no mean clock arrival at the slow and the fast corner" }
+proc port_arrivals {members} {
+  # {slow {min max} fast {min max}} over the members that take data from an input port, in ps; empty if none
+  set found {}
+  foreach cell $members {
+    set from_port 0
+    set clk ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { set clk $pin; continue }
+      if {$from_port || [get_property $pin direction] ne "input"} { continue }
+      foreach start [get_fanin -to $pin -flat -startpoints_only -levels 40] {
+        if {[$start is_top_level_port] && ![string match scan_* [get_full_name $start]]} { set from_port 1; break }
+      }
+    }
+    if {!$from_port || $clk eq "" || ![dict exists $::clock_pins $clk]} { continue }
+    dict for {corner seconds} [dict get $::clock_pins $clk] {
+      set t [expr {$seconds * 1e12}]
+      if {![dict exists $found $corner]} { dict set found $corner [list $t $t] } else {
+        lassign [dict get $found $corner] low high
+        dict set found $corner [list [expr {min($low, $t)}] [expr {max($high, $t)}]]
+      }
+    }
+  }
+  return $found
+}
+set ::clock_pins $clock_pins
+set window [expr {$::env(ECO_PORT_WINDOW) - $::env(ECO_PORT_MARGIN)}]
+set mean_slow [expr {[dict get $clock_means slow] * 1e12}]
+set mean_fast [expr {[dict get $clock_means fast] * 1e12}]
+
 dict for {index short} $need {
   set stages [expr {int(ceil($short / double($step)))}]
+  set group_cells {}
+  foreach inst [$block getInsts] {
+    if {[register_group $inst] eq $index} { lappend group_cells [get_cells [$inst getName]] }
+  }
+  if {[llength $group_cells] <= 64} {
+    set ports [port_arrivals $group_cells]
+    if {[dict exists $ports slow] && [dict exists $ports fast]} {
+      lassign [dict get $ports fast] fast_low fast_high
+      lassign [dict get $ports slow] slow_low slow_high
+      set low [expr {int(ceil(($mean_fast - $window - $fast_low) / double($step)))}]
+      set high [expr {int(floor(($mean_slow + $window - $slow_high) / double($cost)))}]
+      set hold_count $stages
+      if {max($stages, $low) <= $high} {
+        set stages [expr {max($stages, $low)}]
+      } elseif {$stages > $high && $high >= 0} {
+        set stages $high
+      }
+      puts [format "clock_skew: group %s, port registers at %.1f to %.1f ps (SS, mean %.1f) and %.1f to %.1f ps (FF, mean %.1f): %d to %d stages keep them inside; hold asks %d, %d taken" \
+        $index $slow_low $slow_high $mean_slow $fast_low $fast_high $mean_fast $low $high $hold_count $stages]
+      if {$stages == 0} { continue }
+    }
+  }
   set capture_hold 1e9
   set launch_setup 1e9
   set registers 0

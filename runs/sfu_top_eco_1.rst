@@ -134,7 +134,9 @@ Worst slack, each mode and corner (``worst`` in each ``sta.tsv``):
    shift  TT       +282.2         +8.8
    shift  FF       +389.7         +4.8
 
-The port registers' clock skew. The mean is that of every ``clk_core`` sink. The stream registers' stages were counted for hold at FF at 13 ps a stage and take about 25 ps at SS, so at SS the stream registers stand within the window (0.918 to 0.965 ns against a mean of 0.943) and at FF three south groups stay 48 to 52 ps before the mean (0.552 to 0.556 ns against 0.604). ``cfg_port.core.prm_rdata_q[255]``, on a group 5 leaf at the east end, stands after the mean by 45.7 ps at SS, 51.6 at TT and 55.7 at FF. Before the repair 257 of the 266 were over at every corner, the stream registers 90 ps before the mean. The row ``sfu_top:clocks:port_skew/*`` in ``signoff/pending`` now holds it. The next round counts the south groups' stages for the window at every corner as well as for hold, and takes ``prm_rdata_q[255]`` nearer the mean.
+The port registers' clock skew. The mean is that of every ``clk_core`` sink. The stream registers' stages were counted for hold at FF at 13 ps a stage and take about 25 ps at SS, so at SS the stream registers stand within the window (0.918 to 0.965 ns against a mean of 0.943) and at FF three south groups stay 48 to 52 ps before the mean (0.552 to 0.556 ns against 0.604). ``cfg_port.core.prm_rdata_q[255]``, on a group 5 leaf at the east end, stands after the mean by 45.7 ps at SS, 51.6 at TT and 55.7 at FF. Before the repair 257 of the 266 were over at every corner, the stream registers 90 ps before the mean. The row ``sfu_top:clocks:port_skew/*`` in ``signoff/pending`` now holds it.
+
+For the next round (commit after this record), ``eco/clock_skew.tcl`` also counts each group's stages for the window: a group whose registers take data from an input port takes the count that puts them inside the window less 5 ps at both corners of the round's session, if one is at or above its hold count. ``eco/port_clock.tcl`` moves the clock pin of a port register later than the window less 5 ps one level up its tree. Tried in a session on the route stage's database (not routed): groups 11, 14 and 15 take one stage more than before (3, 4, 4; 28 in all), and ``prm_rdata_q[255]`` (44.9 ps after the mean at SS and 55.2 at FF in that session) moves from its leaf net to the net above it, the one port register of the 122 registers that stand later than that.
 
 The run was still in ``drc`` when this record was written; its verdict is not yet on record. The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
 
