@@ -118,11 +118,11 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 403,521
      - timing and layout checks only: FAIL on one stale pending row and on goals (no bench in the run); slack and electrical open
    * - :doc:`sfu_top_eco_1`
-     - -74.7 before the repair; +9.4 in the round's view after it
-     - -37.0 (FF) before; +1.4 in the round's view after
+     - +9.4 (-74.7 before the repair)
+     - +4.8 (FF; -37.0 before)
      - 36,765
      - 411,812
-     - before the repair: timing and logic groups, slack, electrical and rtl open; the previous repair round: hold and slew pass, setup -46.7 ps on one path, port skew over on one group; the whole run of the present round not finished
+     - FAIL on clocks alone (port-register skew at TT and FF), 28 checks passed, drc and lvs among them; setup +9.4 ps and hold +4.8 ps in the whole run
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

@@ -110,7 +110,7 @@ Banned masters. ``make check-targets`` on the final databases found three BUFx12
 Sign-off of the repaired top
 ----------------------------
 
-The whole run of this layout: ``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6`` (``signoff run -j 8 --record``, own ``--out build/signoff/sfu_top``), started at commit 61a1599 with the setup, hold and slew rows removed from ``signoff/pending``. Every check but ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had its verdict after 28 min:
+The whole run of this layout: ``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6`` (``signoff run -j 8 --record``, own ``--out build/signoff/sfu_top``), started at commit 61a1599 with the setup, hold and slew rows removed from ``signoff/pending``. The verdicts:
 
 .. code-block:: text
 
@@ -120,7 +120,7 @@ The whole run of this layout: ``make signoff-top PART_VIEWS_TARGET= NUM_CORES=6`
          fail port_skew/func/TT/clk_core: 0.051631 ns (at most 0.04685), cfg_port.core.prm_rdata_q[255]$_DFF_P_/CLK at 0.7809, mean 0.7292; 1 of 266 port registers over
          fail port_skew/func/FF/clk_core: 0.055726 ns (at most 0.04685), cfg_port.core.prm_rdata_q[255]$_DFF_P_/CLK at 0.6595, mean 0.6038; 92 of 266 port registers over
    PASS  lock, size, placement, structure, grid, design, parasitics, equiv, corners, crossings, macros, exceptions,
-         bench, constrained, sdc, routing, gatesim, coverage, power, rtl, ir, mutants, lvs
+         bench, constrained, sdc, routing, gatesim, coverage, power, rtl, ir, mutants, lvs, drc, levels, goals
 
 Worst slack, each mode and corner (``worst`` in each ``sta.tsv``):
 
@@ -138,7 +138,7 @@ The port registers' clock skew. The mean is that of every ``clk_core`` sink. The
 
 For the next round (commit after this record), ``eco/clock_skew.tcl`` also counts each group's stages for the window: a group whose registers take data from an input port takes the count that puts them inside the window less 5 ps at both corners of the round's session, if one is at or above its hold count. ``eco/port_clock.tcl`` moves the clock pin of a port register later than the window less 5 ps one level up its tree. Tried in a session on the route stage's database (not routed): groups 11, 14 and 15 take one stage more than before (3, 4, 4; 28 in all), and ``prm_rdata_q[255]`` (44.9 ps after the mean at SS and 55.2 at FF in that session) moves from its leaf net to the net above it, the one port register of the 122 registers that stand later than that.
 
-The run was still in ``drc`` when this record was written; its verdict is not yet on record. The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
+The run ended after 2 h 7 min with ``SIGNOFF FAIL sfu_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record``. ``drc`` passed on 490 of the die's 2,450 windows (1 h 53 min), and ``levels`` and ``goals`` passed. The verdict is FAIL rather than OPEN because the pending row for the port-register skew was written while the run went on, after it had read the list. ``--record`` wrote its 15 figures to ``runs/signoff.csv`` (power 291.3 mW, wire 411,810 um). The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
 
 Own checks on the final databases of this layout: ``make scan-flush`` passes (71,971 flops on 36 chains, 284,396 register values over 4 patterns, 0 wrong), ``make fourstate`` passes (2,046 ``clk_core`` and 192 ``clk_cfg`` edges, 16 results), and ``make check-targets`` passes every target but the banned masters (763,773 placed cells, 1.01 times the corrected plan; SLVT 0%; keep-out clear). Flat timing of this layout (``make flat-sta-*`` on the whole run's outputs, two sessions at a time after four beside the run had run the machine out of memory):
 
