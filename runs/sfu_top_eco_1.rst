@@ -136,7 +136,7 @@ Worst slack, each mode and corner (``worst`` in each ``sta.tsv``):
 
 The port registers' clock skew. The mean is that of every ``clk_core`` sink. The stream registers' stages were counted for hold at FF at 13 ps a stage and take about 25 ps at SS, so at SS the stream registers stand within the window (0.918 to 0.965 ns against a mean of 0.943) and at FF three south groups stay 48 to 52 ps before the mean (0.552 to 0.556 ns against 0.604). ``cfg_port.core.prm_rdata_q[255]``, on a group 5 leaf at the east end, stands after the mean by 45.7 ps at SS, 51.6 at TT and 55.7 at FF. Before the repair 257 of the 266 were over at every corner, the stream registers 90 ps before the mean. The row ``sfu_top:clocks:port_skew/*`` in ``signoff/pending`` now holds it.
 
-For the next round (commit after this record), ``eco/clock_skew.tcl`` also counts each group's stages for the window: a group whose registers take data from an input port takes the count that puts them inside the window less 5 ps at both corners of the round's session, if one is at or above its hold count. ``eco/port_clock.tcl`` moves the clock pin of a port register later than the window less 5 ps one level up its tree. Tried in a session on the route stage's database (not routed): groups 11, 14 and 15 take one stage more than before (3, 4, 4; 28 in all), and ``prm_rdata_q[255]`` (44.9 ps after the mean at SS and 55.2 at FF in that session) moves from its leaf net to the net above it, the one port register of the 122 registers that stand later than that.
+For the next round (commit after this record), ``eco/clock_skew.tcl`` also counts each group's stages for the window: a group whose registers take data from an input port takes the count that puts them inside the window less 5 ps at both corners of the round's session, if one is at or above its hold count. ``eco/port_clock.tcl`` moves the clock pin of a port register later than the window less 5 ps one level up its tree. Tried in a session on the route stage's database (not routed): groups 11, 14 and 15 take one stage more than before (3, 4, 4; 28 in all), and ``prm_rdata_q[255]`` (44.9 ps after the mean at SS and 55.2 at FF in that session) moves from its leaf net to the net above it, the one port register of the 122 registers that stand later than that. That round (``make top-eco``, six threads, with the barred list in the setup repair) routed with no violation and read setup +9.5 ps and hold -7.7 ps in its own view after routing; the hold miss is not yet traced, and its final stage and sign-off were not run.
 
 The run ended after 2 h 7 min with ``SIGNOFF FAIL sfu_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record``. ``drc`` passed on 490 of the die's 2,450 windows (1 h 53 min), and ``levels`` and ``goals`` passed. The verdict is FAIL rather than OPEN because the pending row for the port-register skew was written while the run went on, after it had read the list. ``--record`` wrote its 15 figures to ``runs/signoff.csv`` (power 291.3 mW, wire 411,810 um). The three BUFx12f (above) are in this layout, so ``make check-targets`` fails on it, and the next ``make top-eco`` builds a layout without them, on which the whole run has to be made again.
 
