@@ -184,16 +184,17 @@ top-route: top-grt
 # extracted in a session of their own, hold endpoints timed one mode and corner a session, then one
 # round: more delay stages in the chains of the register groups whose launched paths miss hold, as many
 # as keep their port registers in sign-off's window (eco/clock_skew.tcl), a late port register's clock
-# one level up its tree (eco/port_clock.tcl), setup repair by repair_timing (eco/setup_sizing.tcl), buffers in front of the
-# partition pins whose slow edge the views do not show (eco/pin_slew.tcl), slew by stronger drivers
-# (eco/slew_fix.tcl), the hold tables moved by what those edits changed (eco/hold_snapshot.tcl,
-# eco/hold_shift.tcl), delay buffers in front of what is left under the margin (eco/hold_fix.tcl), and
-# only the changed nets routed again.
+# from a nearby leaf that stands inside the window (eco/port_clock.tcl), setup repair by repair_timing
+# (eco/setup_sizing.tcl), buffers in front of the partition pins whose slow edge the views do not show
+# (eco/pin_slew.tcl), slew by stronger drivers (eco/slew_fix.tcl), the hold tables moved by what those
+# edits changed (eco/hold_snapshot.tcl, eco/hold_shift.tcl), more hold margin on the paths from data
+# inputs, which flat timing reads worse than the views (eco/port_hold.tcl), delay buffers in front of
+# what is left under the margin (eco/hold_fix.tcl), and only the changed nets routed again.
 TOP_ECO_VIEWS = PART_VIEWS=$(call results,sfu_part)
 SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
 TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/setup_sizing.tcl eco/pin_slew.tcl \
-  eco/slew_fix.tcl eco/hold_shift.tcl eco/hold_fix.tcl
+  eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/hold_fix.tcl
 top-eco: top-route part-abstract
 	$(call stage,sfu_top,eco,route,route,5_4_eco.odb,$(TOP_ECO_VIEWS) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run && \
@@ -371,6 +372,7 @@ KIT_ROUND_sfu_part = ECO_REPAIR=0 'ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tc
 # capacitance leaves under the hold margin takes delay buffers, as at the partition
 KIT_TOP_EDITS = eco/hold_snapshot.tcl eco/replace_banned.tcl eco/setup_sizing.tcl eco/pin_slew.tcl eco/slew_fix.tcl \
   eco/hold_shift.tcl \
+  eco/port_hold.tcl \
   eco/hold_fix.tcl \
   eco/unchanged.tcl
 KIT_ROUND_sfu_top = ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))'
