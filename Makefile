@@ -302,6 +302,18 @@ flat-sta-%:
 	  sta -no_init -no_splash -threads 2 -exit scripts/flat_sta.tcl > $(BUILD)/flat_sta/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD)/flat_sta/$*.log; exit $$status
 
+# clock arrival at the top at each corner for the integration notes (a measurement, not a check), from
+# the top's sign-off outputs with the partition's views, one corner a session
+.PHONY: clock-arrival
+CLOCK_TOP_OUT ?= $(BUILD)/signoff/sfu_top
+clock-arrival:
+	mkdir -p $(BUILD)/clock_arrival
+	for corner in slow typical fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_TOP_OUT=$(CLOCK_TOP_OUT) CLOCK_VIEWS=$(call results,sfu_part) \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/clock_arrival.tcl > $(BUILD)/clock_arrival/$$corner.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/clock_arrival/$$corner.log; exit 1; }; \
+	  grep '^clock_arrival' $(BUILD)/clock_arrival/$$corner.log | grep -v 'u_part_./'; done
+
 # four-state reset simulation of the top in Icarus
 .PHONY: fourstate
 fourstate:
