@@ -292,15 +292,22 @@ FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 # the sign-off outputs that flat timing reads; a partial run's --out serves while the whole run goes on
 FLAT_TOP_OUT ?= $(BUILD)/signoff/sfu_top
 FLAT_PART_OUT ?= $(BUILD)/signoff/sfu_part
+FLAT_DIR ?= $(BUILD)/flat_sta
 
 flat-sta: $(addprefix flat-sta-,$(FLAT_RUNS))
 
 flat-sta-%:
-	@mkdir -p $(BUILD)/flat_sta
+	@mkdir -p $(FLAT_DIR)
 	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
-	  FLAT_PART_OUT=$(FLAT_PART_OUT) FLAT_REPORTS=$(BUILD)/flat_sta/$(basename $*)/$(subst .,,$(suffix $*)) \
-	  sta -no_init -no_splash -threads 2 -exit scripts/flat_sta.tcl > $(BUILD)/flat_sta/$*.log 2>&1; \
-	  status=$$?; tail -n 1 $(BUILD)/flat_sta/$*.log; exit $$status
+	  FLAT_PART_OUT=$(FLAT_PART_OUT) FLAT_REPORTS=$(FLAT_DIR)/$(basename $*)/$(subst .,,$(suffix $*)) \
+	  sta -no_init -no_splash -threads 2 -exit scripts/flat_sta.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(FLAT_DIR)/$*.log; exit $$status
+
+# flat timing of the kit-update ECO's layouts, at the update's extraction rules of their sign-off runs
+.PHONY: flat-sta-eco
+flat-sta-eco:
+	$(MAKE) --no-print-directory -k -j 2 flat-sta FLAT_TOP_OUT=$(BUILD)/signoff/sfu_top_eco \
+	  FLAT_PART_OUT=$(BUILD)/signoff/sfu_part_eco FLAT_DIR=$(BUILD)/flat_sta_eco
 
 # clock arrival at the top at each corner for the integration notes (a measurement, not a check), from
 # the top's sign-off outputs with the partition's views, one corner a session
@@ -320,10 +327,10 @@ fourstate:
 	RTL_DIR=$(RTL_DIR) scripts/fourstate.sh
 
 # every level from RTL to GDS, the whole sign-off run of each, and the project's own checks
-.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks
+.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks own-checks-eco
 SIGNOFF_RUN := signoff run -j 8 --record
 
-signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks
+signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks own-checks-eco
 
 signoff-part: part-abstract
 	$(SIGNOFF_RUN) signoff/sfu_part.toml --out $(BUILD)/signoff/sfu_part
@@ -343,6 +350,11 @@ signoff-top-eco: top-kit-eco
 own-checks: signoff-part signoff-top
 	status=0; $(MAKE) --no-print-directory -k -j 2 flat-sta || status=1; \
 	  $(MAKE) --no-print-directory -k -j 3 check-targets fourstate scan-flush || status=1; exit $$status
+
+# the kit-update ECO's own targets and its flat timing, after its sign-off runs
+own-checks-eco: signoff-part-eco signoff-top-eco
+	status=0; $(MAKE) --no-print-directory -k flat-sta-eco || status=1; \
+	  $(MAKE) --no-print-directory -k check-eco || status=1; exit $$status
 
 # scan shift and capture simulation of the netlists of both levels
 .PHONY: scan-flush
