@@ -34,6 +34,15 @@ proc eco_snapshot {block} {
   return [list $nets $insts]
 }
 
+# the block's own scripts at three points of the round, each a list of scripts in ECO_HOOK_<point>:
+# PLACE before the new and changed cells are placed, PLACED after it, GLOBAL after the incremental global
+# route; a partition round sets none
+proc eco_hook {point} {
+  if {[info exists ::env(ECO_HOOK_$point)]} {
+    foreach script $::env(ECO_HOOK_$point) { uplevel #0 [list source $script] }
+  }
+}
+
 remove_fillers
 lassign [eco_snapshot $block] nets_before insts_before
 global_route -start_incremental
@@ -58,8 +67,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+eco_hook PLACE
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+eco_hook PLACED
 
 # wires of every net whose pins changed, moved or were resized are routed again
 lassign [eco_snapshot $block] nets_after insts_after
@@ -139,6 +150,7 @@ foreach name [dict keys $dirty] {
 puts "eco: [dict size $dirty] nets changed, $destroyed routed nets to route again"
 # the routed block is full in places, so the changed nets may overflow there; detailed routing settles them
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_hook GLOBAL
 
 # Every other net keeps its wires and the guides of the route stage, which the database stores. With the
 # guides cleared (runs/sfu_part_eco_1) the router could not move the wires around the new pins, and its
