@@ -195,15 +195,17 @@ SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_H
 TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
 TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/setup_sizing.tcl eco/pin_slew.tcl \
   eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/hold_fix.tcl
+# room around the new cells for pin access, and a pin-access check before detailed routing
+TOP_ECO_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' 'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl'
 top-eco: top-route part-abstract
 	$(call stage,sfu_top,eco,route,route,5_4_eco.odb,$(TOP_ECO_VIEWS) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run && \
 	  $(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS),$(call eco_objects,sfu_top),TOP_HOLD) \
 	  $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(TOP_ECO_EDITS))' \
 	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
-	  ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  $(TOP_ECO_HOOKS) ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  cp $(call results,sfu_top)/5_4_eco.odb $(call results,sfu_top)/5_route.odb, \
-	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl $(TOP_ECO_EDITS) \
+	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl eco/pin_room.tcl eco/pin_check.tcl $(TOP_ECO_EDITS) \
 	  $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
 
 # the partition's layout joins only the GDS merge, so that a new partition GDS reruns no earlier stage
