@@ -53,7 +53,33 @@ Each partition's own port budgets, derived from the top floorplan, are in ``cons
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``scan_en`` high, and ``scan_en`` must be low in functional operation. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain, and no chain ends on a synchronizer's first stage. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes. In the first layouts each partition held 8,456 scan flip-flops on its four chains (2,114 on chain 0) and the top 2,630 (1,543 on chain 32 and 148 on chain 35), all shifted through by ``make scan-flush`` (``runs/scan_flush``). The stream and spine registers added since put about 1,700 more flip-flops on the top's ``clk_core`` chains; their lengths will be taken from the next top layout.
+Scan shift runs both clocks at 10 ns with ``scan_en`` high, and ``scan_en`` must be low in functional operation. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain, and no chain ends on a synchronizer's first stage. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes. In the final netlists of the top's repaired sixth build and the signed-off partition, ``make scan-flush`` shifted through every chain at its traced length and checked four captures (``runs/scan_flush``):
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Shift clock
+   * - 0 to 31, four in each partition
+     - ``clk_core``
+     - 2,114
+     - 10 ns
+   * - 32
+     - ``clk_core``
+     - 1,391
+     - 10 ns
+   * - 33, 34
+     - ``clk_core``
+     - 1,392
+     - 10 ns
+   * - 35
+     - ``clk_cfg``
+     - 148
+     - 10 ns
+
+That is 8,456 flip-flops in each partition and 4,323 in the top, 71,971 in all. The longest chain sets the shift time: 2,114 cycles, 21.1 us at 10 ns.
 
 .. list-table:: Scan ports
    :header-rows: 1
