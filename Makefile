@@ -401,7 +401,8 @@ KIT_TOP_EDITS = eco/hold_snapshot.tcl eco/replace_banned.tcl eco/setup_sizing.tc
   eco/port_hold.tcl \
   eco/hold_fix.tcl \
   eco/unchanged.tcl
-KIT_ROUND_sfu_top = ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))'
+KIT_ROUND_sfu_top = ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
+  $(TOP_ECO_HOOKS)
 KIT_HOLD_sfu_part = $(call eco_hold_ends,$(call kit_orfs,sfu_part,ECO_START=$(KIT_START_sfu_part)),$(call kit_objects,sfu_part))
 KIT_TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_typical.lib $(SRAM_VIEWS)'
 KIT_HOLD_sfu_top = $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_START_sfu_top)),$(call kit_objects,sfu_top),KIT_TOP_HOLD)
@@ -434,6 +435,7 @@ part-kit-eco: kit-update part-final
 top-kit-eco: part-kit-eco top-final
 	@$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) vars) >/dev/null
 	$(call kit_stage,sfu_top,round,route,,5_route.odb,$(call kit_start,sfu_top,$(KIT_PART_VIEWS)),$(eco_files) $(KIT_TOP_EDITS) \
+	  eco/pin_room.tcl eco/pin_check.tcl \
 	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,final,final,round,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
