@@ -67,3 +67,18 @@ The first whole run (``make signoff-part``, eight jobs, 33 min) passed every che
    SIGNOFF PASS sfu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The partition is signed off at its targets in both modes and at the three corners. Its hand-off views are written from this layout by ``make part-abstract`` and ``make handoff-part``.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The build folder was lost with its machine twice. From an empty build folder at commit 5b0e196, ``make part-abstract NUM_CORES=8`` (synthesis 18:03, route stamp 20:06, repair 20:57, views 21:08, 2026-12-22) built the same layout: the repair's log reads the same figures as above (``hold_fix: 6 tables, 25658 endpoints read, 30 under 5 ps given 31 buffers``, ``eco: 60 nets changed, 29 routed nets to route again``, no violation after detailed routing). Its whole run (``make signoff-part``, eight jobs, beside the top's repair round on six threads, 28 min) wrote the same figures into ``runs/signoff.csv``, so that file did not change:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 302 s
+   PASS  lvs          7 of 7 items passed, 424 s
+   PASS  clocks       10 of 10 items passed, 869 s
+   PASS  drc          3 of 3 items passed, 1341 s
+   PASS  rtl          7 of 7 items passed, 1586 s
+   figures: bench_chain_hop_cycles=4 synth_cells=82918 die_area_um2=24102 core_area_um2=23394 cell_area_um2=11756 wire_length_um=4.0694e+05 power_mw=34.716 period_ns=0.937 setup_slack_ns=0.016144 hold_slack_ns=0.004206 timed_endpoints=42843 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sfu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
