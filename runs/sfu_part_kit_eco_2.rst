@@ -59,3 +59,18 @@ It passed (27 minutes beside a top detailed route on six threads):
    SIGNOFF PASS sfu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup at SS is +0.16 ps at the update's capacitance, as the round's own view had it: the margin is nearly gone, and any further rise in wire capacitance, or a top that reads the partition's inputs later than its budgets, would need a repair round with a setup margin. Hold is +5.6 ps, IR drop, DRC, LVS, gate simulation and the RTL comparison pass as in the first sign-off.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+From the partition rebuilt at commit 5b0e196 (``runs/sfu_part_eco_2``), ``make part-kit-eco NUM_CORES=8`` gave the same round (``replace_banned: 0 instances of 123 banned masters replaced``, ``hold_fix: 6 tables, 25658 endpoints read, 0 under 5 ps given 0 buffers``, ``eco: the edits changed no instance and no net``), ``make check-eco-part`` passed (0 of 90,878 instances changed, no banned instance, macros and outline unchanged), and the whole run (``make signoff-part-eco``, eight jobs, 29 min beside the top's repair round on six threads) gave the same figures, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 394 s
+   PASS  frozen       5 of 5 items passed, 495 s
+   PASS  clocks       10 of 10 items passed, 932 s
+   PASS  drc          3 of 3 items passed, 1422 s
+   PASS  rtl          7 of 7 items passed, 1740 s
+   figures: power_mw=35.033 period_ns=0.937 setup_slack_ns=0.000157 hold_slack_ns=0.005643 timed_endpoints=42843
+   SIGNOFF PASS sfu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
