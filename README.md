@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL now reaches GDS: its sixth build was routed with no violation, and `make top-eco` repairs it on the routed database against the routed partition's views (group clock stages, setup sizing, partition pin edges, slew and hold buffers), after which it routed again with no violation and reads setup +9.4 ps and hold +1.4 ps in the round's own view (`runs/sfu_top_eco_1`). Its whole sign-off run (`make signoff-top`, `-j 8 --record`, 2 h 7 min) gave SIGNOFF FAIL with 28 checks passed and one failed: setup +9.4 ps at SS and hold +4.8 ps at FF in both modes, slew, the RTL comparison, equivalence, DRC, LVS, gate simulation, the bench, coverage and mutants pass, and `clocks` fails on the port registers' clock skew at TT and FF (`runs/sfu_top_eco_1`). So the top is not signed off, and this layout also holds three masters that the kit update bans.
+The design is not signed off as a whole. The partition `sfu_part` is: its layout after the hold repair on the routed database passes its whole `signoff` run in both modes (`func` and `shift`), SIGNOFF PASS (`runs/sfu_part_eco_2`), and its kit-update ECO passes its own whole run at the update's extraction rules, SIGNOFF PASS (`runs/sfu_part_kit_eco_2`). The top of the current RTL now reaches GDS: its sixth build was routed with no violation, and `make top-eco` repairs it on the routed database against the routed partition's views (group clock stages, setup sizing, partition pin edges, slew and hold buffers), after which it routed again with no violation and reads setup +9.4 ps and hold +1.4 ps in the round's own view (`runs/sfu_top_eco_1`). Its whole sign-off run (`make signoff-top`, `-j 8 --record`, 2 h 7 min) gave SIGNOFF FAIL with 28 checks passed and one failed: setup +9.4 ps at SS and hold +4.8 ps at FF in both modes, slew, the RTL comparison, equivalence, DRC, LVS, gate simulation, the bench, coverage and mutants pass, and `clocks` fails on the port registers' clock skew at TT and FF (`runs/sfu_top_eco_1`). So the top is not signed off, and this layout also holds three masters that the kit update bans. A later repair round on the rebuilt sixth build routes with no violation and passes sign-off's timing checks: setup +5.9 ps at SS, hold +6.2 ps at FF in both modes, and the port registers within 41.1 ps of their mean at FF (limit 46.85), 0 of 266 over at every corner (`runs/sfu_top_eco_4`, timing run only); that layout's whole run has not finished.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -16,7 +16,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the repaired top's layout (`runs/sfu_top_eco_1`) the scan flush passes through all 36 chains and the four-state reset simulation passes; `make check-targets` fails only on the three BUFx12f above, and flat timing fails as below.
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Top sign-off: the whole run of the repaired layout fails `clocks`: the registers on port paths stand within 46.9 ps of the mean clock arrival at SS, but at FF three south groups stand 48 to 52 ps before it and `cfg_port.core.prm_rdata_q[255]` 55.7 ps after it (51.6 ps at TT), since the south groups' delay stages were counted for hold at FF and shrink from SS to FF more than the rest of the tree. The next rounds count the stages for that window too and move the late register's clock onto a nearby leaf inside the window (`eco/clock_skew.tcl`, `eco/port_clock.tcl`). One such round moved it up its own tree instead, routed with no violation and read hold -7.7 ps in its own view, from the long branch that move drew; the round after it, with the nearby leaf and 32 ps more hold margin on paths from data inputs (`eco/port_hold.tcl`), stopped in detailed routing with DRT-1231 on a broadcast register's scan input among nine new hold buffers (`runs/sfu_top_eco_2`). The round after it kept a free site on each side of every new cell (`eco/pin_room.tcl`) and checked pin access on the nets it routes again (`eco/pin_check.tcl`, 1,236 pins, none without an access point), and stopped again with DRT-1231 on the same pin, whose cell and net the round had not touched: the net keeps its wire from the route stage, which lands on the pin's M2 shape off the router's access points (`runs/sfu_top_eco_3`). The round now also routes again the signal nets of every cell within 1.5 um of a new or moved cell; that round is in progress, and the figures here do not come from it. Before the repair the routed top missed setup by 74.7 ps at SS on 31 endpoints and hold by 37.0 ps at FF on 177, all with the routed partition's views, and the RTL comparison had 220 of 4,379 registers differing (`runs/sfu_top_eco_1`). Causes: the south register groups' clocks stood about 90 ps before the partitions' port registers at every corner (which also failed the port registers' clock skew, 257 of 266 over); the parameter spine's far end and its answers back make a round trip that no clock skew mends; synthesis merged `seq.result_reset_delay[0]` into `part_rst_n[0]`, leaving the reset of `u_part_0` on a long wire with a 532 ps edge; and the same merging of reset-less registers is what the RTL comparison could not pair. The merged registers are now listed for the comparison (`[[retimed]]`), which then passes.
+- Top sign-off: the whole run of the repaired layout fails `clocks`: the registers on port paths stand within 46.9 ps of the mean clock arrival at SS, but at FF three south groups stand 48 to 52 ps before it and `cfg_port.core.prm_rdata_q[255]` 55.7 ps after it (51.6 ps at TT), since the south groups' delay stages were counted for hold at FF and shrink from SS to FF more than the rest of the tree. The next rounds count the stages for that window too and move the late register's clock onto a nearby leaf inside the window (`eco/clock_skew.tcl`, `eco/port_clock.tcl`). One such round moved it up its own tree instead, routed with no violation and read hold -7.7 ps in its own view, from the long branch that move drew; the round after it, with the nearby leaf and 32 ps more hold margin on paths from data inputs (`eco/port_hold.tcl`), stopped in detailed routing with DRT-1231 on a broadcast register's scan input among nine new hold buffers (`runs/sfu_top_eco_2`). The round after it kept a free site on each side of every new cell (`eco/pin_room.tcl`) and checked pin access on the nets it routes again (`eco/pin_check.tcl`, 1,236 pins, none without an access point), and stopped again with DRT-1231 on the same pin, whose cell and net the round had not touched: the net keeps its wire from the route stage, which lands on the pin's M2 shape off the router's access points (`runs/sfu_top_eco_3`). The round now also routes again the signal nets of every cell within 1.5 um of a new or moved cell (5,245 nets in all), and so routes with no violation; its timing run passes `slack` and `clocks` (`runs/sfu_top_eco_4`). Until its whole run passes, the top is not signed off. Before the repair the routed top missed setup by 74.7 ps at SS on 31 endpoints and hold by 37.0 ps at FF on 177, all with the routed partition's views, and the RTL comparison had 220 of 4,379 registers differing (`runs/sfu_top_eco_1`). Causes: the south register groups' clocks stood about 90 ps before the partitions' port registers at every corner (which also failed the port registers' clock skew, 257 of 266 over); the parameter spine's far end and its answers back make a round trip that no clock skew mends; synthesis merged `seq.result_reset_delay[0]` into `part_rst_n[0]`, leaving the reset of `u_part_0` on a long wire with a 532 ps edge; and the same merging of reset-less registers is what the RTL comparison could not pair. The merged registers are now listed for the comparison (`[[retimed]]`), which then passes.
 - The top's repaired layout has three BUFx12f, which the kit update bans: the repair's session had no barred list. `eco/setup_sizing.tcl` now sets it, so the next `make top-eco` builds a layout without them, and the whole top run has to be made again on that layout. `make check-targets` fails on them, and passes every other target (763,773 placed cells, 1.01 times the corrected plan).
 - Flat timing of the repaired top fails by little: `func` setup -1.2 ps at SS on 3 endpoints, from `prm_valid_q[5]` into `u_part_5` (the register sits far from partition 5), and hold -21.6 ps at FF on 15 endpoints, from `scan_in` into the partitions' first scan registers and 4.7 ps from `in_row_end`; the port registers of all partitions stand within 29.4 ps of their mean (limit 30). In `shift` the same hold miss stands at FF, and SS passes every flat check. Before the repair flat setup was -183.9 ps and hold -45.8 ps. The partition's views are written without a driving cell, and flat timing reads some paths through a partition pin worse than the views do; the top's repair does not yet see that.
 - The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top its round is written (the same edits as `make top-eco`, after the banned masters are replaced) and has not run. A weakness: `eco/repair_setup.tcl`, in the partition's round, sets no barred list either; it changed nothing in the round of record, and `make check-eco-part` fails on any banned master. Release 1.0 waits for a signed-off top.
