@@ -31,9 +31,9 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +9.4 ps (-74.7 ps before the repair); flat -1.2 ps on one path into `u_part_5` | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_1` |
-| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +4.8 ps at FF in both modes (-37.0 ps at FF before the repair); flat -21.6 ps at FF in `func` on `scan_in` paths | same runs |
-| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top: 257 of 266 over before the repair (90 ps), after it within at SS and 92 over at FF (55.7 ps), 1 at TT (51.6 ps); all partitions' port registers within 29.4 ps of their mean in flat timing | same runs |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +9.4 ps (-74.7 ps before the repair), +5.9 ps after the later round (timing run); flat -1.2 ps on one path into `u_part_5` (first repaired layout) | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_1`, `runs/sfu_top_eco_4` |
+| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +4.8 ps at FF in both modes (-37.0 ps at FF before the repair), +6.2 ps after the later round (timing run); flat -21.6 ps at FF in `func` on `scan_in` paths (first repaired layout) | same runs |
+| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top: 257 of 266 over before the repair (90 ps), after it within at SS and 92 over at FF (55.7 ps), 1 at TT (51.6 ps); after the later round 0 over at every corner (20.8 ps SS, 26.4 TT, 41.1 FF); all partitions' port registers within 29.4 ps of their mean in flat timing | same runs |
 | Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) with the stream and spine stages of commit e12c573; 20 in the layouts of the previous RTL | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
