@@ -102,3 +102,32 @@ The placed-cell budget is now the corrected plan of about 757,000 cells, with th
 
 The keep-out metal line now passes on routed databases of both levels, so the gap noted above is closed for signal wires. Supply metal inside the keep-out is counted by the same line and is zero.
 
+
+On the later repaired top (runs/sfu_top_eco_4)
+----------------------------------------------
+
+``make check-targets`` on the final databases of the top after the round of runs/sfu_top_eco_4 and of the rebuilt partition, 2026-12-23; every target is met, and the three BUFx12f of the first repaired layout are gone:
+
+.. code-block:: text
+
+   pass  SLVT share, sfu_top: 0.0%, 0 of 36,917 cells, limit 25.0%
+   pass  SLVT share, sfu_part: 0.0%, 0 of 90,876 cells, limit 25.0%
+   pass  SLVT share, all levels: 0.0%, 0 of 763,925 cells, limit 25.0%
+   pass  partition utilization: 53.1% of 21,708 um2 free core (start target 54.0%), allowed 45.0% to 70.0%
+   pass  partition row: 8 of 8 instances of 108.864 x 221.400 um at y 6.480
+   pass  channel u_part_0 to u_part_1: 8.016 um, limit 12.0 um
+   pass  channel u_part_1 to u_part_2: 7.968 um, limit 12.0 um
+   pass  channel u_part_2 to u_part_3: 8.016 um, limit 12.0 um
+   pass  channel u_part_3 to u_part_4: 8.016 um, limit 12.0 um
+   pass  gap u_part_4 to u_part_5: 54.528 um, keep-out 12.252 um from the west and 12.276 um from the east, at least 8.0 um each
+   pass  channel u_part_5 to u_part_6: 8.016 um, limit 12.0 um
+   pass  channel u_part_6 to u_part_7: 7.968 um, limit 12.0 um
+   pass  keep-out cells: 0 instances inside 590.988 81.336 620.988 111.336
+   pass  keep-out metal: 37,996 routed nets, wires 0, vias 0, special wires 0, special vias 0, fill 0 on M1 to M7, routing blockages on M1 M2 M3 M4 M5 M6 M7
+   pass  pin sides: 665 ports named by the targets, 0 off their edge, 3 other ports not judged
+   pass  aspect ratio: 977.400 x 240.840 um, 4.06:1 with the long side south, target 4.0:1 within 5.0%
+   pass  placed cells: 763,925 = 36,917 at the top + 8 x 90,876, 1.01 times the budget of 757,000 (limit 832,700)
+   note  physical-only cells: 938,487 not counted above, at the top TAPCELL_ASAP7_75t_L 2,921, DECAPx10_ASAP7_75t_L 26,533, FILLERxp5_ASAP7_75t_L 4,199, DECAPx2_ASAP7_75t_R 4,552, FILLERxp5_ASAP7_75t_R 10,206, DECAPx6_ASAP7
+   pass  banned masters, sfu_top: 0 instances
+   pass  banned masters, sfu_part: 0 instances
+   check_targets: all targets met
