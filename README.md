@@ -2,7 +2,7 @@
 
 Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming inference processor, one of twenty on the chip. It takes BF16 rows 16 elements per beat on a 256-bit stream with no backpressure, gathers each row's statistics in a first pass and returns the normalized row in a second, as a base-2 softmax or as a layer norm with gamma and beta. It is implemented in ASAP7 at 1.067 GHz (`clk_core`, 937 ps), as a top `sfu_top` with eight copies of one hardened partition `sfu_part`. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed and repaired top level of runs/sfu_top_eco_1, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
+![Routed and repaired top level of runs/sfu_top_eco_4, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
 
 ## Status
 
