@@ -117,3 +117,13 @@ Repaired sixth top build
 ------------------------
 
 ``make scan-flush`` on the final netlists of the signed-off partition (``runs/sfu_part_eco_2``) and the top's repaired sixth build (``runs/sfu_top_eco_1``) passed: 71,971 flip-flops on 36 chains shifted at their traced lengths and the four captures matched. Traced lengths: chains 0 to 31 (four in each partition) 2,114 flip-flops each, 8,456 a partition; chain 32 1,391, chains 33 and 34 1,392 each (``clk_core``), and chain 35 148 (``clk_cfg``), 4,323 in the top. The stream and spine registers of the current RTL account for the top's growth from 2,630. The longest chain is 2,114 cycles, 21.1 us at the 10 ns shift clock.
+
+Later repaired top
+------------------
+
+``make scan-flush`` on the final netlists of the rebuilt partition and the top after the round of ``runs/sfu_top_eco_4`` (2026-12-23, 488 s beside the top's whole run) passed: all 36 chains shifted at their traced lengths (chains 0 to 31 2,114 cycles, 32 to 34 1,391 to 1,392, chain 35 148), and the four captures matched:
+
+.. code-block:: text
+
+   capture: 284396 register values checked over 4 patterns, 0 wrong, 3488 unknown in the reference
+   SCAN_FLUSH PASS
