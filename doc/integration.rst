@@ -22,7 +22,7 @@ Clocks and timing
 
 Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 333 ps at SS, 239 ps at TT and 187 ps at FF, and the port registers lie within 37 ps of that mean (``runs/sfu_part_route_2``). The partition's SRAM clock pins are on leaf buffers of their own, so the tree's balance is unchanged by them.
 
-At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the arrival of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes. In the second top layout the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS. The top's arrivals at TT and FF have not been measured, and the top of the current RTL has not been routed.
+At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the arrival of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes. In the second top layout the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS. On the repaired layout of the current RTL (``runs/sfu_top_eco_4``), ``make clock-arrival`` read the sign-off timing run's layout and parasitics with the routed partition's views: the mean arrival at the unit's ``clk_core`` registers, as sign-off measures it, is 940.0 ps at SS, 726.2 ps at TT and 601.0 ps at FF, and at its ``clk_cfg`` registers 121.0, 85.3 and 66.3 ps. The partition ``clk_core`` pins arrive between the early and late arrivals (with the 5% derate) of 584.0 and 667.7 ps at SS, 455.9 and 526.1 ps at TT, and 380.4 and 443.6 ps at FF; the late arrivals of the eight pins lie within 12.2 ps of each other at SS.
 
 .. list-table:: Clock arrival
    :header-rows: 1
@@ -37,13 +37,23 @@ At the top, ``clk_core`` enters below the compute block beside the keep-out and 
      - 239 ps
      - 187 ps
      - ``runs/sfu_part_route_2``
-   * - Partition ``clk_core`` pins, from the unit's ``clk_core`` pin
+   * - Partition ``clk_core`` pins, from the unit's ``clk_core`` pin, early to late
+     - 584.0 to 667.7 ps
+     - 455.9 to 526.1 ps
+     - 380.4 to 443.6 ps
+     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+   * - Unit ``clk_core`` registers, mean, from the unit's ``clk_core`` pin
+     - 940.0 ps
+     - 726.2 ps
+     - 601.0 ps
+     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+   * - Unit ``clk_cfg`` registers, mean, from the unit's ``clk_cfg`` pin
+     - 121.0 ps
+     - 85.3 ps
+     - 66.3 ps
+     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+   * - Partition ``clk_core`` pins (second top layout, earlier RTL)
      - 651 to 662 ps
-     - not measured
-     - not measured
-     - ``runs/sfu_top_route_2``
-   * - Unit port registers, from the unit's ``clk_core`` pin
-     - about 0.99 ns
      - not measured
      - not measured
      - ``runs/sfu_top_route_2``
@@ -53,7 +63,7 @@ Each partition's own port budgets, derived from the top floorplan, are in ``cons
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``scan_en`` high, and ``scan_en`` must be low in functional operation. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain, and no chain ends on a synchronizer's first stage. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes. In the final netlists of the top's repaired sixth build and the signed-off partition, ``make scan-flush`` shifted through every chain at its traced length and checked four captures (``runs/scan_flush``):
+Scan shift runs both clocks at 10 ns with ``scan_en`` high, and ``scan_en`` must be low in functional operation. There are 36 chains: chain 4k+j is chain j of partition k, chains 32 to 34 hold the top's ``clk_core`` flip-flops and chain 35 its ``clk_cfg`` flip-flops. Every chain lies in one clock domain, and no chain ends on a synchronizer's first stage. The kit's scan flip-flop has only an inverted output, so a chain's output is inverted once for each flip-flop it passes. In the final netlists of the top's repaired sixth build (and again on the later round of ``runs/sfu_top_eco_4``) and the signed-off partition, ``make scan-flush`` shifted through every chain at its traced length and checked four captures (``runs/scan_flush``):
 
 .. list-table:: Scan chains
    :header-rows: 1
