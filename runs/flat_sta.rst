@@ -165,3 +165,19 @@ After the repair of record (``runs/sfu_top_eco_1``), on its whole run's outputs:
    flat_sta shift fast: setup 389.7 ps, hold -21.6 ps, port registers within 27.0 ps of their mean, 1 checks failed
 
 ``shift`` at SS is the first flat session to pass every check on a real layout, so each check's pass branch has now been seen. The setup miss is ``prm_valid_q[5]`` into ``u_part_5``; the hold misses are ``scan_in`` into the partitions' first scan registers and ``in_row_end`` into ``seq.sample_row_end``.
+
+Later repaired top
+------------------
+
+``make -k -j 2 flat-sta FLAT_TOP_OUT=build/signoff/top9_timing`` on the layout of ``runs/sfu_top_eco_4`` (its timing run's layout and parasitics) and the rebuilt partition's sign-off outputs, 2026-12-23. Only ``func`` had finished when this was written:
+
+.. code-block:: text
+
+   FAIL  setup slack: worst -1.8 ps, total -5.9 ps, 4 endpoints below zero
+   pass  port register arrival: 2977 registers, mean 919.9 ps, farthest 29.7 ps from it, limit 30.0 ps
+   flat_sta func slow: setup -1.8 ps, hold 3.6 ps, port registers within 29.7 ps of their mean, 1 checks failed
+   FAIL  hold slack: worst -1.6 ps, total -1.6 ps, 1 endpoints below zero
+   pass  port register arrival: 2977 registers, mean 592.3 ps, farthest 26.3 ps from it, limit 30.0 ps
+   flat_sta func fast: setup 273.9 ps, hold -1.6 ps, port registers within 26.3 ps of their mean, 1 checks failed
+
+The hold miss on ``scan_in`` paths of the first repaired layout (-21.6 ps) is down to -1.6 ps on one endpoint; the failing endpoints were not read before the end of the session, and ``shift`` was still running.
