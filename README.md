@@ -18,7 +18,7 @@ Closed so far:
 Open, with the figures in `signoff/pending` and `runs/`:
 - Top sign-off: the whole run of the repaired layout fails `clocks`: the registers on port paths stand within 46.9 ps of the mean clock arrival at SS, but at FF three south groups stand 48 to 52 ps before it and `cfg_port.core.prm_rdata_q[255]` 55.7 ps after it (51.6 ps at TT), since the south groups' delay stages were counted for hold at FF and shrink from SS to FF more than the rest of the tree. The next rounds count the stages for that window too and move the late register's clock onto a nearby leaf inside the window (`eco/clock_skew.tcl`, `eco/port_clock.tcl`). One such round moved it up its own tree instead, routed with no violation and read hold -7.7 ps in its own view, from the long branch that move drew; the round after it, with the nearby leaf and 32 ps more hold margin on paths from data inputs (`eco/port_hold.tcl`), stopped in detailed routing with DRT-1231 on a broadcast register's scan input among nine new hold buffers (`runs/sfu_top_eco_2`). The round after it kept a free site on each side of every new cell (`eco/pin_room.tcl`) and checked pin access on the nets it routes again (`eco/pin_check.tcl`, 1,236 pins, none without an access point), and stopped again with DRT-1231 on the same pin, whose cell and net the round had not touched: the net keeps its wire from the route stage, which lands on the pin's M2 shape off the router's access points (`runs/sfu_top_eco_3`). The round now also routes again the signal nets of every cell within 1.5 um of a new or moved cell (5,245 nets in all), and so routes with no violation; its timing run passes `slack` and `clocks` (`runs/sfu_top_eco_4`). Until its whole run passes, the top is not signed off. Before the repair the routed top missed setup by 74.7 ps at SS on 31 endpoints and hold by 37.0 ps at FF on 177, all with the routed partition's views, and the RTL comparison had 220 of 4,379 registers differing (`runs/sfu_top_eco_1`). Causes: the south register groups' clocks stood about 90 ps before the partitions' port registers at every corner (which also failed the port registers' clock skew, 257 of 266 over); the parameter spine's far end and its answers back make a round trip that no clock skew mends; synthesis merged `seq.result_reset_delay[0]` into `part_rst_n[0]`, leaving the reset of `u_part_0` on a long wire with a 532 ps edge; and the same merging of reset-less registers is what the RTL comparison could not pair. The merged registers are now listed for the comparison (`[[retimed]]`), which then passes.
 - The first repaired top had three BUFx12f, which the kit update bans: the repair's session had no barred list. `eco/setup_sizing.tcl` now sets it, and on the later round's layout `make check-targets` meets every target, with no banned master at either level (763,925 placed cells, 1.01 times the corrected plan; `runs/check_targets`).
-- Flat timing of the repaired top fails by little: `func` setup -1.2 ps at SS on 3 endpoints, from `prm_valid_q[5]` into `u_part_5` (the register sits far from partition 5), and hold -21.6 ps at FF on 15 endpoints, from `scan_in` into the partitions' first scan registers and 4.7 ps from `in_row_end`; the port registers of all partitions stand within 29.4 ps of their mean (limit 30). In `shift` the same hold miss stands at FF, and SS passes every flat check. Before the repair flat setup was -183.9 ps and hold -45.8 ps. The partition's views are written without a driving cell, and flat timing reads some paths through a partition pin worse than the views do; the top's repair does not yet see that.
+- Flat timing of the later repaired top (`runs/sfu_top_eco_4`) fails by little in `func`: setup -1.8 ps at SS on 4 endpoints and hold -1.6 ps at FF on 1, with every partition's port registers within 29.7 ps of their mean (`runs/flat_sta`; `shift` not finished, the endpoints not yet traced). Flat timing of the first repaired top failed by little: `func` setup -1.2 ps at SS on 3 endpoints, from `prm_valid_q[5]` into `u_part_5` (the register sits far from partition 5), and hold -21.6 ps at FF on 15 endpoints, from `scan_in` into the partitions' first scan registers and 4.7 ps from `in_row_end`; the port registers of all partitions stand within 29.4 ps of their mean (limit 30). In `shift` the same hold miss stands at FF, and SS passes every flat check. Before the repair flat setup was -183.9 ps and hold -45.8 ps. The partition's views are written without a driving cell, and flat timing reads some paths through a partition pin worse than the views do; the top's repair does not yet see that.
 - The kit-update ECO: at the partition it is done and its own targets pass (0 of 90,878 instances changed, no banned instance, SRAMs and outline unchanged): at the update's capacitance setup is +0.16 ps at SS in the round's view and hold at least +5.64 ps, so the round changed nothing (`runs/sfu_part_kit_eco_2`); its whole sign-off run at the update's extraction rules gives SIGNOFF PASS, with setup +0.16 ps at SS and hold +5.6 ps. At the top its round is written (the same edits as `make top-eco`, after the banned masters are replaced) and has not run. A weakness: `eco/repair_setup.tcl`, in the partition's round, sets no barred list either; it changed nothing in the round of record, and `make check-eco-part` fails on any banned master. Release 1.0 waits for a signed-off top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, where the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Size: the first estimate of 204,000 cells did not hold, because the floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each, so the plan was corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
