@@ -420,6 +420,30 @@ kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
   $(KIT_HOLD_$(1)) $(call kit_orfs,$(1),$(2) ECO_START=$(KIT_START_$(1)) $(KIT_ROUND_$(1)) \
   RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run)
 
+# The top's second round starts from the first round's routed database before fill, kept under a name
+# of its own (the first round's stage result), since every round writes 5_4_eco_routed.odb and
+# 5_route.odb. It times its start at the update's rules as the first does, and its edits answer what
+# the first round's whole run and flat timing found (runs/sfu_top_kit_eco_1): clock stages for the
+# stream groups and resized trunk buffers for the partitions' clock pins (eco/kit_clock.tcl), delay
+# buffers for the input paths that the stages cost hold (eco/kit_input_hold.tcl), the hold repair of
+# the first round, and repeaters on the long wires that routing lengthened (eco/kit_repeat.tcl), last,
+# since a split net has no parasitics in the session.
+kit_results = $(BUILD)/$(1)_eco/results/asap7/$(1)/base
+KIT_ROUND1_sfu_top := 5_4_eco_round1.odb
+KIT2_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_clock.tcl eco/kit_input_hold.tcl \
+  eco/hold_shift.tcl \
+  eco/port_hold.tcl \
+  eco/part_hold.tcl \
+  eco/hold_fix.tcl \
+  eco/kit_repeat.tcl \
+  eco/unchanged.tcl
+KIT_ROUND2_sfu_top = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
+  RUN_LOG_NAME_STEM=5_5_eco2_extract run) && \
+  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top)),$(call kit_objects,sfu_top),KIT_TOP_HOLD) \
+  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top) ECO_REPAIR=0 \
+  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT2_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
+  $(TOP_ECO_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco2 run)
+
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
 
@@ -442,10 +466,13 @@ part-kit-eco: kit-update part-final
 
 top-kit-eco: part-kit-eco top-final
 	@$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) vars) >/dev/null
-	$(call kit_stage,sfu_top,round,route,,5_route.odb,$(call kit_start,sfu_top,$(KIT_PART_VIEWS)),$(eco_files) $(KIT_TOP_EDITS) \
+	$(call kit_stage,sfu_top,round,route,,$(KIT_ROUND1_sfu_top),$(call kit_start,sfu_top,$(KIT_PART_VIEWS)) && \
+	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND1_sfu_top),$(eco_files) $(KIT_TOP_EDITS) \
 	  eco/pin_room.tcl eco/pin_check.tcl \
 	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,final,final,round,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	$(call kit_stage,sfu_top,round2,route,round,5_route.odb,$(KIT_ROUND2_sfu_top),$(eco_files) $(KIT2_TOP_EDITS) \
+	  eco/pin_room.tcl eco/pin_check.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,final,final,round2,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
 	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
 	$(foreach corner,slow fast typical,$(call kit_stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \
