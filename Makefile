@@ -437,12 +437,18 @@ KIT2_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_clock.tcl eco/kit_input_hold.tcl 
   eco/hold_fix.tcl \
   eco/kit_repeat.tcl \
   eco/unchanged.tcl
-KIT_ROUND2_sfu_top = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
-  RUN_LOG_NAME_STEM=5_5_eco2_extract run) && \
-  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top)),$(call kit_objects,sfu_top),KIT_TOP_HOLD) \
-  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND1_sfu_top) ECO_REPAIR=0 \
-  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(KIT2_TOP_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
-  $(TOP_ECO_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco2 run)
+# a later round of the top: $(1) its number, $(2) the routed database it starts from, $(3) its edits
+kit_round = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
+  RUN_LOG_NAME_STEM=5_5_eco$(1)_extract run) && \
+  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2)),$(call kit_objects,sfu_top),KIT_TOP_HOLD) \
+  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) ECO_REPAIR=0 \
+  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(3))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
+  $(TOP_ECO_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco$(1) run)
+# The third round repeats the second's repeaters on the second's routed wires, where routing moved
+# the setup misses (runs/sfu_top_kit_eco_2); its edits run in the order of the second's.
+KIT_ROUND2_START := 5_4_eco_round2.odb
+KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl \
+  eco/kit_round3.tcl eco/unchanged.tcl
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
@@ -470,9 +476,13 @@ top-kit-eco: part-kit-eco top-final
 	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND1_sfu_top),$(eco_files) $(KIT_TOP_EDITS) \
 	  eco/pin_room.tcl eco/pin_check.tcl \
 	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,round2,route,round,5_route.odb,$(KIT_ROUND2_sfu_top),$(eco_files) $(KIT2_TOP_EDITS) \
+	$(call kit_stage,sfu_top,round2,route,round,$(KIT_ROUND2_START),$(call kit_round,2,$(KIT_ROUND1_sfu_top),$(KIT2_TOP_EDITS)) && \
+	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND2_START),$(eco_files) $(KIT2_TOP_EDITS) \
 	  eco/pin_room.tcl eco/pin_check.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,final,final,round2,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	$(call kit_stage,sfu_top,round3,route,round2,5_route.odb,$(call kit_round,3,$(KIT_ROUND2_START),$(KIT3_TOP_EDITS)),$(eco_files) \
+	  $(KIT3_TOP_EDITS) eco/kit_repeat.tcl eco/pin_room.tcl eco/pin_check.tcl \
+	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,final,final,round3,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
 	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
 	$(foreach corner,slow fast typical,$(call kit_stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \
