@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`): the partition `sfu_part` gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and the top `sfu_top` gives SIGNOFF PASS on the layout of its fourth repair round on the routed database (`runs/sfu_top_eco_4`, whole run from commit 47c8311, 1 h 31 min at `-j 8`). The design is still not signed off as a whole. Flat timing of that layout, one of the project's own checks, fails by 1.8 ps of setup and 1.6 ps of hold (`runs/flat_sta`). Both passes also come from separate runs, not from one `make signoff`. The kit-update ECO is signed off at the partition (`runs/sfu_part_kit_eco_2`). At the top its round routes with no violation and meets the ECO's own targets (448 of 36,925 instances changed, no banned instance), but its whole run fails on setup, slew and the port registers' window (`runs/sfu_top_kit_eco_1`).
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`): the partition `sfu_part` gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and the top `sfu_top` gives SIGNOFF PASS on the layout of its fourth repair round on the routed database (`runs/sfu_top_eco_4`, whole run from commit 47c8311, 1 h 31 min at `-j 8`). The design is still not signed off as a whole. Flat timing of that layout, one of the project's own checks, fails by 1.8 ps of setup and 1.6 ps of hold (`runs/flat_sta`). Both passes also come from separate runs, not from one `make signoff`. The kit-update ECO is signed off at the partition (`runs/sfu_part_kit_eco_2`). At the top three rounds route with no violation and meet the ECO's own targets (935 of 36,925 instances changed, no banned instance). After the third, the port registers' window, slew and hold pass in sign-off's slack, clocks and electrical checks, but setup still misses by 9.0 ps on four spine registers, so the top is not signed off after the update (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`).
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,9 +18,9 @@ Closed so far:
 
 Open, with the figures in `signoff/pending` and `runs/`:
 - Flat timing of the signed-off top (`runs/flat_sta`) fails by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`). The pre-update layout keeps the misses until `make top-eco` runs them too.
-- The kit-update ECO of the top (`runs/sfu_top_kit_eco_1`). At the update's capacitance the signed-off top reads setup -57.0 ps at SS on the long wires of the parameter spine and the control port's read path. The first try of the round stopped in the setup repair's buffer move with RSZ-0074. The round now sizes and swaps Vt only (`eco/kit_moves.tcl`), which reached +8.3 ps in its own view with 337 cells resized. It adds 57 hold buffers and routes 5,852 nets again with no violation, and `make check-eco-top` passes (448 of 36,925 instances changed, 1.21%). Its whole run (`make signoff-top-eco`) still fails. Setup misses by 35.8 ps on four spine registers, because routing their wires again lengthened them. Nine pins are over the 320 ps slew limit, on the same wires. The port registers stand 51.9 ps (TT) and 63.5 ps (FF) before the mean clock arrival, against 46.85: the update slows the long trunk and the delay chains more than the stream registers near the root. `frozen`, hold (+1.2 ps at FF), LVS, IR drop and the rest pass. Flat timing of that layout fails on the same setup, on hold at FF on stream paths (-8.5 ps) and on the partitions' port-register spread (36.5 ps against 30). The path into `u_part_5` that failed before the update passes. A second round on the routed database is planned and not yet written: clock stages for the four registers (+0.55 ps in a trial), repeaters or stronger drivers on the slow wires, and clock edits for the stream groups and the trunk ends.
+- The kit-update ECO of the top (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`). At the update's capacitance the signed-off top reads setup -57.0 ps at SS on the long wires of the parameter spine and the control port's read path. The first round sizes and swaps Vt only (`eco/kit_moves.tcl`, after the buffer move stopped the first try with RSZ-0074), adds 57 hold buffers and routes 5,852 nets again. Its whole run fails on setup (-35.8 ps, four spine registers whose wires routing lengthened), on slew (nine pins, 392.5 ps) and on the port registers' window (63.5 ps at FF against 46.85). The second round (`eco/kit_clock.tcl`, `eco/kit_input_hold.tcl`, `eco/kit_repeat.tcl`) gives the stream groups two clock stages, resizes eight trunk buffers above the partitions' clock pins, puts 380 timed delay buffers on the input paths the stages cost hold, and 49 repeaters on the slow wires. After it the port registers stand within 30.8 / 16.9 / 33.7 ps of the mean at SS / TT / FF and no pin is over 320 ps, in sign-off's own slack, clocks and electrical checks (run with `--only`). Setup then missed on three other endpoints (-13.8 ps). The third round's 16 repeaters took that to -9.0 ps on four more, one of them made slower by its repeater. Each round routes its changed nets and their neighbours again and moves the misses, so the rounds are not converging on setup. `make check-eco-top` passes (935 of 36,925 instances changed, 2.53%). The whole run has not been made on the third round, since setup would fail it. Flat timing of that round at SS fails on the same setup and on the partitions' port-register spread (34.3 ps against 30). The next step is clock stages of their own for the capture registers (`eco/kit_skew.tcl`), which move no data wire, with the rounds' timing read after routing.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` repeat nine lines (the data input ports), and `eco/kit_clock.tcl` repeats its edit-and-undo lines; they are to be folded together when those rounds next run, since editing an edit reruns its round. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 - Release 1.0 waits for the top's kit-update ECO to pass its sign-off.
 
@@ -47,19 +47,19 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_4` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and the top's round of commit 00cdacf (`runs/sfu_top_kit_eco_1`):
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`), the top's first round of commit 00cdacf with its whole run (`runs/sfu_top_kit_eco_1`), and the top's third round of commit a58767c with sign-off's slack, clocks and electrical checks only and flat timing at SS only (`runs/sfu_top_kit_eco_3`):
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | partition +0.16 ps; top -35.8 ps on 4 spine registers (not met; -57.0 ps before the round) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_1` |
-| Hold, SS to FF | met | partition +5.6 ps; top +1.2 ps at FF in both modes | same runs |
-| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 51.9 ps at TT and 63.5 ps at FF (not met), SS within | same runs |
-| Slew | at most 320 ps | partition met; top 9 pins over at SS, worst 392.5 ps (not met) | same runs |
-| Flat timing | met | top: setup -35.8 ps at SS, hold -8.5 ps at FF, partition port registers within 36.5 ps (limit 30) (not met) | `runs/sfu_top_kit_eco_1` |
-| Instances changed | under 5% | partition 0 of 90,878; top 448 of 36,925 (1.21%) | `make check-eco` |
+| Setup at SS, 5% OCV | met | partition +0.16 ps; top -9.0 ps on 4 spine registers after the third round (not met; -57.0 ps before the rounds, -35.8 after the first, -13.8 after the second) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_3` |
+| Hold, SS to FF | met | partition +5.6 ps; top +12.2 ps at FF in both modes | same runs |
+| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 30.8 ps at SS, 16.9 at TT, 33.7 at FF after the second round, all within after the third (63.5 ps at FF after the first) | `runs/sfu_top_kit_eco_2`, `runs/sfu_top_kit_eco_3` |
+| Slew | at most 320 ps | partition met; top 0 pins over (9 over, worst 392.5 ps, after the first round) | same runs |
+| Flat timing | met | top after the third round, func at SS: setup -9.0 ps, hold +17.1 ps, partition port registers within 34.3 ps (limit 30) (not met; FF and shift not run on it); after the first round hold -8.5 ps at FF and 36.5 ps | `runs/sfu_top_kit_eco_3`, `runs/sfu_top_kit_eco_1` |
+| Instances changed | under 5% | partition 0 of 90,878; top 935 of 36,925 (2.53%) after three rounds | `make check-eco` |
 | Banned instances, SRAMs, outline | none; unchanged | none at either level; SRAMs and outline unchanged | `make check-eco` |
-| IR drop, LVS, frozen ports and logic | as before the update | pass at both levels | same runs |
-| DRC | clean | pass at both levels (the top on the 490 windows drawn) | same runs |
+| IR drop, LVS, frozen ports and logic | as before the update | pass at both levels (the top's on the first round; not run on the third) | `runs/sfu_top_kit_eco_1` |
+| DRC | clean | pass at both levels (the top's first round on the 490 windows drawn; not run on the third, whose router reported no violation) | same runs |
 
 ## Building and testing
 
@@ -74,7 +74,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 1 h 25 min on six threads, about an hour of it detailed routing at up to 15.7 GB (`runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` writes the partition ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs three rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb`, `5_4_eco_round2.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, and the third's repeaters (about 1 h 54 min, 53 min and 50 min on six threads). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
@@ -97,7 +97,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
 | `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_4` |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
-| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_top_kit_eco_1`, which fails its sign-off (setup, slew, port registers): for trial integration only |
+| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_top_kit_eco_3`, which misses setup by 9.0 ps at SS on four spine registers and is not signed off: for trial integration only |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
