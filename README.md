@@ -67,7 +67,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 871 s (14.5 minutes) from a clean clone of commit f83d13a with an empty HOME on 15 cores, beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 750 s (12.5 minutes) from a clean clone of commit f8b4b1a with an empty HOME on 15 cores, beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
