@@ -449,6 +449,13 @@ kit_round = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) RUN_SCRIPT=
 KIT_ROUND2_START := 5_4_eco_round2.odb
 KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl \
   eco/kit_round3.tcl eco/unchanged.tcl
+# The fourth round moves no data wire: the registers still within ECO_LATE_TARGET of setup after the
+# third take clock stages of their own (eco/kit_late.tcl), whose hold the tables guard at the data and
+# scan inputs, since each round of repeaters and sizing moved the misses to other endpoints
+# (runs/sfu_top_kit_eco_3).
+KIT_ROUND3_START := 5_4_eco_round3.odb
+KIT4_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_late.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl \
+  eco/hold_fix.tcl eco/unchanged.tcl
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
@@ -479,10 +486,14 @@ top-kit-eco: part-kit-eco top-final
 	$(call kit_stage,sfu_top,round2,route,round,$(KIT_ROUND2_START),$(call kit_round,2,$(KIT_ROUND1_sfu_top),$(KIT2_TOP_EDITS)) && \
 	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND2_START),$(eco_files) $(KIT2_TOP_EDITS) \
 	  eco/pin_room.tcl eco/pin_check.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,round3,route,round2,5_route.odb,$(call kit_round,3,$(KIT_ROUND2_START),$(KIT3_TOP_EDITS)),$(eco_files) \
+	$(call kit_stage,sfu_top,round3,route,round2,$(KIT_ROUND3_START),$(call kit_round,3,$(KIT_ROUND2_START),$(KIT3_TOP_EDITS)) && \
+	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND3_START),$(eco_files) \
 	  $(KIT3_TOP_EDITS) eco/kit_repeat.tcl eco/pin_room.tcl eco/pin_check.tcl \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,final,final,round3,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	$(call kit_stage,sfu_top,round4,route,round3,5_route.odb,$(call kit_round,4,$(KIT_ROUND3_START),$(KIT4_TOP_EDITS)),$(eco_files) \
+	  $(KIT4_TOP_EDITS) eco/pin_room.tcl eco/pin_check.tcl \
+	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,final,final,round4,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
 	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
 	$(foreach corner,slow fast typical,$(call kit_stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \
