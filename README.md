@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`): the partition `sfu_part` gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and the top `sfu_top` gives SIGNOFF PASS on the layout of its fourth repair round on the routed database (`runs/sfu_top_eco_4`, whole run from commit 47c8311, 1 h 31 min at `-j 8`). The design is still not signed off as a whole. Flat timing of that layout, one of the project's own checks, fails by 1.8 ps of setup and 1.6 ps of hold (`runs/flat_sta`). Both passes also come from separate runs, not from one `make signoff`. The kit-update ECO is signed off at the partition (`runs/sfu_part_kit_eco_2`). At the top three rounds route with no violation and meet the ECO's own targets (935 of 36,925 instances changed, no banned instance). After the third, the port registers' window, slew and hold pass in sign-off's slack, clocks and electrical checks, but setup still misses by 9.0 ps on four spine registers, so the top is not signed off after the update (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`).
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`): the partition `sfu_part` gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and the top `sfu_top` gives SIGNOFF PASS on the layout of its fourth repair round on the routed database (`runs/sfu_top_eco_4`, whole run from commit 47c8311, 1 h 31 min at `-j 8`). The design is still not signed off as a whole. Flat timing of that layout, one of the project's own checks, fails by 1.8 ps of setup and 1.6 ps of hold (`runs/flat_sta`). Both passes also come from separate runs, not from one `make signoff`. The kit-update ECO is signed off at both levels, each by a whole run of its own sign-off: the partition (`runs/sfu_part_kit_eco_2`) and, after four rounds on the routed database, the top (`runs/sfu_top_kit_eco_4`, whole run from commit 255bfd1, 1 h 42 min at `-j 8`). Flat timing of the top's ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30, so the update's flat timing is still open.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -14,15 +14,17 @@ Closed so far:
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
 - The top, SIGNOFF PASS, 29 checks passed: setup +5.9 ps at SS, hold +6.2 ps in both modes, port registers 20.8 / 26.4 / 41.1 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 35.7 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_4`). The routed top missed setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair has four rounds on record: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges, slew and hold buffers, with more hold margin on input paths (`runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`). Two rounds stopped in detailed routing with DRT-1231 on a pin whose net kept its wire from the route stage. The round of record also routes again the nets of every cell within 1.5 um of a new or moved cell (5,245 nets), and routed with no violation.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
+- The top's kit-update ECO, SIGNOFF PASS at the update's extraction rules (`runs/sfu_top_kit_eco_4`): setup +13.5 ps at SS, hold +7.5 ps at FF in both modes, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 38.1 ps, slew 307.3 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -57.0 ps at SS. Four rounds on the routed database answer it: sizing and Vt swaps with 57 hold buffers; clock stages for the stream groups, resized trunk buffers, delay buffers on the input paths and repeaters; more repeaters; and clock stages of their own for 13 spine registers (`eco/kit_late.tcl`), which move no data wire. `make check-eco-top` passes: 951 of 36,925 instances changed (2.58%), no banned instance, SRAMs and outline unchanged.
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top, `make check-targets` meets every target with no banned master at either level (763,925 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
 - Flat timing of the signed-off top (`runs/flat_sta`) fails by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`). The pre-update layout keeps the misses until `make top-eco` runs them too.
-- The kit-update ECO of the top (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`). At the update's capacitance the signed-off top reads setup -57.0 ps at SS on the long wires of the parameter spine and the control port's read path. The first round sizes and swaps Vt only (`eco/kit_moves.tcl`, after the buffer move stopped the first try with RSZ-0074), adds 57 hold buffers and routes 5,852 nets again. Its whole run fails on setup (-35.8 ps, four spine registers whose wires routing lengthened), on slew (nine pins, 392.5 ps) and on the port registers' window (63.5 ps at FF against 46.85). The second round (`eco/kit_clock.tcl`, `eco/kit_input_hold.tcl`, `eco/kit_repeat.tcl`) gives the stream groups two clock stages, resizes eight trunk buffers above the partitions' clock pins, puts 380 timed delay buffers on the input paths the stages cost hold, and 49 repeaters on the slow wires. After it the port registers stand within 30.8 / 16.9 / 33.7 ps of the mean at SS / TT / FF and no pin is over 320 ps, in sign-off's own slack, clocks and electrical checks (run with `--only`). Setup then missed on three other endpoints (-13.8 ps). The third round's 16 repeaters took that to -9.0 ps on four more, one of them made slower by its repeater. Each round routes its changed nets and their neighbours again and moves the misses, so the rounds are not converging on setup. `make check-eco-top` passes (935 of 36,925 instances changed, 2.53%). The whole run has not been made on the third round, since setup would fail it. Flat timing of that round at SS fails on the same setup and on the partitions' port-register spread (34.3 ps against 30). The next step is clock stages of their own for the capture registers (`eco/kit_skew.tcl`), which move no data wire, with the rounds' timing read after routing.
+- Flat timing of the top's kit-update layout (`runs/sfu_top_kit_eco_4`): setup +8.4 ps at SS and hold +6.2 ps at FF pass in both modes, but the partitions' port registers stand 33.5 ps from their mean at SS against 30 (27.3 ps at FF passes). Each partition's own port registers span 43.8 ps at SS, so the eight clock pins have about 4.7 ps of room below their average, and `u_part_4`, `u_part_6` and `u_part_7` arrive 6 to 13 ps early. Resizing trunk buffers in the second round did not hold after routing (32.5, 34.3 and 33.5 ps after the second, third and fourth rounds). The next attempt, measured in a scratch session and not run, swaps those three partitions' own trunk buffers from LVT to RVT, which changes no wire: 27.4 ps at SS and 26.5 at FF predicted. It needs a stage after the fourth round and a whole run again.
+- The rounds' history: each of the first three routed its changed data wires and their neighbours again and moved the setup misses to other endpoints (-35.8, -13.8, -9.0 ps). The fourth reached +13.5 ps because its clock stages leave the data wires alone, and its 15 ps target covered what routing the neighbours again cost (1.3 ps).
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` repeat nine lines (the data input ports), and `eco/kit_clock.tcl` repeats its edit-and-undo lines; they are to be folded together when those rounds next run, since editing an edit reruns its round. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Both files' guard that the session's worst setup does not fall reads the first path that `find_timing_paths` returns, unsorted; in a later trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may compare one path group only. It undid no stage in the fourth round, whose worst setup rose from -9.0 to +13.5 ps; it is to be sorted (`-sort_by_slack`) when those files next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` repeat nine lines (the data input ports), and `eco/kit_clock.tcl` repeats its edit-and-undo lines; they are to be folded together when those rounds next run, since editing an edit reruns its round. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
-- Release 1.0 waits for the top's kit-update ECO to pass its sign-off.
+- Release 1.0 waits for flat timing of both layouts and for one `make signoff` that runs every level in one piece.
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
 
@@ -47,19 +49,19 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_4` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`), the top's first round of commit 00cdacf with its whole run (`runs/sfu_top_kit_eco_1`), and the top's third round of commit a58767c with sign-off's slack, clocks and electrical checks only and flat timing at SS only (`runs/sfu_top_kit_eco_3`):
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | partition +0.16 ps; top -9.0 ps on 4 spine registers after the third round (not met; -57.0 ps before the rounds, -35.8 after the first, -13.8 after the second) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_3` |
-| Hold, SS to FF | met | partition +5.6 ps; top +12.2 ps at FF in both modes | same runs |
-| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 30.8 ps at SS, 16.9 at TT, 33.7 at FF after the second round, all within after the third (63.5 ps at FF after the first) | `runs/sfu_top_kit_eco_2`, `runs/sfu_top_kit_eco_3` |
-| Slew | at most 320 ps | partition met; top 0 pins over (9 over, worst 392.5 ps, after the first round) | same runs |
-| Flat timing | met | top after the third round, func at SS: setup -9.0 ps, hold +17.1 ps, partition port registers within 34.3 ps (limit 30) (not met; FF and shift not run on it); after the first round hold -8.5 ps at FF and 36.5 ps | `runs/sfu_top_kit_eco_3`, `runs/sfu_top_kit_eco_1` |
-| Instances changed | under 5% | partition 0 of 90,878; top 935 of 36,925 (2.53%) after three rounds | `make check-eco` |
+| Setup at SS, 5% OCV | met | partition +0.16 ps; top +13.5 ps (-57.0 ps before the rounds, -35.8 / -13.8 / -9.0 after the first three) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_4` |
+| Hold, SS to FF | met | partition +5.6 ps; top +7.5 ps at FF in both modes | same runs |
+| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 37.3 ps at SS, 23.2 at TT, 29.7 at FF, 0 of 266 over (63.5 ps at FF after the first round) | same runs |
+| Slew, capacitance | at most 320 ps | pass at both levels (9 pins over, worst 392.5 ps, after the top's first round) | same runs |
+| Flat timing | met | top: setup +8.4 ps at SS, hold +6.2 ps at FF in both modes; partitions' port registers within 33.5 ps of their mean at SS (limit 30, not met) and 27.3 ps at FF | `runs/sfu_top_kit_eco_4` |
+| Instances changed | under 5% | partition 0 of 90,878; top 951 of 36,925 (2.58%) after four rounds | `make check-eco` |
 | Banned instances, SRAMs, outline | none; unchanged | none at either level; SRAMs and outline unchanged | `make check-eco` |
-| IR drop, LVS, frozen ports and logic | as before the update | pass at both levels (the top's on the first round; not run on the third) | `runs/sfu_top_kit_eco_1` |
-| DRC | clean | pass at both levels (the top's first round on the 490 windows drawn; not run on the third, whose router reported no violation) | same runs |
+| IR drop | 1% partition, 2% top | partition 0.80% (VDD), 0.75% (VSS); top 1.76% (VDD), 1.80% (VSS) | same runs |
+| LVS, frozen ports and logic, DRC | as before the update | pass at both levels (the top's `drc` on the windows the tool draws) | same runs |
 
 ## Building and testing
 
@@ -74,7 +76,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 1 h 25 min on six threads, about an hour of it detailed routing at up to 15.7 GB (`runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs three rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb`, `5_4_eco_round2.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, and the third's repeaters (about 1 h 54 min, 53 min and 50 min on six threads). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
@@ -97,7 +99,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
 | `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_4` |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
-| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_top_kit_eco_3`, which misses setup by 9.0 ps at SS on four spine registers and is not signed off: for trial integration only |
+| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_top_kit_eco_4`, signed off by its own whole run; its flat timing misses the partitions' port-register spread at SS (33.5 ps against 30) |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
