@@ -94,7 +94,18 @@ A next attempt, measured in a scratch session on this round's final database wit
    clktrunk_trim_u_part_7_0 to RVT          u_part_7 711.3 / 407.4
    and clktrunk_trim_u_part_7_1             u_part_7 720.1 / 409.9
 
-With the u_part_4 swap and only the second buffer each for u_part_6 and u_part_7 (about +8.7 ps each, taken from the second swaps' figures above, not measured alone), the prediction from these arrivals is 27.4 ps at SS and 26.5 ps at FF; the session's worst setup stayed +13.4 ps and worst hold +7.5 ps, the partitions' inputs kept at least 35 ps of hold and their outputs at least 46 ps of setup. This swap needs a stage after the round (a Vt swap on the routed, filled database, then fill check, GDS and the views) and a whole run again; it was not run.
+With the u_part_4 swap and only the second buffer each for u_part_6 and u_part_7 (about +8.7 ps each, taken from the second swaps' figures above, not measured alone), the prediction from these arrivals is 27.4 ps at SS and 26.5 ps at FF; the session's worst setup stayed +13.4 ps and worst hold +7.5 ps, the partitions' inputs kept at least 35 ps of hold and their outputs at least 46 ps of setup. The prediction was then checked with the project's flat timing (``scripts/flat_sta.tcl``, func at SS and FF) on a copy of the whole run's final netlist with those three buffers (``clktrunk_trim_u_part_4_route0``, ``clktrunk_trim_u_part_6_1``, ``clktrunk_trim_u_part_7_1``) set to ``BUFx10_ASAP7_75t_R`` and the whole run's parasitics unchanged, in a scratch folder (a netlist edit, not a layout):
+
+.. code-block:: text
+
+   u_part_4: 380 port registers, clk_core at 950.8 to 994.5 ps      (933.7 before)
+   u_part_6: 380 port registers, clk_core at 945.5 to 989.3 ps      (936.5)
+   u_part_7: 380 port registers, clk_core at 947.0 to 990.8 ps      (937.9)
+   pass  port register arrival: 2977 registers, mean 971.6 ps, farthest 27.5 ps from it, limit 30.0 ps
+   flat_sta func slow: setup 8.4 ps, hold 19.4 ps, port registers within 27.5 ps of their mean, all checks passed
+   flat_sta func fast: setup 264.7 ps, hold 6.2 ps, port registers within 26.3 ps of their mean, all checks passed
+
+Both corners pass, within 0.2 ps of the prediction. The swap still needs a stage of its own after the fourth round (the Vt swap on the routed, filled database, then GDS and the views), a whole run again and flat timing in both modes; it was not made in this session, since the whole run takes 1 h 42 min.
 
 Weaknesses found in this round
 ------------------------------
