@@ -42,7 +42,7 @@ image = IMAGE_ODB=$(call results,$(1))/$(2) IMAGE_BOXES=$(call reports,$(1))/$(b
   -rd image=$(call reports,$(1))/$(basename $(2)).png -rd width=$(4) -r flow/common/layout_image.py
 
 .PHONY: part-vars part-synth part-floorplan part-gpl part-place part-report part-abstract part-cts-views \
-  part-cts part-grt part-route part-eco part-final top-cts top-grt top-route top-eco top-final \
+  part-cts part-grt part-route part-eco part-final top-cts top-grt top-route top-eco top-trunk top-final \
   top-vars top-synth top-floorplan top-place top-report ci-flow check-floorplan-part \
   check-floorplan-top
 
@@ -97,8 +97,9 @@ ECO_HOLD_SESSIONS := func:fast func:typical func:slow shift:fast shift:typical s
 eco_objects = $(BUILD)/$(1)/objects/asap7/$(1)/base
 # $(1) the flow command, $(2) the block's objects folder
 # $(3) a prefix: $(3)_CORNER gives a session further variables
+# $(4) the parasitics in that folder, eco_before.spef (eco/extract.tcl) unless given
 eco_hold_ends = $(foreach s,$(ECO_HOLD_SESSIONS),$(1) ECO_MODE=$(word 1,$(subst :, ,$(s))) \
-  ECO_CORNER=$(word 2,$(subst :, ,$(s))) $(if $(3),$($(3)_$(word 2,$(subst :, ,$(s))))) ECO_MARGIN=5 ECO_SPEF=$(2)/eco_before.spef \
+  ECO_CORNER=$(word 2,$(subst :, ,$(s))) $(if $(3),$($(3)_$(word 2,$(subst :, ,$(s))))) ECO_MARGIN=5 ECO_SPEF=$(2)/$(or $(4),eco_before.spef) \
   ECO_SDC_DIR=$(CURDIR)/constraints RUN_SCRIPT=$(CURDIR)/eco/hold_ends.tcl \
   RUN_LOG_NAME_STEM=5_4_hold_ends_$(subst :,_,$(s)) run &&)
 eco_hold_tables = $(foreach s,$(ECO_HOLD_SESSIONS),$(1)/hold_ends_$(subst :,_,$(s)).tsv)
@@ -190,11 +191,15 @@ top-route: top-grt
 # edits changed (eco/hold_snapshot.tcl, eco/hold_shift.tcl), more hold margin on the paths from data
 # inputs, which flat timing reads worse than the views (eco/port_hold.tcl), delay buffers in front of
 # what is left under the margin (eco/hold_fix.tcl), and only the changed nets routed again.
+# Two edits answer what flat timing of the earlier layout of this round found and the partitions' views
+# do not show (runs/flat_sta): setup lost inside a partition behind a slow input edge (eco/pin_path.tcl,
+# after eco/pin_slew.tcl, whose settings it takes) and hold lost on paths from partition outputs
+# (eco/part_hold.tcl, after eco/port_hold.tcl).
 TOP_ECO_VIEWS = PART_VIEWS=$(call results,sfu_part)
 SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
 TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/setup_sizing.tcl eco/pin_slew.tcl \
-  eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/hold_fix.tcl
+  eco/pin_path.tcl eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl
 # room around the new cells for pin access, and a pin-access check before detailed routing
 TOP_ECO_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' 'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl'
 top-eco: top-route part-abstract
@@ -208,9 +213,24 @@ top-eco: top-route part-abstract
 	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl eco/pin_room.tcl eco/pin_check.tcl $(TOP_ECO_EDITS) \
 	  $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
 
+# The partitions' clock pins aligned by threshold-voltage swaps of their own trunk buffers on the repaired,
+# routed and filled database (eco/trunk_vt.tcl), which change no wire: hold tables timed on it one mode
+# and corner a session from the round's parasitics of its routed result, then the swaps in a session of
+# their own. It writes 5_route.odb from the round's 5_4_eco.odb, and the same without fill as
+# 5_6_trunk_routed.odb, where the kit-update ECO starts.
+trunk_files = eco/trunk_vt.tcl eco/hold_ends.tcl
+top-trunk: top-eco
+	$(call stage,sfu_top,trunk,route,eco,5_route.odb,$(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS) \
+	  ECO_START=5_4_eco.odb,$(call eco_objects,sfu_top),TOP_HOLD,eco_after.spef) \
+	  $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_START=5_4_eco.odb ECO_SPEF=$(call eco_objects,sfu_top)/eco_after.spef \
+	  ECO_RESULT=5_route.odb ECO_ROUTED_RESULT=5_6_trunk_routed.odb \
+	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
+	  RUN_SCRIPT=$(CURDIR)/eco/trunk_vt.tcl RUN_LOG_NAME_STEM=5_6_trunk_vt run, \
+	  $(trunk_files) $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
+
 # the partition's layout joins only the GDS merge, so that a new partition GDS reruns no earlier stage
-top-final: top-eco part-final
-	$(call stage,sfu_top,final,final,eco,6_final.gds,ADDITIONAL_GDS=$(call results,sfu_part)/6_final.gds do-finish do-gds, \
+top-final: top-trunk part-final
+	$(call stage,sfu_top,final,final,trunk,6_final.gds,ADDITIONAL_GDS=$(call results,sfu_part)/6_final.gds do-finish do-gds, \
 	  flow/common/pre_final.tcl $(call results,sfu_part)/6_final.gds)
 
 top-report:
@@ -385,12 +405,13 @@ kit_stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)_eco/objects/asap
   --command "$(6)"
 
 # The round starts from copies of the frozen routed database before fill and its constraints: at the
-# partition and at the top the hold repair's routed database (part-eco, top-eco). The partition's round
+# partition the hold repair's routed database (part-eco), at the top that of the repair with its
+# partitions' clock pins aligned (top-eco, top-trunk). The partition's round
 # replaces the banned masters, repairs slew and setup at the update's capacitance, and mends hold as
 # sign-off times it (eco/hold_fix.tcl); the top's round does the same with the edits of its own hold
 # repair (top-eco), against the partition ECO's views.
 KIT_START_sfu_part := 5_4_eco_routed.odb
-KIT_START_sfu_top := 5_4_eco_routed.odb
+KIT_START_sfu_top := 5_6_trunk_routed.odb
 kit_objects = $(BUILD)/$(1)_eco/objects/asap7/$(1)/base
 KIT_ROUND_sfu_part = ECO_REPAIR=0 'ECO_EDITS_TCL=$(CURDIR)/eco/replace_banned.tcl $(CURDIR)/eco/repair_setup.tcl \
   $(CURDIR)/eco/hold_fix.tcl $(CURDIR)/eco/unchanged.tcl' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_part))'
@@ -456,6 +477,10 @@ KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/
 KIT_ROUND3_START := 5_4_eco_round3.odb
 KIT4_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_late.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl \
   eco/hold_fix.tcl eco/unchanged.tcl
+# The fourth round's routed and filled result is kept under its own name; the partitions' clock pins are
+# then aligned on it by Vt swaps of their own trunk buffers, as at top-trunk (eco/trunk_vt.tcl), since
+# trunk buffers resized inside a round moved with the wires routed again (runs/sfu_top_kit_eco_4).
+KIT_ROUND4_RESULT := 5_5_round4.odb
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
@@ -490,10 +515,17 @@ top-kit-eco: part-kit-eco top-final
 	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND3_START),$(eco_files) \
 	  $(KIT3_TOP_EDITS) eco/kit_repeat.tcl eco/pin_room.tcl eco/pin_check.tcl \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,round4,route,round3,5_route.odb,$(call kit_round,4,$(KIT_ROUND3_START),$(KIT4_TOP_EDITS)),$(eco_files) \
+	$(call kit_stage,sfu_top,round4,route,round3,$(KIT_ROUND4_RESULT),$(call kit_round,4,$(KIT_ROUND3_START),$(KIT4_TOP_EDITS)) && \
+	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND4_RESULT),$(eco_files) \
 	  $(KIT4_TOP_EDITS) eco/pin_room.tcl eco/pin_check.tcl \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,final,final,round4,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	$(call kit_stage,sfu_top,trunk,route,round4,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	  ECO_START=$(KIT_ROUND4_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
+	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND4_RESULT) ECO_SPEF=$(call kit_objects,sfu_top)/eco_after.spef \
+	  ECO_RESULT=5_route.odb 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
+	  RUN_SCRIPT=$(CURDIR)/eco/trunk_vt.tcl RUN_LOG_NAME_STEM=5_6_trunk_vt run),$(trunk_files) \
+	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,final,final,trunk,6_final.gds,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ADDITIONAL_GDS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds do-finish do-gds), \
 	  flow/common/pre_final.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/6_final.gds)
 	$(foreach corner,slow fast typical,$(call kit_stage,sfu_top,abstract_$(corner),final,final,sfu_top_$(corner).lib, \

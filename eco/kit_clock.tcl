@@ -169,7 +169,7 @@ proc kit_clock_spread {arrivals} {
                     $::env(ECO_TRIM_HIGH) + [tcl::mathfunc::max {*}$values] - $mean)}]
 }
 proc kit_clock_launched {part} {
-  set paths [find_timing_paths -from [get_cells $part] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -from [get_cells $part] -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { error "kit_clock: no path launched from $part" }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }

@@ -72,7 +72,7 @@ proc kit_late_slack {pin} {
   return $value
 }
 proc kit_late_worst {} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { error "kit_late: no setup path in the session" }
   set value [expr {[[lindex $paths 0] slack] * 1e12}]
   return $value

@@ -32,7 +32,7 @@ proc pin_path_slack {pin} {
   return $slack
 }
 proc pin_path_worst {} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { error "pin_path: no setup path in the session" }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
