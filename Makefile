@@ -210,7 +210,7 @@ top-eco: top-route part-abstract
 	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
 	  $(TOP_ECO_HOOKS) ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  cp $(call results,sfu_top)/5_4_eco.odb $(call results,sfu_top)/5_route.odb, \
-	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl eco/pin_room.tcl eco/pin_check.tcl $(TOP_ECO_EDITS) \
+	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl eco/pin_room.tcl eco/pin_check.tcl eco/common.tcl $(TOP_ECO_EDITS) \
 	  $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
 
 # The partitions' clock pins aligned by threshold-voltage swaps of their own trunk buffers on the repaired,
@@ -218,7 +218,7 @@ top-eco: top-route part-abstract
 # and corner a session from the round's parasitics of its routed result, then the swaps in a session of
 # their own. It writes 5_route.odb from the round's 5_4_eco.odb, and the same without fill as
 # 5_6_trunk_routed.odb, where the kit-update ECO starts.
-trunk_files = eco/trunk_vt.tcl eco/hold_ends.tcl
+trunk_files = eco/trunk_vt.tcl eco/hold_ends.tcl eco/common.tcl
 top-trunk: top-eco
 	$(call stage,sfu_top,trunk,route,eco,5_route.odb,$(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS) \
 	  ECO_START=5_4_eco.odb,$(call eco_objects,sfu_top),TOP_HOLD,eco_after.spef) \
@@ -487,7 +487,7 @@ eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUI
 
 KIT_PART_VIEWS := PART_VIEWS=$(BUILD)/sfu_part_eco/results/asap7/sfu_part/base
 eco_files = eco/extract.tcl eco/round.tcl eco/replace_banned.tcl eco/repair_setup.tcl eco/hold_ends.tcl eco/hold_fix.tcl \
-  eco/unchanged.tcl \
+  eco/unchanged.tcl eco/common.tcl \
   $(KIT_UPDATE)/banned.txt $(KIT_UPDATE)/setRC.tcl \
   $(KIT_UPDATE)/rcx_patterns.rules
 

@@ -214,6 +214,29 @@ proc kit_clock_untrim {part} {
   odb::dbNet_destroy $out
 }
 
+# an edit {trim part master} or {swap buffer master}, made; it returns what undoes it
+proc kit_clock_apply {edit} {
+  global block
+  lassign $edit kind name master
+  if {$kind eq "trim"} {
+    kit_clock_trim $name $master
+    return [list untrim $name]
+  }
+  set driver [$block findInst $name]
+  set own [[$driver getMaster] getName]
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  return [list swap $name $own]
+}
+proc kit_clock_undo {undo} {
+  global block
+  lassign $undo kind name master
+  if {$kind eq "untrim"} {
+    kit_clock_untrim $name
+  } else {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
 # Greedy: each pass times every edit (a new trim of each master in ECO_TRIM_CELLS in front of a pin, or
 # another of those masters for a trunk buffer above a pin), undoes it, and keeps the one that lowers the
 # predicted spread most, if the paths that the partitions launch keep ECO_TRIM_KEEP of setup or lose none.
@@ -249,39 +272,26 @@ for {set pass 0} {$pass < 8} {incr pass} {
       }
     }
     foreach edit $edits {
-      lassign $edit kind name master
-      if {$kind eq "trim"} {
-        kit_clock_trim $name $master
-      } else {
-        set driver [$block findInst $name]
-        set own [[$driver getMaster] getName]
-        $driver swapMaster [[ord::get_db] findMaster $master]
-      }
+      set undo [kit_clock_apply $edit]
       set value [kit_clock_spread [kit_clock_pins]]
-      if {$kind eq "trim"} { kit_clock_untrim $name } else { $driver swapMaster [[ord::get_db] findMaster $own] }
+      kit_clock_undo $undo
       if {$value < $spread - 0.2} { lappend candidates [list $value {*}$edit] }
     }
   }
   set best ""
   foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate value kind name master
-    if {$kind eq "trim"} {
-      kit_clock_trim $name $master
-    } else {
-      set driver [$block findInst $name]
-      set own [[$driver getMaster] getName]
-      $driver swapMaster [[ord::get_db] findMaster $master]
-    }
+    set undo [kit_clock_apply [lrange $candidate 1 end]]
     set after [kit_clock_launch_all]
     set fits 1
     dict for {part slack} $after {
       if {$slack < $::env(ECO_TRIM_KEEP) && $slack < [dict get $launched $part] - 0.1} { set fits 0 }
     }
     if {$fits} { set best $candidate; break }
-    if {$kind eq "trim"} { kit_clock_untrim $name } else { $driver swapMaster [[ord::get_db] findMaster $own] }
+    kit_clock_undo $undo
   }
   if {$best eq ""} { break }
   lassign $best value kind name master
+  set own [lindex $undo 2]
   if {$kind eq "trim"} {
     lappend trimmed $name
     incr trims

@@ -28,15 +28,9 @@ if {[get_lib_cells $::env(ECO_HOLD_CELL)] eq ""} { error "kit_input_hold: no cel
 set block [ord::get_db_block]
 set target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_INPUT_HOLD_MARGIN) + $::env(ECO_INPUT_HOLD_SPARE)}]
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
-}
-if {![llength $inputs]} { error "kit_input_hold: no data input port" }
+source [file join [file dirname [info script]] common.tcl]
+# the data input ports: every input but the clocks
+set inputs [eco_data_inputs kit_input_hold]
 
 # the endpoints first: an edit between find_timing_paths and the use of its paths frees them
 set ends {}

@@ -44,37 +44,17 @@ set settings {
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
-if {![info exists ::env(ECO_HOLD_ENDS)] || $::env(ECO_HOLD_ENDS) eq ""} { error "kit_late: ECO_HOLD_ENDS is not set" }
+source [file join [file dirname [info script]] common.tcl]
 if {[get_lib_cells $::env(ECO_LATE_CELL)] eq ""} { error "kit_late: no cell $::env(ECO_LATE_CELL)" }
 set block [ord::get_db_block]
 
 # the least hold slack of each endpoint over the tables (ps)
-set hold [dict create]
-foreach table $::env(ECO_HOLD_ENDS) {
-  if {![file exists $table]} { error "kit_late: $table is missing" }
-  set handle [open $table]
-  foreach line [split [read $handle] \n] {
-    if {$line eq ""} { continue }
-    set fields [split $line \t]
-    if {[llength $fields] != 3} { error "kit_late: $table: unreadable line '$line'" }
-    lassign $fields pin value
-    if {![string is double -strict $value]} { error "kit_late: $table: unreadable slack in '$line'" }
-    if {![dict exists $hold $pin] || $value < [dict get $hold $pin]} { dict set hold $pin $value }
-  }
-  close $handle
-}
-if {![dict size $hold]} { error "kit_late: the hold tables have no endpoint" }
+set hold [eco_least_hold kit_late]
 
 # setup slack at a pin in the session's units (ps)
 proc kit_late_slack {pin} {
   set value [get_property $pin slack_max]
   if {![string is double -strict $value]} { error "kit_late: no setup slack at [get_full_name $pin]" }
-  return $value
-}
-proc kit_late_worst {} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} { error "kit_late: no setup path in the session" }
-  set value [expr {[[lindex $paths 0] slack] * 1e12}]
   return $value
 }
 # the worst setup slack of the paths that the register launches (ps); a large number if none
@@ -193,7 +173,7 @@ foreach end $ends {
     if {$stages >= $::env(ECO_LATE_STAGES)} { set reason "stage limit"; break }
     if {![kit_late_hold_ok $input_hold]} { set reason "hold at an input"; break }
     set before [kit_late_slack $pin]
-    set worst_before [kit_late_worst]
+    set worst_before [eco_worst_setup kit_late]
     set old_net [$clock_iterm getNet]
     set box [$inst getBBox]
     set location [lmap v [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] {
@@ -211,7 +191,7 @@ foreach end $ends {
     if {$stage eq ""} { error "kit_late: the net [$new_net getName] at $cell has no driver" }
     set stage_name [$stage getName]
     set launched [kit_late_launched $cell]
-    set worst_after [kit_late_worst]
+    set worst_after [eco_worst_setup kit_late]
     set after [kit_late_slack $pin]
     set projected [kit_late_projected $inputs $hold $hold_start]
     if {$after <= $before || $launched < $::env(ECO_LATE_KEEP) || $worst_after < min($worst_before, 0) ||

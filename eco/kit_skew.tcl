@@ -29,36 +29,17 @@ set settings {
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
-if {![info exists ::env(ECO_HOLD_ENDS)] || $::env(ECO_HOLD_ENDS) eq ""} { error "kit_skew: ECO_HOLD_ENDS is not set" }
+source [file join [file dirname [info script]] common.tcl]
 if {[get_lib_cells $::env(ECO_SKEW_CELL)] eq ""} { error "kit_skew: no cell $::env(ECO_SKEW_CELL)" }
 set block [ord::get_db_block]
 
 # the least hold slack of each endpoint over the tables (ps)
-set hold [dict create]
-foreach table $::env(ECO_HOLD_ENDS) {
-  if {![file exists $table]} { error "kit_skew: $table is missing" }
-  set handle [open $table]
-  foreach line [split [read $handle] \n] {
-    if {$line eq ""} { continue }
-    set fields [split $line \t]
-    if {[llength $fields] != 3} { error "kit_skew: $table: unreadable line '$line'" }
-    lassign $fields pin value
-    if {![string is double -strict $value]} { continue }
-    if {![dict exists $hold $pin] || $value < [dict get $hold $pin]} { dict set hold $pin $value }
-  }
-  close $handle
-}
-if {![dict size $hold]} { error "kit_skew: the hold tables have no endpoint" }
+set hold [eco_least_hold kit_skew]
 
 proc kit_skew_slack {pin} {
   set value [get_property $pin slack_max]
   if {![string is double -strict $value]} { error "kit_skew: no setup slack at [get_full_name $pin]" }
   return $value
-}
-proc kit_skew_worst {} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} { error "kit_skew: no setup path in the session" }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 # the worst setup slack of the paths that the register launches (ps); a large number if none
 proc kit_skew_launched {cell} {
@@ -131,7 +112,7 @@ foreach end $ends {
     if {$stages >= $::env(ECO_SKEW_STAGES)} { set reason "stage limit"; break }
     if {$end_hold < $::env(ECO_HOLD_MARGIN) + ($stages + 1) * $::env(ECO_SKEW_STEP_MAX)} { set reason "hold at the data input"; break }
     set before [kit_skew_slack $pin]
-    set worst_before [kit_skew_worst]
+    set worst_before [eco_worst_setup kit_skew]
     set box [$inst getBBox]
     set location [lmap v [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] {
       expr {$v / double([$block getDbUnitsPerMicron])}
@@ -141,7 +122,7 @@ foreach end $ends {
       -location $location -buffer_name $name -net_name eco_kskew_net_$count
     incr count
     set launched [kit_skew_launched $cell]
-    set worst_after [kit_skew_worst]
+    set worst_after [eco_worst_setup kit_skew]
     if {[kit_skew_slack $pin] <= $before || $launched < $::env(ECO_SKEW_KEEP) || $worst_after < min($worst_before, 0)} {
       # undone: the stage's input net takes the clock pin back
       set stage [get_cells $name]

@@ -18,6 +18,7 @@ if {[info procs pin_stronger] eq "" || ![info exists ::env(ECO_PIN_SLEW)]} {
   error "pin_path: eco/pin_slew.tcl did not run before this edit"
 }
 set limit $::env(ECO_PIN_SLEW)
+source [file join [file dirname [info script]] common.tcl]
 set block [ord::get_db_block]
 
 # the pin's wanted setup slack in this session: the share of its edge plus the margin (ps)
@@ -30,11 +31,6 @@ proc pin_path_slack {pin} {
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack]} { error "pin_path: no setup slack at [get_full_name $pin]" }
   return $slack
-}
-proc pin_path_worst {} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} { error "pin_path: no setup path in the session" }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
 # the top-level combinational cells of the worst setup path into the pin, largest delay first
@@ -104,14 +100,14 @@ foreach entry [lsort -real -decreasing -index 1 $short] {
       set inst [$block findInst $cell]
       set was [[$inst getMaster] getName]
       set before [pin_path_slack $pin]
-      set worst_before [pin_path_worst]
+      set worst_before [eco_worst_setup pin_path]
       # every stronger master of the family, the one that gives the pin the most slack
       set best ""
       set best_slack [expr {$before + 0.5}]
       foreach master [pin_stronger $was] {
         replace_cell [get_cells $cell] $master
         set slack [pin_path_slack $pin]
-        set worst_after [pin_path_worst]
+        set worst_after [eco_worst_setup pin_path]
         if {$slack > $best_slack && !($worst_after < $worst_before && $worst_after < 0)} {
           set best $master
           set best_slack $slack

@@ -21,16 +21,9 @@ if {![info exists ::env(ECO_HOLD_ENDS)] || $::env(ECO_HOLD_ENDS) eq ""} { error 
 set base_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 5}]
 set extra $::env(ECO_INPUT_HOLD_MARGIN)
 
+source [file join [file dirname [info script]] common.tcl]
 # the data input ports: every input but the clocks
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
-}
-if {![llength $inputs]} { error "port_hold: no data input port" }
+set inputs [eco_data_inputs port_hold]
 
 # the endpoints of hold paths from those ports under both margins together, in this session's view
 set paths [find_timing_paths -path_delay min -from $inputs -group_path_count 1000000 -endpoint_path_count 1 \

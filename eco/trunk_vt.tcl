@@ -45,6 +45,7 @@ foreach name {ECO_START ECO_SPEF ECO_RESULT ECO_HOLD_ENDS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "trunk_vt: $name is not set" }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] common.tcl]
 load_design $::env(ECO_START) 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -64,29 +65,8 @@ if {[info exists ::env(KIT_BANNED)] && $::env(KIT_BANNED) ne ""} {
 }
 
 # the least hold slack of each endpoint over the tables (ps)
-set hold [dict create]
-foreach table $::env(ECO_HOLD_ENDS) {
-  if {![file exists $table]} { error "trunk_vt: $table is missing" }
-  set handle [open $table]
-  set rows 0
-  foreach line [split [read $handle] \n] {
-    if {$line eq ""} { continue }
-    set fields [split $line \t]
-    if {[llength $fields] != 3} { error "trunk_vt: $table: unreadable line '$line'" }
-    lassign $fields pin value
-    if {![string is double -strict $value]} { error "trunk_vt: $table: unreadable slack in '$line'" }
-    if {![dict exists $hold $pin] || $value < [dict get $hold $pin]} { dict set hold $pin $value }
-    incr rows
-  }
-  close $handle
-  if {$rows == 0} { error "trunk_vt: $table has no endpoint" }
-}
+set hold [eco_least_hold trunk_vt]
 
-proc trunk_vt_worst {} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} { error "trunk_vt: no setup path in the session" }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
 proc trunk_vt_worst_hold {} {
   set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { error "trunk_vt: no hold path in the session" }
@@ -186,7 +166,7 @@ set sorted [lsort -real [dict values $arrivals]]
 set count [llength $sorted]
 set median [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]] :
   ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-set worst_start [trunk_vt_worst]
+set worst_start [eco_worst_setup trunk_vt]
 set hold_start [trunk_vt_worst_hold]
 puts [format "trunk_vt: clock pins at SS %s ps, median %.1f ps; worst setup %.2f ps, worst hold %.2f ps" \
   [join [lmap {part time} $arrivals { format "%s %.1f" $part $time }] ", "] $median $worst_start $hold_start]
@@ -208,10 +188,10 @@ foreach part $parts {
       set own [[$driver getMaster] getName]
       set twin [trunk_vt_twin [$driver getMaster]]
       if {$twin eq ""} { continue }
-      set worst_before [trunk_vt_worst]
+      set worst_before [eco_worst_setup trunk_vt]
       trunk_vt_swap $driver $twin
       set moved [trunk_vt_arrival $part]
-      set worst_after [trunk_vt_worst]
+      set worst_after [eco_worst_setup trunk_vt]
       set launched [trunk_vt_launched $part]
       set projected [trunk_vt_projected $inputs $session_start]
       trunk_vt_swap $driver $own
@@ -235,7 +215,7 @@ foreach part $parts {
 }
 
 foreach part $parts { dict set arrivals $part [trunk_vt_arrival $part] }
-set worst_end [trunk_vt_worst]
+set worst_end [eco_worst_setup trunk_vt]
 set hold_end [trunk_vt_worst_hold]
 puts [format "trunk_vt: %d swaps; clock pins at SS %s ps; worst setup %.2f ps, worst hold %.2f ps" $swaps \
   [join [lmap {part time} $arrivals { format "%s %.1f" $part $time }] ", "] $worst_end $hold_end]

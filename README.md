@@ -21,7 +21,7 @@ Open, with the figures in `signoff/pending` and `runs/`:
 - Flat timing of the signed-off top (`runs/flat_sta`) fails by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`). The pre-update layout keeps the misses until `make top-eco` runs them too.
 - Flat timing of the top's kit-update layout (`runs/sfu_top_kit_eco_4`): setup +8.4 ps at SS and hold +6.2 ps at FF pass in both modes, but the partitions' port registers stand 33.5 ps from their mean at SS against 30 (27.3 ps at FF passes). Each partition's own port registers span 43.8 ps at SS, so the eight clock pins have about 4.7 ps of room below their average, and `u_part_4`, `u_part_6` and `u_part_7` arrive 6 to 13 ps early. Resizing trunk buffers in the second round did not hold after routing (32.5, 34.3 and 33.5 ps after the second, third and fourth rounds). The next attempt swaps one trunk buffer of each of those three partitions from LVT to RVT, which changes no wire. Flat timing of the whole run's netlist with that swap and the same parasitics gives 27.5 ps at SS and 26.3 at FF, with every func check passing. The swap is not yet a stage of the layout: it needs one after the fourth round, a whole run again and flat timing in both modes.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` repeat nine lines (the data input ports), and `eco/kit_clock.tcl` repeats its edit-and-undo lines; they are to be folded together when those rounds next run, since editing an edit reruns its round. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 - Release 1.0 waits for flat timing of both layouts and for one `make signoff` that runs every level in one piece.
 
@@ -71,11 +71,11 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make ci` | The checks above, as CI runs them (`.ci/run`). It took 823 s (13.7 minutes) from a clean clone of commit bb57cf7 with an empty HOME on 15 cores, beside two flat timing sessions, 750 s from commit f8b4b1a beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
-| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
-| `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 1 h 25 min on six threads, about an hour of it detailed routing at up to 15.7 GB (`runs/sfu_top_eco_4`). |
+| `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
+| `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 1 h 25 min on six threads, about an hour of it detailed routing at up to 15.7 GB (`runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
