@@ -160,14 +160,16 @@ foreach inst [$block getInsts] {
 }
 if {[llength $parts] < 2} { error "trunk_vt: [llength $parts] partitions found" }
 set parts [lsort -dictionary $parts]
+# the timing graph is built by a timing query first: a pin's arrival read before it crashed the session
+# (Graph::pinVertices)
+set worst_start [eco_worst_setup trunk_vt]
+set hold_start [trunk_vt_worst_hold]
 set arrivals [dict create]
 foreach part $parts { dict set arrivals $part [trunk_vt_arrival $part] }
 set sorted [lsort -real [dict values $arrivals]]
 set count [llength $sorted]
 set median [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]] :
   ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-set worst_start [eco_worst_setup trunk_vt]
-set hold_start [trunk_vt_worst_hold]
 puts [format "trunk_vt: clock pins at SS %s ps, median %.1f ps; worst setup %.2f ps, worst hold %.2f ps" \
   [join [lmap {part time} $arrivals { format "%s %.1f" $part $time }] ", "] $median $worst_start $hold_start]
 
