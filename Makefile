@@ -26,6 +26,11 @@ stage = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)/objects/asap7/$(1)/b
   --output $(call results,$(1))/$(5) --files $(7) \
   --command "$(call orfs,$(1)) $(6)"
 
+# the same with the whole command given, for a stage that begins with a command of its own
+stage_run = $(PYTHON) flow/common/stage.py --vars $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh \
+  --stage $(3) --work $(BUILD)/$(1) --stamp $(BUILD)/$(1)/stamps/$(2) $(if $(4),--after $(BUILD)/$(1)/stamps/$(4)) \
+  --output $(call results,$(1))/$(5) --files $(7) --command "$(6)"
+
 # Tcl that the hooks source; the hooks themselves are hashed through the variables that name them
 floorplan_sources = flow/common/pins.tcl flow/$(1)/floorplan.tcl
 
@@ -220,7 +225,7 @@ top-eco: top-route part-abstract
 # 5_6_trunk_routed.odb, where the kit-update ECO starts.
 trunk_files = eco/trunk_vt.tcl eco/hold_ends.tcl eco/common.tcl
 top-trunk: top-eco
-	$(call stage,sfu_top,trunk,route,eco,5_route.odb,$(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS) \
+	$(call stage_run,sfu_top,trunk,route,eco,5_route.odb,$(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS) \
 	  ECO_START=5_4_eco.odb,$(call eco_objects,sfu_top),TOP_HOLD,eco_after.spef) \
 	  $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_START=5_4_eco.odb ECO_SPEF=$(call eco_objects,sfu_top)/eco_after.spef \
 	  ECO_RESULT=5_route.odb ECO_ROUTED_RESULT=5_6_trunk_routed.odb \
