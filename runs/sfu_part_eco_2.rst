@@ -82,3 +82,15 @@ The build folder was lost with its machine twice. From an empty build folder at 
    PASS  rtl          7 of 7 items passed, 1586 s
    figures: bench_chain_hop_cycles=4 synth_cells=82918 die_area_um2=24102 core_area_um2=23394 cell_area_um2=11756 wire_length_um=4.0694e+05 power_mw=34.716 period_ns=0.937 setup_slack_ns=0.016144 hold_slack_ns=0.004206 timed_endpoints=42843 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS sfu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The build folder was lost with its machine a third time. From an empty build folder at commit 3becf29 (whose changes reach no partition stage), ``make part-cts-views NUM_CORES=8`` and ``make part-abstract NUM_CORES=8`` (synthesis 19:32, clock tree 19:46, route stamp 20:36, repair 21:09, views 21:15, 2026-12-23, beside the top's build on six threads) built the same layout again: ``hold_fix: 6 tables, 25658 endpoints read, 30 under 5 ps given 31 buffers``, ``eco: 60 nets changed, 29 routed nets to route again``, ``eco: 0 routing violations after detailed routing``. Its whole run (``make signoff-part NUM_CORES=8``, eight jobs, beside the top's repair round on six threads, 18 min) gave SIGNOFF PASS with the same figures, and ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 215 s
+   PASS  lvs          7 of 7 items passed, 320 s
+   PASS  clocks       10 of 10 items passed, 650 s
+   PASS  rtl          7 of 7 items passed, 827 s
+   PASS  drc          3 of 3 items passed, 973 s
+   figures: bench_chain_hop_cycles=4 synth_cells=82918 die_area_um2=24102 core_area_um2=23394 cell_area_um2=11756 wire_length_um=4.0694e+05 power_mw=34.716 period_ns=0.937 setup_slack_ns=0.016144 hold_slack_ns=0.004206 timed_endpoints=42843 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sfu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -74,3 +74,16 @@ From the partition rebuilt at commit 5b0e196 (``runs/sfu_part_eco_2``), ``make p
    PASS  rtl          7 of 7 items passed, 1740 s
    figures: power_mw=35.033 period_ns=0.937 setup_slack_ns=0.000157 hold_slack_ns=0.005643 timed_endpoints=42843
    SIGNOFF PASS sfu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From the partition rebuilt a third time at commit 3becf29 (``runs/sfu_part_eco_2``), ``make part-kit-eco NUM_CORES=8`` (2026-12-23, 13 min) gave the same round again (``replace_banned: 0 instances of 123 banned masters replaced``, ``hold_fix: 6 tables, 25658 endpoints read, 0 under 5 ps given 0 buffers``, ``eco: the edits changed no instance and no net``), ``make check-eco-part`` passed (0 of 90,878 instances changed, 0 banned instances, 2 macros unmoved, outline unchanged), and the whole run (``make signoff-part-eco NUM_CORES=8``, eight jobs, 16 min beside the top's repair round on six threads) gave the same figures, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 172 s
+   PASS  frozen       5 of 5 items passed, 253 s
+   PASS  lvs          7 of 7 items passed, 320 s
+   PASS  clocks       10 of 10 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 820 s
+   PASS  rtl          7 of 7 items passed, 931 s
+   figures: power_mw=35.033 period_ns=0.937 setup_slack_ns=0.000157 hold_slack_ns=0.005643 timed_endpoints=42843
+   SIGNOFF PASS sfu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
