@@ -127,3 +127,15 @@ Later repaired top
 
    capture: 284396 register values checked over 4 patterns, 0 wrong, 3488 unknown in the reference
    SCAN_FLUSH PASS
+
+Top with the flat-timing edits and the trunk stage
+--------------------------------------------------
+
+``make scan-flush`` on the final netlists of the partition rebuilt a third time and the top of ``runs/sfu_top_eco_5`` (2026-12-23, beside the top's whole run and its kit-update round) passed: all 36 chains shifted at their traced lengths (chains 0 to 31 2,114 cycles, 32 to 34 1,391 to 1,392, chain 35 148), and the four captures matched:
+
+.. code-block:: text
+
+   capture: 284396 register values checked over 4 patterns, 0 wrong, 3488 unknown in the reference
+   SCAN_FLUSH PASS
+
+``make fourstate`` ran in the same command and printed ``FOURSTATE PASS 2046 clk_core and 192 clk_cfg edges, 16 results``; it simulates the RTL, which has not changed.

@@ -1,0 +1,69 @@
+sfu_top_eco_5: the top's repair with the flat-timing edits, and its partitions' clock pins aligned
+=================================================================================================
+
+Why: flat timing of the signed-off top of ``runs/sfu_top_eco_4`` missed by 1.8 ps of setup behind ``u_part_5/prm_valid`` and by 1.6 ps of hold on a path from a partition output (``runs/flat_sta``), and every partition's port registers stood within 29.7 ps of their mean against 30. The two edits that answer the misses (``eco/pin_path.tcl``, ``eco/part_hold.tcl``) ran only in the kit-update rounds. The build folder was lost with its machine, so every stage ran again anyway, and the edits joined ``make top-eco`` before it.
+
+Build: from an empty build folder at commit 3becf29 (2026-12-23), every stage input as at commit f176dee, ``make part-cts-views NUM_CORES=8``, then ``make top-route NUM_CORES=6 PART_VIEWS_TARGET=`` beside ``make part-abstract NUM_CORES=8`` (``runs/sfu_part_eco_2`` gives the partition, which came out the same as before). The top's stamps: synthesis 19:47, clock tree 20:01, global route 20:14, route 20:50 (1 h 3 min to the routed layout). ``make top-final NUM_CORES=6 PART_VIEWS_TARGET=`` then ran the repair round (21:15 to 22:00), the new trunk stage (``make top-trunk``, 22:08, after one start that stopped at once on a Makefile error fixed in commit f176dee) and fill and GDS (22:11).
+
+Repair round
+------------
+
+``make top-eco``: the round of ``runs/sfu_top_eco_4`` with ``eco/pin_path.tcl`` after ``eco/pin_slew.tcl`` and ``eco/part_hold.tcl`` after ``eco/port_hold.tcl``. Excerpts from its log:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -74.74
+   worst slack min -36.97
+   clock_skew: 8 groups given stages, 28 in all
+   port_clock: 122 registers later than 41.85 ps after the mean, 1 on port paths moved to another leaf
+   pin_slew: 2040 partition input pins timed, 260 over 100 ps, 3 of them with too little setup slack for it
+   pin_slew: 9 driver resizes, 2 buffers
+   pin_path: u_part_5/prm_valid: edge 146.0 ps, setup 63.1 ps to 129.2 ps (wanted 93.0); place12429 BUFx3_ASAP7_75t_R>BUFx6f_ASAP7_75t_R, place12430 BUFx2_ASAP7_75t_R>BUFx6f_ASAP7_75t_R
+   slew_fix: 1 of 1 pins mended, 2 resizes
+   hold_shift: 1012 endpoints moved by the edits, hold by up to 165.84 ps; 6 tables written
+   port_hold: 339 data inputs, 246 endpoints of their hold paths under 37 ps given 32 ps more margin; 6 tables written
+   part_hold: 1072 partition outputs, 1072 endpoints of their hold paths given 10 ps more margin; 6 tables written
+   hold_fix: 6 tables, 15195 endpoints read, 172 under 5 ps given 307 buffers
+   pin_room: 337 new cells keep 1 sites free on each side
+   eco: 4882 cells within 1.5 um of 426 new or moved cells add 5450 signal nets
+   eco: 6126 nets changed, 5789 routed nets to route again
+   pin_check: 16690 cell pins on 6126 nets, 0 without an access point, pin access 96 s
+   [INFO DRT-0199]   Number of violations = 8964.
+   [INFO DRT-0199]   Number of violations = 686.
+   [INFO DRT-0199]   Number of violations = 448.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max 10.46
+   worst slack min 6.07
+
+Against ``runs/sfu_top_eco_4``: ``eco/pin_path.tcl`` put two stronger buffers on the path into ``u_part_5/prm_valid``, whose setup in the round's view rose from 63.1 to 129.2 ps, above the wanted share of its 146.0 ps edge. ``eco/part_hold.tcl`` gave the 1,072 endpoints of paths from partition outputs 10 ps more hold margin, so ``eco/hold_fix.tcl`` put in 307 delay buffers (195 before) on 172 endpoints (128 before). Detailed routing took 36 min (peak 15.6 GB), with no DRT-1231, and the worst setup of the round's own view rose from +5.9 to +10.5 ps.
+
+Trunk stage
+-----------
+
+``make top-trunk`` (new, ``eco/trunk_vt.tcl``): hold tables of the repaired, routed and filled database from the round's parasitics of its routed result, one mode and corner a session, then the swaps in a session of their own:
+
+.. code-block:: text
+
+   hold_ends: func fast: 10864 endpoints timed, worst hold 6.07 ps, 0 under 5 ps
+   hold_ends: shift fast: 15195 endpoints timed, worst hold 6.07 ps, 0 under 5 ps
+   trunk_vt: clock pins at SS u_part_0 656.5, u_part_1 666.0, u_part_2 665.6, u_part_3 665.8, u_part_4 659.2, u_part_5 667.2, u_part_6 653.7, u_part_7 655.7 ps, median 662.4 ps; worst setup 10.46 ps, worst hold 6.07 ps
+   trunk_vt: u_part_0: clktrunk_trim_u_part_0_route1 BUFx10_ASAP7_75t_L > BUFx10_ASAP7_75t_R: pin 656.5 to 664.4 ps, worst setup 10.46 ps, launched 138.56 ps, inputs' hold in the tables 10.08 ps
+   trunk_vt: u_part_0: clktrunk_trim_u_part_0_1 BUFx10_ASAP7_75t_L > BUFx10_ASAP7_75t_R: pin 656.5 to 662.8 ps, worst setup 10.46 ps, launched 140.16 ps, inputs' hold in the tables 10.65 ps
+   trunk_vt: u_part_0: clktrunk_trim_u_part_0_0 BUFx10_ASAP7_75t_L > BUFx10_ASAP7_75t_R: pin 656.5 to 666.8 ps, worst setup 10.46 ps, launched 136.21 ps, inputs' hold in the tables 8.32 ps
+   trunk_vt: u_part_0: clktrunk_trim_u_part_0_1 kept as BUFx10_ASAP7_75t_R, pin at 662.8 ps
+   trunk_vt: u_part_6: clktrunk_trim_u_part_6_1 kept as BUFx10_ASAP7_75t_R, pin at 661.8 ps
+   trunk_vt: u_part_7: clktrunk_trim_u_part_7_1 kept as BUFx10_ASAP7_75t_R, pin at 663.8 ps
+   trunk_vt: 3 swaps; clock pins at SS u_part_0 662.8, u_part_1 666.0, u_part_2 665.6, u_part_3 665.8, u_part_4 659.2, u_part_5 667.2, u_part_6 661.8, u_part_7 663.8 ps; worst setup 10.46 ps, worst hold 6.07 ps
+
+The partitions' clock pins spanned 13.5 ps at SS after the round and 8.0 ps after the three swaps; ``u_part_4``, 3.2 ps before the median, stays as it is (the stage acts from 4 ps). No wire changed and setup and hold of the session did not move. A trial of the stage on the route stage's result (before the repair, with the partition's clock-tree views) had stopped the session on its first arrival read (Graph::pinVertices), since no timing query had built the graph; the stage now reads the worst slacks first (commit 17c72bc). That trial then timed seven swaps and kept none, since the unrepaired database's hold tables read -48 to -58 ps at the partitions' inputs.
+
+.. image:: images/sfu_top_eco_5.png
+
+The final database (``make image-top IMAGE=6_final.odb``): the eight partitions, the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip.
