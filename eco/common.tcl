@@ -45,3 +45,22 @@ proc eco_data_inputs {who} {
   if {![llength $inputs]} { error "$who: no data input port" }
   return $inputs
 }
+
+# the pins over their slew limit in the session, as {pin limit slew} in ps, from the violators' report
+# (eco/slew_fix.tcl reads the same report for its own use); a line that names a violation and does not
+# parse is an error
+proc eco_slew_violators {who} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  set seen {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      if {$pin ni $seen} { lappend seen $pin; lappend found [list $pin $limit $slew] }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "$who: unreadable line '$line'"
+    }
+  }
+  return $found
+}

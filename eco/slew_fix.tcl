@@ -5,6 +5,28 @@
 # with read parasitics and no estimate it repairs against wire-load models (eco/setup_sizing.tcl).
 # In the top's sixth layout one pin was over, place11264/A at 341.7 ps against 320 ps at SS, at the
 # far end of a 130 um wire from a BUFx5.
+#
+# The session's limit is the kit's less ECO_SLEW_MARGIN, set on the design for this edit: the round times on the parasitics it starts from, and routing the changed nets and their
+# neighbours again moved the slews. In runs/sfu_top_eco_5 the round mended place11264/A (driver to
+# BUFx8 RVT) and sign-off then read it at 326.4 ps, with place11106/A, under the limit in the round,
+# at 325.7 ps; both are the far ends of 130 to 160 um wires in the north strip, where the wire's own
+# delay sets most of the edge. A limit on the design reaches the partitions' input pins too, which have
+# none in their views and are eco/pin_slew.tcl's to mend, so they are left out here; after the edit the
+# design's limit is set far above the kit's (ECO_SLEW_OPEN), where only the kit's limits act, as before
+# it. In a session on the layout of runs/sfu_top_eco_5, a design limit of 295 ps listed 13 pins of the
+# top between 297.9 and 326.4 ps beside 8 partition pins.
+set settings {
+  ECO_SLEW_LIMIT 320
+  ECO_SLEW_MARGIN 20
+  ECO_SLEW_OPEN 100000
+}
+# ECO_SLEW_LIMIT   the kit's largest transition (ps), default_max_transition of its libraries
+# ECO_SLEW_MARGIN  how far under that limit the pins are brought in this session (ps)
+# ECO_SLEW_OPEN    the design's limit after the edit (ps), far above every pin's
+dict for {name value} $settings {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
+}
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}] [current_design]
 
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -13,6 +35,8 @@ proc slew_violators {} {
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      if {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isBlock]} { continue }
       if {$pin ni $pins} { lappend pins $pin }
     } elseif {[regexp {VIOLATED} $line]} {
       error "slew_fix: unreadable line '$line'"
@@ -74,4 +98,5 @@ foreach name $violators {
   if {!$mended} { lappend left "$name (driver [$driver getName], [[$driver getMaster] getName])" }
 }
 foreach entry $left { puts "slew_fix: not mended: $entry" }
-puts "slew_fix: [expr {[llength $violators] - [llength $left]}] of [llength $violators] pins mended, $resized resizes"
+puts "slew_fix: [expr {[llength $violators] - [llength $left]}] of [llength $violators] pins over [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}] ps mended, $resized resizes"
+set_max_transition $::env(ECO_SLEW_OPEN) [current_design]

@@ -26,6 +26,14 @@
 # Up to ECO_TRUNK_SWAPS swaps a partition. Partitions that arrive late are left alone: their trunk
 # buffers are LVT already.
 #
+# Then slew, on the same exact parasitics: each pin over its slew limit has the driver of its net
+# swapped to the faster Vt of the same footprint (RVT to LVT, then SLVT), the slowest that brings the
+# pin ECO_SLEW_VT_MARGIN under its limit, if every endpoint behind the driver keeps ECO_TRUNK_HOLD of
+# hold in the tables moved by its change in this session. Why: the repair round mends slew on the
+# parasitics it starts from; routing the changed nets and their neighbours again left two pins of the
+# north strip 5.7 and 6.4 ps over 320 ps at SS in sign-off (runs/sfu_top_eco_5), one of them a pin the
+# round had mended, and this session's parasitics read the same slews as sign-off's extraction.
+#
 # ECO_START   the routed and filled database in the results folder
 # ECO_SPEF    its parasitics
 # ECO_RESULT  the database written, in the results folder
@@ -37,6 +45,7 @@ set settings {
   ECO_TRUNK_SWAPS 2
   ECO_TRUNK_KEEP 25
   ECO_TRUNK_HOLD 2
+  ECO_SLEW_VT_MARGIN 5
 }
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
@@ -217,10 +226,68 @@ foreach part $parts {
 }
 
 foreach part $parts { dict set arrivals $part [trunk_vt_arrival $part] }
+puts [format "trunk_vt: %d swaps; clock pins at SS %s ps" $swaps \
+  [join [lmap {part time} $arrivals { format "%s %.1f" $part $time }] ", "]]
+
+# the faster Vt twins of a master with the same footprint and pins, slowest first, allowed by the flow
+# and not banned
+proc trunk_vt_faster {master} {
+  global banned
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} { return {} }
+  set found {}
+  foreach other [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+    set twin $stem$other
+    if {$twin in $banned} { continue }
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $twin]} { set allowed 0 } }
+    if {!$allowed} { continue }
+    set candidate [[ord::get_db] findMaster $twin]
+    if {$candidate eq "NULL" || [get_lib_cells -quiet $twin] eq "" ||
+        [$candidate getWidth] != [$master getWidth] || [$candidate getHeight] != [$master getHeight]} { continue }
+    set same 1
+    foreach mterm [$master getMTerms] { if {[$candidate findMTerm [$mterm getName]] eq "NULL"} { set same 0 } }
+    if {$same} { lappend found $twin }
+  }
+  return $found
+}
+set slew_swaps 0
+set slew_left {}
+foreach entry [eco_slew_violators trunk_vt] {
+  lassign $entry name limit slew
+  set pin [get_pins $name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [trunk_vt_driver $net]
+  if {$driver eq ""} { lappend slew_left "$name (no driver cell)"; continue }
+  set own [[$driver getMaster] getName]
+  # the endpoints behind the driver that the tables hold, and their hold in this session
+  set ends {}
+  foreach end [get_fanout -from [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"] -flat -endpoints_only] {
+    if {[dict exists $hold [get_full_name $end]]} { lappend ends [get_full_name $end] }
+  }
+  set session_start [trunk_vt_session_hold $ends]
+  set kept ""
+  foreach twin [trunk_vt_faster [$driver getMaster]] {
+    trunk_vt_swap $driver $twin
+    set now [get_property $pin slew_max]
+    set projected [expr {[llength $ends] ? [trunk_vt_projected $ends $session_start] : 1e6}]
+    set fits [expr {$now <= $limit - $::env(ECO_SLEW_VT_MARGIN) && $projected >= $::env(ECO_TRUNK_HOLD)}]
+    puts [format "trunk_vt: %s: slew %.1f ps (limit %.1f): driver %s %s > %s: %.1f ps, hold behind it in the tables %.2f ps%s" \
+      $name $slew $limit [$driver getName] $own $twin $now $projected [expr {$fits ? "" : ", not kept"}]]
+    if {$fits} { set kept $twin; break }
+  }
+  if {$kept eq ""} {
+    trunk_vt_swap $driver $own
+    lappend slew_left "$name (driver [$driver getName], $own)"
+  } else {
+    incr slew_swaps
+  }
+}
+foreach entry $slew_left { puts "trunk_vt: slew not mended: $entry" }
+puts "trunk_vt: $slew_swaps drivers swapped for slew, [llength $slew_left] pins left over their limit"
 set worst_end [eco_worst_setup trunk_vt]
 set hold_end [trunk_vt_worst_hold]
-puts [format "trunk_vt: %d swaps; clock pins at SS %s ps; worst setup %.2f ps, worst hold %.2f ps" $swaps \
-  [join [lmap {part time} $arrivals { format "%s %.1f" $part $time }] ", "] $worst_end $hold_end]
+puts [format "trunk_vt: worst setup %.2f ps, worst hold %.2f ps" $worst_end $hold_end]
 if {$worst_end < min($worst_start, 0)} { error "trunk_vt: worst setup fell from $worst_start to $worst_end ps" }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 if {[info exists ::env(ECO_ROUTED_RESULT)] && $::env(ECO_ROUTED_RESULT) ne ""} {

@@ -204,3 +204,25 @@ The failing paths, read from ``build/flat_sta/func/slow/setup.rpt`` and ``build/
      - The view gives one clock-to-output delay for early and late paths. Flat timing derates the partition's clock and output path early (0.95) on a hold check. The next two such endpoints lost 6.1 ps (``prm_rdata_q[94]``) and 8.2 ps (``prm_rdata_q[65]``). All 20 endpoints under 5 ps flat are ``prm_rdata_q`` registers fed from partition outputs, except one stream register into ``u_part_4``.
 
 Only these paths were set against the views; the rest were not compared one by one. Both causes are answered in the kit-update round of the top, which starts from this layout: ``eco/pin_path.tcl`` strengthens the top-level cells of the worst path into such a pin, and ``eco/part_hold.tcl`` gives the endpoints of paths from partition outputs 10 ps more hold margin. In a trial session on this layout's views (SS only, not saved), ``eco/pin_path.tcl`` took ``place12430`` BUFx2 and ``place12429`` BUFx3 to BUFx6f and the pin's slack from +61.5 to +127.9 ps. ``eco/part_hold.tcl`` found 1,072 partition outputs and 1,072 endpoints behind them. In sign-off's FF timing of this layout, 20 of those endpoints stand under 15 ps. The layout of this run itself keeps the misses above: the repair round that made it (``make top-eco``) does not run these edits.
+
+Top with the flat-timing edits and the trunk stage
+--------------------------------------------------
+
+``make -k -j 2 flat-sta`` on the layout of ``runs/sfu_top_eco_5`` (repair round with ``eco/pin_path.tcl`` and ``eco/part_hold.tcl``, then three RVT trunk swaps by ``eco/trunk_vt.tcl``), read from the outputs of its whole run (``build/signoff/sfu_top``, layout and parasitics written before its ``drc`` finished) and of the partition's whole run, 2026-12-23, 22:33 to 22:55 beside the top's whole run and its first kit-update round. Every session passes:
+
+.. code-block:: text
+
+   pass  setup slack: worst 10.5 ps, total 0.0 ps, 0 endpoints below zero
+   pass  hold slack: worst 12.3 ps, total 0.0 ps, 0 endpoints below zero
+         u_part_0: 317 port registers, clk_core at 899.3 to 940.3 ps
+         u_part_4: 380 port registers, clk_core at 897.0 to 938.0 ps
+         u_part_5: 380 port registers, clk_core at 904.9 to 945.9 ps
+   pass  port register arrival: 2977 registers, mean 924.5 ps, farthest 27.5 ps from it, limit 30.0 ps
+   flat_sta func slow: setup 10.5 ps, hold 12.3 ps, port registers within 27.5 ps of their mean, all checks passed
+   pass  hold slack: worst 3.1 ps, total 0.0 ps, 0 endpoints below zero
+   pass  port register arrival: 2977 registers, mean 594.4 ps, farthest 25.2 ps from it, limit 30.0 ps
+   flat_sta func fast: setup 261.9 ps, hold 3.1 ps, port registers within 25.2 ps of their mean, all checks passed
+   flat_sta shift slow: setup 109.1 ps, hold 12.3 ps, port registers within 27.5 ps of their mean, all checks passed
+   flat_sta shift fast: setup 398.2 ps, hold 3.1 ps, port registers within 25.2 ps of their mean, all checks passed
+
+The worst setup path at SS is now ``cfg_port.core.prm_wdata[26]`` into ``prm_wdata_q[250]`` (+10.5 ps), a path of the top alone; the path behind ``u_part_5/prm_valid`` that missed by 1.8 ps is no longer among the worst. The worst hold at FF is ``stream_data[11]`` into ``u_part_0/in_q[11]`` (+3.1 ps, the same in both modes), a stream input of ``u_part_0``, whose clock pin the trunk stage moved 6.3 ps later at SS; the stage's guard had read 10.65 ps at that partition's inputs in the hold tables, so flat timing reads such an input about 7.5 ps worse than the partition's view at FF. No ``prm_rdata_q`` endpoint is among the worst hold paths. The partitions' port registers span 897.0 to 945.9 ps at SS (27.5 ps from the mean, 29.7 before). The layout's flat timing therefore passes, and the pending row ``flat_sta`` is removed.
