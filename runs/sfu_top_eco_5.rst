@@ -67,3 +67,28 @@ The partitions' clock pins spanned 13.5 ps at SS after the round and 8.0 ps afte
 .. image:: images/sfu_top_eco_5.png
 
 The final database (``make image-top IMAGE=6_final.odb``): the eight partitions, the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip.
+
+Whole run
+---------
+
+``make signoff-top NUM_CORES=6 PART_VIEWS_TARGET=`` (``signoff run -j 8 --record signoff/sfu_top.toml --out build/signoff/sfu_top``) on this layout and the partition of ``runs/sfu_part_eco_2``, from commit f176dee's stage inputs, 22:13 to 23:13 beside the top's first kit-update round on six threads; ``drc`` reported last at 3,547 s:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 112 s
+           fail slew/func/SS: 2 pins over; worst place11264/A 0.3264 ns (at most 0.32), place11106/A 0.3257 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst place11264/A 0.3264 ns (at most 0.32), place11106/A 0.3257 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 113 s
+   PASS  clocks       16 of 16 items passed, 478 s
+   PASS  ir           2 of 2 items passed, 667 s
+   PASS  lvs          7 of 7 items passed, 892 s
+   PASS  rtl          6 of 6 items passed, 892 s
+   PASS  drc          3 of 3 items passed, 3547 s
+   figures: bench_elements_per_cycle=16 bench_pass2_latency_cycles=21 synth_cells=24836 die_area_um2=2.354e+05 core_area_um2=2.3277e+05 cell_area_um2=4530.4 wire_length_um=4.1195e+05 power_mw=291.39 period_ns=0.937 setup_slack_ns=0.010465 hold_slack_ns=0.006074 timed_endpoints=26215 exceptions=11 excepted_endpoints=316 max_delays_ns=0.937
+   SIGNOFF FAIL sfu_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+From ``report.json``: setup +10.5 ps at SS (``sta.tsv``: +10.465 ps func, +109.1 ps shift), hold +6.1 ps at FF in both modes; port registers 21.9 / 28.4 / 42.9 ps from their mean at SS / TT / FF (at most 46.85, 0 of 266 over); clock slew 35.3 ps at TT; slew at TT and FF pass (311.3 and 304.5 ps at ``place11264/A``). ``--record`` wrote this failed run's figures into ``runs/signoff.csv`` under ``sfu_top``.
+
+The two pins are the far ends of long wires in the north strip, read in a session on the final database with sign-off's SS parasitics: ``net11260`` from ``place11265`` (BUFx8 RVT) over about 130 um and 35.1 fF of wire to ``place11264/A`` and ``spine_row[40]/D``, and ``net11102`` from ``place11107`` (BUFx5 LVT) over about 162 um and 40.2 fF to ``place11106/A`` and two ``prm_wdata_q`` inputs. The round had read ``place11264/A`` at 341.9 ps, resized its driver to BUFx8 RVT and read it under 320 ps; ``place11106/A`` was not over in the round. Routing the round's changed nets and their neighbours again moved both above the limit. The round's own view after routing (``eco: after``) read the same two slews, 326.36 and 325.66 ps, as sign-off's extraction.
+
+What a swap in the same footprint can do, timed in that session: ``place11265`` to BUFx8 LVT brings ``place11264/A`` to 318.5 ps; ``place11107`` has no faster Vt in the flow's libraries (LVT and RVT only), and BUFx4f, the other master of its width, makes ``place11106/A`` worse (339.7 ps). Wider masters on the same wires: BUFx6f 315.6 ps, BUFx8 304.6 ps, BUFx10 297.1 ps, so that pin needs a resize and its nets routed again. The fix is therefore made where the slew is mended, in the round: ``eco/slew_fix.tcl`` now sets the session's limit 20 ps under the kit's (for the top's own pins; the partitions' pins are ``eco/pin_slew.tcl``'s), so that the routing's change has room (commit 6461c08). A design limit of 295 ps in that session listed 13 of the top's pins between 297.9 and 326.4 ps. The trunk stage also swaps a violator's driver to a faster Vt of the same footprint where the session's libraries have one, after the routing. The round, the trunk stage, GDS and the whole run are being run again on that flow.

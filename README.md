@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`): the partition `sfu_part` gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and the top `sfu_top` gives SIGNOFF PASS on the layout of its fourth repair round on the routed database (`runs/sfu_top_eco_4`, whole run from commit 47c8311, 1 h 31 min at `-j 8`). The design is still not signed off as a whole. Flat timing of that layout, one of the project's own checks, fails by 1.8 ps of setup and 1.6 ps of hold (`runs/flat_sta`). Both passes also come from separate runs, not from one `make signoff`. The kit-update ECO is signed off at both levels, each by a whole run of its own sign-off: the partition (`runs/sfu_part_kit_eco_2`) and, after four rounds on the routed database, the top (`runs/sfu_top_kit_eco_4`, whole run from commit 255bfd1, 1 h 42 min at `-j 8`). Flat timing of the top's ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30, so the update's flat timing is still open.
+The flow of this commit builds a new top layout, and it is not yet signed off. The build machine was replaced and every stage ran again from an empty build folder. The partition came out the same and passes its whole runs before and after the kit update again, SIGNOFF PASS with the same figures (`runs/sfu_part_eco_2`, `runs/sfu_part_kit_eco_2`). The top's repair on the routed database now also runs the two edits for the flat-timing misses of the earlier layout (`eco/pin_path.tcl`, `eco/part_hold.tcl`). A new stage after it (`make top-trunk`, `eco/trunk_vt.tcl`) aligns the partitions' clock pins by RVT swaps of their own trunk buffers, which changes no wire. Flat timing of that layout passes in both modes at SS and FF: setup +10.5 ps, hold +3.1 ps, and the partitions' port registers within 27.5 ps of their mean (`runs/flat_sta`, `runs/sfu_top_eco_5`). Its whole run failed on slew alone, 28 checks passed: two far ends of north-strip wires read 325.7 and 326.4 ps at SS against 320. The repair round's slew edit now mends down to 20 ps under the limit (commit 6461c08), and that round, its whole run and flat timing are being run again. The top's earlier layout, SIGNOFF PASS (`runs/sfu_top_eco_4`), is no longer what the flow builds. Its kit-update ECO, SIGNOFF PASS (`runs/sfu_top_kit_eco_4`), must therefore run again on the new layout, starting from the trunk stage's routed database. The design is not signed off as a whole, and `make signoff` has not run in one piece.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,8 +18,8 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top, `make check-targets` meets every target with no banned master at either level (763,925 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Flat timing of the signed-off top (`runs/flat_sta`) fails by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`). The pre-update layout keeps the misses until `make top-eco` runs them too.
-- Flat timing of the top's kit-update layout (`runs/sfu_top_kit_eco_4`): setup +8.4 ps at SS and hold +6.2 ps at FF pass in both modes, but the partitions' port registers stand 33.5 ps from their mean at SS against 30 (27.3 ps at FF passes). Each partition's own port registers span 43.8 ps at SS, so the eight clock pins have about 4.7 ps of room below their average, and `u_part_4`, `u_part_6` and `u_part_7` arrive 6 to 13 ps early. Resizing trunk buffers in the second round did not hold after routing (32.5, 34.3 and 33.5 ps after the second, third and fourth rounds). The next attempt swaps one trunk buffer of each of those three partitions from LVT to RVT, which changes no wire. Flat timing of the whole run's netlist with that swap and the same parasitics gives 27.5 ps at SS and 26.3 at FF, with every func check passing. The swap is not yet a stage of the layout: it needs one after the fourth round, a whole run again and flat timing in both modes.
+- Flat timing of the earlier signed-off top (`runs/flat_sta`, layout of `runs/sfu_top_eco_4`) failed by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`), and `make top-eco` now runs them too: flat timing of the new layout passes (`runs/sfu_top_eco_5`), while its whole run failed on two slew pins, whose fix is in the flow and not yet signed off.
+- Flat timing of the top's kit-update layout of the earlier frozen top (`runs/sfu_top_kit_eco_4`): setup +8.4 ps at SS and hold +6.2 ps at FF pass in both modes, but the partitions' port registers stand 33.5 ps from their mean at SS against 30 (27.3 ps at FF passes). Each partition's own port registers span 43.8 ps at SS, so the eight clock pins have about 4.7 ps of room below their average, and `u_part_4`, `u_part_6` and `u_part_7` arrive 6 to 13 ps early. Resizing trunk buffers in the second round did not hold after routing (32.5, 34.3 and 33.5 ps after the second, third and fourth rounds). The next attempt swaps one trunk buffer of each of those three partitions from LVT to RVT, which changes no wire. Flat timing of the whole run's netlist with that swap and the same parasitics gives 27.5 ps at SS and 26.3 at FF, with every func check passing. The swap is now a stage after the fourth round (the trunk stage of `make top-kit-eco`, `eco/trunk_vt.tcl`), which picks the buffers from measured clock-pin arrivals. Its first use, on the new pre-update top, swapped exactly one such buffer for `u_part_0`, `u_part_6` and `u_part_7`. The kit-update rounds have not yet run on the new frozen top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
