@@ -92,3 +92,39 @@ From ``report.json``: setup +10.5 ps at SS (``sta.tsv``: +10.465 ps func, +109.1
 The two pins are the far ends of long wires in the north strip, read in a session on the final database with sign-off's SS parasitics: ``net11260`` from ``place11265`` (BUFx8 RVT) over about 130 um and 35.1 fF of wire to ``place11264/A`` and ``spine_row[40]/D``, and ``net11102`` from ``place11107`` (BUFx5 LVT) over about 162 um and 40.2 fF to ``place11106/A`` and two ``prm_wdata_q`` inputs. The round had read ``place11264/A`` at 341.9 ps, resized its driver to BUFx8 RVT and read it under 320 ps; ``place11106/A`` was not over in the round. Routing the round's changed nets and their neighbours again moved both above the limit. The round's own view after routing (``eco: after``) read the same two slews, 326.36 and 325.66 ps, as sign-off's extraction.
 
 What a swap in the same footprint can do, timed in that session: ``place11265`` to BUFx8 LVT brings ``place11264/A`` to 318.5 ps; ``place11107`` has no faster Vt in the flow's libraries (LVT and RVT only), and BUFx4f, the other master of its width, makes ``place11106/A`` worse (339.7 ps). Wider masters on the same wires: BUFx6f 315.6 ps, BUFx8 304.6 ps, BUFx10 297.1 ps, so that pin needs a resize and its nets routed again. The fix is therefore made where the slew is mended, in the round: ``eco/slew_fix.tcl`` now sets the session's limit 20 ps under the kit's (for the top's own pins; the partitions' pins are ``eco/pin_slew.tcl``'s), so that the routing's change has room (commit 6461c08). A design limit of 295 ps in that session listed 13 of the top's pins between 297.9 and 326.4 ps. The trunk stage also swaps a violator's driver to a faster Vt of the same footprint where the session's libraries have one, after the routing. The round, the trunk stage, GDS and the whole run are being run again on that flow.
+
+Second build, with the slew margin
+----------------------------------
+
+``make top-final NUM_CORES=6 PART_VIEWS_TARGET=`` from commit 6461c08 ran the repair round again from the same routed top (23:35 to 00:19), then the trunk stage (00:22) and fill and GDS (00:25). Every edit before the slew edit did as in the first build; from its log:
+
+.. code-block:: text
+
+   slew_fix: 12 pins over their slew limit
+   slew_fix: place11709/A: driver place11710 is now BUFx8_ASAP7_75t_R
+   slew_fix: place11106/A: driver place11107 is now BUFx6f_ASAP7_75t_L
+   slew_fix: spine_k[29]$_DFF_P_/D: driver place11310 is now BUFx8_ASAP7_75t_R
+   slew_fix: not mended: place11264/A (driver place11265, BUFx10_ASAP7_75t_R)
+   slew_fix: not mended: cfg_port.core.prm_rdata_q[210]$_DFF_P_/D (driver u_part_6, sfu_part)
+   slew_fix: 10 of 12 pins over 300 ps mended, 14 resizes
+   hold_fix: 6 tables, 15195 endpoints read, 172 under 5 ps given 307 buffers
+   eco: 5009 cells within 1.5 um of 433 new or moved cells add 5589 signal nets
+   eco: 6277 nets changed, 5940 routed nets to route again
+   pin_check: 17040 cell pins on 6277 nets, 0 without an access point, pin access 121 s
+   [INFO DRT-0199]   Number of violations = 9211.
+   [INFO DRT-0199]   Number of violations = 720.
+   [INFO DRT-0199]   Number of violations = 467.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max 13.78
+   worst slack min 6.25
+   trunk_vt: clock pins at SS u_part_0 655.7, u_part_1 665.2, u_part_2 664.9, u_part_3 664.8, u_part_4 658.9, u_part_5 667.1, u_part_6 653.0, u_part_7 655.2 ps, median 661.8 ps; worst setup 13.78 ps, worst hold 6.25 ps
+   trunk_vt: 3 swaps; clock pins at SS u_part_0 662.0, u_part_1 665.2, u_part_2 664.9, u_part_3 664.8, u_part_4 658.9, u_part_5 667.1, u_part_6 661.2, u_part_7 663.4 ps
+   trunk_vt: 0 drivers swapped for slew, 0 pins left over their limit
+
+Two pins stayed over 300 ps in the round: ``place11264/A``, whose driver reached the strongest RVT buffer the flow allows (BUFx10; the edit keeps a driver's Vt), and an input fed straight from a partition output. After routing no pin of the top is over the kit's limit in the trunk stage's session, which reads the same parasitics as sign-off. Detailed routing took 33 min (peak 16.0 GB) and the round's worst setup after routing is +13.8 ps (+10.5 ps in the first build). The trunk stage swapped the same three buffers.

@@ -85,7 +85,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 5b0e196: the partition took 2 h 3 min to its routed layout on 8 threads, 51 minutes for the hold repair on the routed database and 11 minutes for GDS and views; its whole sign-off run took 28 minutes at `-j 8`. The top, started beside it, took 2 h 15 min to its routed layout on 6 threads, then 1 h 25 min for its repair on the routed database and 5 minutes for fill and GDS; its whole run took 1 h 31 min at `-j 8`, most of it `drc`, which reported last. The partition's kit-update round took about 25 minutes and the top's 1 h 54 min (`runs/sfu_top_kit_eco_1`). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair, top kit-update round, its whole run) comes to about 8 h 20 min, with each level's sign-off beside the next build.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. The top's first kit-update round took 1 h 17 min on 6 threads (the earlier records give 53, 50 and 62 minutes for the next three on an older build machine). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
