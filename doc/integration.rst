@@ -22,7 +22,7 @@ Clocks and timing
 
 Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 333 ps at SS, 239 ps at TT and 187 ps at FF, and the port registers lie within 37 ps of that mean (``runs/sfu_part_route_2``). The partition's SRAM clock pins are on leaf buffers of their own, so the tree's balance is unchanged by them.
 
-At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the arrival of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes. In the second top layout the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS. On the repaired layout of the current RTL (``runs/sfu_top_eco_4``), ``make clock-arrival`` read the sign-off timing run's layout and parasitics with the routed partition's views: the mean arrival at the unit's ``clk_core`` registers, as sign-off measures it, is 940.0 ps at SS, 726.2 ps at TT and 601.0 ps at FF, and at its ``clk_cfg`` registers 121.0, 85.3 and 66.3 ps. The partition ``clk_core`` pins arrive between the early and late arrivals (with the 5% derate) of 584.0 and 667.7 ps at SS, 455.9 and 526.1 ps at TT, and 380.4 and 443.6 ps at FF; the late arrivals of the eight pins lie within 12.2 ps of each other at SS.
+At the top, ``clk_core`` enters below the compute block beside the keep-out and climbs to a binary trunk of repeaters along the north strip, which reaches every partition pin through the same number of buffers, each pin behind trim buffers of its own. The top's own registers are grouped by the nearest partition, and each group hangs from that partition's trunk buffer through a delay chain that brings the group's mean to the partition pin's arrival plus the arrival of the partition's port registers, so that both ends of every path between the levels are clocked together. The trims and chains are set at the clock stage from placement estimates and set again after global routing from the global routes. In the second top layout the partition pins arrived at 651 to 662 ps from the ``clk_core`` pin at SS and every group within 17 ps of its target (``runs/sfu_top_route_2``), so the unit's insertion delay to its port registers is about 0.99 ns at SS. On the signed-off layout of the current RTL (``runs/sfu_top_eco_5``, second build), ``make clock-arrival`` read the sign-off run's layout and parasitics with the routed partition's views: the mean arrival at the unit's ``clk_core`` registers, as sign-off measures it, is 941.7 ps at SS, 727.6 ps at TT and 602.2 ps at FF, and at its ``clk_cfg`` registers 121.0, 85.3 and 66.3 ps. The partition ``clk_core`` pins arrive between the early and late arrivals (with the 5% derate) of 589.1 and 669.3 ps at SS, 460.0 and 527.4 ps at TT, and 383.0 and 444.8 ps at FF; the late arrivals of the eight pins lie within 8.2 ps of each other at SS (12.2 ps on the earlier layout of ``runs/sfu_top_eco_4``), since the trunk stage put three of the partitions' own trunk buffers in RVT.
 
 .. list-table:: Clock arrival
    :header-rows: 1
@@ -38,20 +38,20 @@ At the top, ``clk_core`` enters below the compute block beside the keep-out and 
      - 187 ps
      - ``runs/sfu_part_route_2``
    * - Partition ``clk_core`` pins, from the unit's ``clk_core`` pin, early to late
-     - 584.0 to 667.7 ps
-     - 455.9 to 526.1 ps
-     - 380.4 to 443.6 ps
-     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+     - 589.1 to 669.3 ps
+     - 460.0 to 527.4 ps
+     - 383.0 to 444.8 ps
+     - ``runs/sfu_top_eco_5``, ``make clock-arrival``
    * - Unit ``clk_core`` registers, mean, from the unit's ``clk_core`` pin
-     - 940.0 ps
-     - 726.2 ps
-     - 601.0 ps
-     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+     - 941.7 ps
+     - 727.6 ps
+     - 602.2 ps
+     - ``runs/sfu_top_eco_5``, ``make clock-arrival``
    * - Unit ``clk_cfg`` registers, mean, from the unit's ``clk_cfg`` pin
      - 121.0 ps
      - 85.3 ps
      - 66.3 ps
-     - ``runs/sfu_top_eco_4``, ``make clock-arrival``
+     - ``runs/sfu_top_eco_5``, ``make clock-arrival``
    * - Partition ``clk_core`` pins (second top layout, earlier RTL)
      - 651 to 662 ps
      - not measured
@@ -148,4 +148,4 @@ Kit update
 
 The late kit update bans every xp33 cell and every buffer and inverter above x10, and raises wire capacitance by 10% on M1 to M3 and by 15% on M4 to M7. The frozen design was built with the banned masters barred and repaired against the raised layer estimates, so it has no banned instance. ``make kit-update`` derives the update from the installed platform, and the ECO scripts in ``eco/`` repair the routed databases at the raised capacitance with only the changed nets routed again (``runs/kit_update``, ``runs/sfu_part_kit_eco_1``). The ECO's own sign-off configurations are ``signoff/sfu_part_eco.toml`` and ``signoff/sfu_top_eco.toml``.
 
-At the partition the ECO of record changed nothing (``runs/sfu_part_kit_eco_2``): at the update's capacitance setup is +0.16 ps at SS in the round's own view, hold at least +5.64 ps in both modes at every corner, no banned master is in use and no slew or capacitance limit needed repair, so the ECO's layout is the signed-off layout with its SPEF and Liberty views extracted by the update's rules. A top integrating the partition after the update should take the views of ``make handoff-part-eco``; their port timing differs from the first sign-off's only by the raised wire capacitance. At the top the update costs more. The signed-off top reads setup -57.0 ps at SS at the update's capacitance, on the long wires of the parameter spine and of the control port's read path. Four rounds on the routed database follow (``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``): sizing and Vt swaps on 337 cells with 57 hold buffers; then two clock stages on each stream group, eight resized trunk buffers above the partitions' clock pins, 380 delay buffers on the stream input paths and 49 repeaters; then 16 more repeaters; then 15 clock stages of their own for 13 registers at the far end of the parameter spine, with one delay buffer on a scan input. Together they change 951 of 36,925 instances (2.58%), with no banned instance, and the SRAMs and outline stay where they were. The top's ECO passes its own whole sign-off (``runs/sfu_top_kit_eco_4``): setup +13.5 ps at SS, hold +7.5 ps at FF, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF, IR drop 1.76% and 1.80%. The stream registers' clocks now arrive two stages later than in the signed-off top, and their input paths carry delay buffers for the hold this costs; the input budgets themselves are unchanged. The parameter spine's last registers before the partitions are clocked one or two stages (about 20 ps each at SS) later than their neighbours, which their launched paths into the partitions absorb (at least 387 ps of setup). Flat timing of the ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30 (27.3 ps at FF): ``u_part_4``, ``u_part_6`` and ``u_part_7`` are clocked 6 to 13 ps earlier than the other five. A chip integrating this unit after the update takes the views of ``make handoff-top-eco``.
+At the partition the ECO of record changed nothing (``runs/sfu_part_kit_eco_2``): at the update's capacitance setup is +0.16 ps at SS in the round's own view, hold at least +5.64 ps in both modes at every corner, no banned master is in use and no slew or capacitance limit needed repair, so the ECO's layout is the signed-off layout with its SPEF and Liberty views extracted by the update's rules. A top integrating the partition after the update should take the views of ``make handoff-part-eco``; their port timing differs from the first sign-off's only by the raised wire capacitance. At the top the update costs more. The figures below are of the ECO of the earlier frozen top (``runs/sfu_top_eco_4``); the ECO's rounds have not yet run on the current frozen top (``runs/sfu_top_eco_5``), whose views after the update are therefore not yet built. That signed-off top read setup -57.0 ps at SS at the update's capacitance, on the long wires of the parameter spine and of the control port's read path. Four rounds on the routed database follow (``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``): sizing and Vt swaps on 337 cells with 57 hold buffers; then two clock stages on each stream group, eight resized trunk buffers above the partitions' clock pins, 380 delay buffers on the stream input paths and 49 repeaters; then 16 more repeaters; then 15 clock stages of their own for 13 registers at the far end of the parameter spine, with one delay buffer on a scan input. Together they change 951 of 36,925 instances (2.58%), with no banned instance, and the SRAMs and outline stay where they were. The top's ECO passes its own whole sign-off (``runs/sfu_top_kit_eco_4``): setup +13.5 ps at SS, hold +7.5 ps at FF, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF, IR drop 1.76% and 1.80%. The stream registers' clocks now arrive two stages later than in the signed-off top, and their input paths carry delay buffers for the hold this costs; the input budgets themselves are unchanged. The parameter spine's last registers before the partitions are clocked one or two stages (about 20 ps each at SS) later than their neighbours, which their launched paths into the partitions absorb (at least 387 ps of setup). Flat timing of the ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30 (27.3 ps at FF): ``u_part_4``, ``u_part_6`` and ``u_part_7`` are clocked 6 to 13 ps earlier than the other five. A chip integrating this unit after the update takes the views of ``make handoff-top-eco``.

@@ -151,3 +151,5 @@ On the top with the flat-timing edits and the trunk stage (runs/sfu_top_eco_5)
    check_targets: all targets met
 
 The channels and the partition row read as on the layout before. The top has 113 more cells than after the round of ``runs/sfu_top_eco_4`` (37,030 against 36,917), mostly the further hold buffers of ``eco/part_hold.tcl``.
+
+The second build of ``runs/sfu_top_eco_5`` (slew margin; resizes only) gives the same lines (``make -k -j 2 check-targets scan-flush``, 2026-12-24, 01:15): 764,038 placed cells, 37,030 at the top, 0% SLVT, no banned master, keep-out free on 38,109 routed nets, ``check_targets: all targets met``.

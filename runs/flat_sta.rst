@@ -226,3 +226,22 @@ Top with the flat-timing edits and the trunk stage
    flat_sta shift fast: setup 398.2 ps, hold 3.1 ps, port registers within 25.2 ps of their mean, all checks passed
 
 The worst setup path at SS is now ``cfg_port.core.prm_wdata[26]`` into ``prm_wdata_q[250]`` (+10.5 ps), a path of the top alone; the path behind ``u_part_5/prm_valid`` that missed by 1.8 ps is no longer among the worst. The worst hold at FF is ``stream_data[11]`` into ``u_part_0/in_q[11]`` (+3.1 ps, the same in both modes), a stream input of ``u_part_0``, whose clock pin the trunk stage moved 6.3 ps later at SS; the stage's guard had read 10.65 ps at that partition's inputs in the hold tables, so flat timing reads such an input about 7.5 ps worse than the partition's view at FF. No ``prm_rdata_q`` endpoint is among the worst hold paths. The partitions' port registers span 897.0 to 945.9 ps at SS (27.5 ps from the mean, 29.7 before). The layout's flat timing therefore passes, and the pending row ``flat_sta`` is removed.
+
+Second build, with the slew margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 1 flat-sta`` on the second build of ``runs/sfu_top_eco_5`` (the slew edit mends to 20 ps under the limit; the same three trunk swaps), read from the outputs of its whole run while ``drc`` went on, and of the partition's whole run, 2026-12-24, 00:40 to 01:15 beside that run and the top's first kit-update round. Every session passes:
+
+.. code-block:: text
+
+   pass  setup slack: worst 13.8 ps, total 0.0 ps, 0 endpoints below zero
+   pass  hold slack: worst 11.9 ps, total 0.0 ps, 0 endpoints below zero
+         u_part_4: 380 port registers, clk_core at 896.8 to 937.8 ps
+         u_part_5: 380 port registers, clk_core at 904.8 to 945.8 ps
+   pass  port register arrival: 2977 registers, mean 924.0 ps, farthest 27.2 ps from it, limit 30.0 ps
+   flat_sta func slow: setup 13.8 ps, hold 11.9 ps, port registers within 27.2 ps of their mean, all checks passed
+   flat_sta func fast: setup 263.7 ps, hold 3.3 ps, port registers within 25.5 ps of their mean, all checks passed
+   flat_sta shift slow: setup 113.1 ps, hold 11.9 ps, port registers within 27.2 ps of their mean, all checks passed
+   flat_sta shift fast: setup 402.6 ps, hold 3.3 ps, port registers within 25.5 ps of their mean, all checks passed
+
+The worst setup path at SS is again ``cfg_port.core.prm_wdata[26]`` into ``prm_wdata_q[250]`` (+13.8 ps), and the worst hold at FF a stream input of a partition, now ``stream_data[139]`` into ``u_part_4/in_q[11]`` (+3.3 ps). This is the layout of record of the top, whose flat timing passes; ``u_part_4`` and ``u_part_5`` mark the ends of the port registers' spread (896.8 and 945.8 ps at SS, 27.2 ps from the mean of 924.0 ps).

@@ -139,3 +139,5 @@ Top with the flat-timing edits and the trunk stage
    SCAN_FLUSH PASS
 
 ``make fourstate`` ran in the same command and printed ``FOURSTATE PASS 2046 clk_core and 192 clk_cfg edges, 16 results``; it simulates the RTL, which has not changed.
+
+The second build of ``runs/sfu_top_eco_5`` passes the same way in the same command as its ``check-targets`` (2026-12-24, 01:15): all 36 chains at their traced lengths, ``capture: 284396 register values checked over 4 patterns, 0 wrong, 3488 unknown in the reference``, ``SCAN_FLUSH PASS``.

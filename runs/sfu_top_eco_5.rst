@@ -128,3 +128,24 @@ Second build, with the slew margin
    trunk_vt: 0 drivers swapped for slew, 0 pins left over their limit
 
 Two pins stayed over 300 ps in the round: ``place11264/A``, whose driver reached the strongest RVT buffer the flow allows (BUFx10; the edit keeps a driver's Vt), and an input fed straight from a partition output. After routing no pin of the top is over the kit's limit in the trunk stage's session, which reads the same parasitics as sign-off. Detailed routing took 33 min (peak 16.0 GB) and the round's worst setup after routing is +13.8 ps (+10.5 ps in the first build). The trunk stage swapped the same three buffers.
+
+Whole run of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top NUM_CORES=6 PART_VIEWS_TARGET=`` (``signoff run -j 8 --record``, own ``--out build/signoff/sfu_top``) on the second build and the partition of ``runs/sfu_part_eco_2``, from commit 6461c08's stage inputs, 00:25 to 01:22 (2026-12-24) beside the top's first kit-update round on six threads and flat timing; ``drc`` reported last at 3,284 s:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 113 s
+   PASS  electrical   13 of 13 items passed, 116 s
+   PASS  slack        30 of 30 items passed, 117 s
+   PASS  clocks       16 of 16 items passed, 468 s
+   PASS  ir           2 of 2 items passed, 693 s
+   PASS  rtl          6 of 6 items passed, 696 s
+   PASS  lvs          7 of 7 items passed, 873 s
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  drc          3 of 3 items passed, 3284 s
+   figures: bench_elements_per_cycle=16 bench_pass2_latency_cycles=21 synth_cells=24836 die_area_um2=2.354e+05 core_area_um2=2.3277e+05 cell_area_um2=4530.7 wire_length_um=4.1194e+05 power_mw=291.39 period_ns=0.937 setup_slack_ns=0.013783 hold_slack_ns=0.006246 timed_endpoints=26215 exceptions=11 excepted_endpoints=316 max_delays_ns=0.937
+   SIGNOFF PASS sfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From ``report.json`` and the timing tables: setup +13.8 ps at SS (func; shift +113.1 ps), hold +6.2 ps at FF in both modes; port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (at most 46.85, 0 of 266 over); slew 311.8 ps at most at SS (``cfg_port.core.prm_rdata_q[210]/D``, fed from a partition output), 288.2 ps at TT; clock slew 35.3 ps at TT; IR drop 1.74% (VDD) and 1.78% (VSS). ``runs/signoff.csv`` now holds these figures under ``sfu_top``. Flat timing of this build passes in both modes (``runs/flat_sta``), ``make check-targets`` and the scan flush pass (``runs/check_targets``, ``runs/scan_flush``), and ``make clock-arrival`` gives the integration notes' clock table. This is the top's layout of record before the kit update. Its kit-update ECO has not yet run; the first round started beside this whole run and did not finish in the session.

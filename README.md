@@ -2,40 +2,39 @@
 
 Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming inference processor, one of twenty on the chip. It takes BF16 rows 16 elements per beat on a 256-bit stream with no backpressure, gathers each row's statistics in a first pass and returns the normalized row in a second, as a base-2 softmax or as a layer norm with gamma and beta. It is implemented in ASAP7 at 1.067 GHz (`clk_core`, 937 ps), as a top `sfu_top` with eight copies of one hardened partition `sfu_part`. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed, repaired and signed-off top level of runs/sfu_top_eco_4, drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
+![Routed, repaired and signed-off top level of runs/sfu_top_eco_5 (second build), drawn from its final database by flow/common/layout_image.py: the eight partitions (hatched), the evaluator (orange) in the gap between partitions 4 and 5 above the keep-out (red), the sequencer's registers (blue), the broadcast spine (green) and the control port's registers (purple) in the north strip, other cells grey, and the pins in red along the edges](doc/images/sfu_top_route.png)
 
 ## Status
 
-The flow of this commit builds a new top layout, and it is not yet signed off. The build machine was replaced and every stage ran again from an empty build folder. The partition came out the same and passes its whole runs before and after the kit update again, SIGNOFF PASS with the same figures (`runs/sfu_part_eco_2`, `runs/sfu_part_kit_eco_2`). The top's repair on the routed database now also runs the two edits for the flat-timing misses of the earlier layout (`eco/pin_path.tcl`, `eco/part_hold.tcl`). A new stage after it (`make top-trunk`, `eco/trunk_vt.tcl`) aligns the partitions' clock pins by RVT swaps of their own trunk buffers, which changes no wire. Flat timing of that layout passes in both modes at SS and FF: setup +10.5 ps, hold +3.1 ps, and the partitions' port registers within 27.5 ps of their mean (`runs/flat_sta`, `runs/sfu_top_eco_5`). Its whole run failed on slew alone, 28 checks passed: two far ends of north-strip wires read 325.7 and 326.4 ps at SS against 320. The repair round's slew edit now mends down to 20 ps under the limit (commit 6461c08), and that round, its whole run and flat timing are being run again. The top's earlier layout, SIGNOFF PASS (`runs/sfu_top_eco_4`), is no longer what the flow builds. Its kit-update ECO, SIGNOFF PASS (`runs/sfu_top_kit_eco_4`), must therefore run again on the new layout, starting from the trunk stage's routed database. The design is not signed off as a whole, and `make signoff` has not run in one piece.
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition came out the same as before and gives SIGNOFF PASS with the same figures (`runs/sfu_part_eco_2`). The top's repair on the routed database now also runs the two edits for the flat-timing misses of the earlier layout (`eco/pin_path.tcl`, `eco/part_hold.tcl`) and mends slew to 20 ps under the limit. A new stage after it (`make top-trunk`, `eco/trunk_vt.tcl`) aligns the partitions' clock pins by RVT swaps of their own trunk buffers, which changes no wire. That top gives SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, whole run from commit 6461c08's stage inputs, 60 min at `-j 8`), and its flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). The first build of that flow failed its whole run on two slew pins, and the slew edit was changed for it. The partition's kit-update ECO passes its own whole run again (`runs/sfu_part_kit_eco_2`). The top's kit-update ECO is open again: its record (`runs/sfu_top_kit_eco_4`, SIGNOFF PASS) is of the earlier frozen top, and its four rounds and trunk stage have not yet run on the new one. The design is therefore not signed off as a whole, and `make signoff` has not run in one piece.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
 - The RTL of both levels. Its benches pass every run. The partition's benches cover 99.6% of lines and 97.9% of branches, and the top's 98.6% and 97.7%. Mutants: 26 of 30 are caught in the partition's draw and 26 of 30 in the top's, against a bar of 26. The top bench compares every output bit for bit with the bit-accurate model and has a case that reaches the low bits of the lanes.
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
-- The top, SIGNOFF PASS, 29 checks passed: setup +5.9 ps at SS, hold +6.2 ps in both modes, port registers 20.8 / 26.4 / 41.1 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 35.7 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_4`). The routed top missed setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair has four rounds on record: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges, slew and hold buffers, with more hold margin on input paths (`runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`). Two rounds stopped in detailed routing with DRT-1231 on a pin whose net kept its wire from the route stage. The round of record also routes again the nets of every cell within 1.5 um of a new or moved cell (5,245 nets), and routed with no violation.
+- The top, SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
-- The top's kit-update ECO, SIGNOFF PASS at the update's extraction rules (`runs/sfu_top_kit_eco_4`): setup +13.5 ps at SS, hold +7.5 ps at FF in both modes, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 38.1 ps, slew 307.3 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -57.0 ps at SS. Four rounds on the routed database answer it: sizing and Vt swaps with 57 hold buffers; clock stages for the stream groups, resized trunk buffers, delay buffers on the input paths and repeaters; more repeaters; and clock stages of their own for 13 spine registers (`eco/kit_late.tcl`), which move no data wire. Each of the first three rounds routed its changed data wires and their neighbours again and moved the setup misses to other endpoints (-35.8, -13.8, -9.0 ps); the fourth's 15 ps target covered what routing the neighbours again cost (1.3 ps). `make check-eco-top` passes: 951 of 36,925 instances changed (2.58%), no banned instance, SRAMs and outline unchanged.
-- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top, `make check-targets` meets every target with no banned master at either level (763,925 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
+- On the earlier frozen top (`runs/sfu_top_eco_4`), the top's kit-update ECO gave SIGNOFF PASS at the update's extraction rules (`runs/sfu_top_kit_eco_4`); its rounds are to run again on the new frozen top: setup +13.5 ps at SS, hold +7.5 ps at FF in both modes, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 38.1 ps, slew 307.3 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -57.0 ps at SS. Four rounds on the routed database answer it: sizing and Vt swaps with 57 hold buffers; clock stages for the stream groups, resized trunk buffers, delay buffers on the input paths and repeaters; more repeaters; and clock stages of their own for 13 spine registers (`eco/kit_late.tcl`), which move no data wire. Each of the first three rounds routed its changed data wires and their neighbours again and moved the setup misses to other endpoints (-35.8, -13.8, -9.0 ps); the fourth's 15 ps target covered what routing the neighbours again cost (1.3 ps). `make check-eco-top` passes: 951 of 36,925 instances changed (2.58%), no banned instance, SRAMs and outline unchanged.
+- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5`, flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- Flat timing of the earlier signed-off top (`runs/flat_sta`, layout of `runs/sfu_top_eco_4`) failed by little in both modes: setup -1.8 ps at SS on 4 endpoints behind `u_part_5/prm_valid` (+61.5 ps in the partition's views), and hold -1.6 ps at FF on 1 endpoint fed from a partition output (+6.9 ps in the views). `shift` at SS passes, and every partition's port registers stand within 29.7 ps of their mean (limit 30). Both misses come from the partition's Liberty views. Each input's setup constraint there is one number, made for a sharp edge, and this pin's edge is 150.7 ps. Each output has one clock-to-output delay for both early and late paths. The top's repair round does not see either. The kit-update round of the top carries two edits for them (`eco/pin_path.tcl`, `eco/part_hold.tcl`), and `make top-eco` now runs them too: flat timing of the new layout passes (`runs/sfu_top_eco_5`), while its whole run failed on two slew pins, whose fix is in the flow and not yet signed off.
-- Flat timing of the top's kit-update layout of the earlier frozen top (`runs/sfu_top_kit_eco_4`): setup +8.4 ps at SS and hold +6.2 ps at FF pass in both modes, but the partitions' port registers stand 33.5 ps from their mean at SS against 30 (27.3 ps at FF passes). Each partition's own port registers span 43.8 ps at SS, so the eight clock pins have about 4.7 ps of room below their average, and `u_part_4`, `u_part_6` and `u_part_7` arrive 6 to 13 ps early. Resizing trunk buffers in the second round did not hold after routing (32.5, 34.3 and 33.5 ps after the second, third and fourth rounds). The next attempt swaps one trunk buffer of each of those three partitions from LVT to RVT, which changes no wire. Flat timing of the whole run's netlist with that swap and the same parasitics gives 27.5 ps at SS and 26.3 at FF, with every func check passing. The swap is now a stage after the fourth round (the trunk stage of `make top-kit-eco`, `eco/trunk_vt.tcl`), which picks the buffers from measured clock-pin arrivals. Its first use, on the new pre-update top, swapped exactly one such buffer for `u_part_0`, `u_part_6` and `u_part_7`. The kit-update rounds have not yet run on the new frozen top.
+- The top's kit-update ECO on the new frozen top: its four rounds, trunk stage, whole run and flat timing have not yet run (`make top-kit-eco`, `make signoff-top-eco`, `make flat-sta-eco`). The first round started beside this layout's whole run and was stopped with the session. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`). `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
-- Release 1.0 waits for flat timing of both layouts and for one `make signoff` that runs every level in one piece.
+- Release 1.0 waits for the top's kit-update ECO on the new frozen top, its flat timing, and one `make signoff` that runs every level in one piece.
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
 
 ## Targets and results
 
-Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, and signed off whole. The top's figures come from its sixth build, of the current RTL, repaired on the routed database by `make top-eco` with the flow of commit e1be52e, and from its whole sign-off run, SIGNOFF PASS, from commit 47c8311 (`runs/sfu_top_eco_4`). Flat timing comes from the same layout's sign-off outputs (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
+Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, signed off whole and rebuilt unchanged from an empty build folder on the current machine. The top's figures come from its build of `runs/sfu_top_eco_5` (second build): the current RTL, repaired on the routed database by `make top-eco` and aligned by `make top-trunk` with the stage inputs of commit 6461c08, and its whole sign-off run, SIGNOFF PASS. Flat timing comes from the same layout's sign-off outputs (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +5.9 ps (-74.7 ps before the repair); flat -1.8 ps on 4 endpoints behind `u_part_5/prm_valid` (not met) | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_4`, `runs/flat_sta` |
-| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +6.2 ps in both modes (-37.0 ps at FF before the repair); flat -1.6 ps at FF on 1 endpoint fed from a partition output (not met) | same runs |
-| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top 20.8 ps at SS, 26.4 at TT, 41.1 at FF, 0 of 266 over (257 over before the repair); every partition's port registers within 29.7 ps of their mean in flat timing (limit 30) | same runs |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +13.8 ps (-74.7 ps before the repair); flat +13.8 ps | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_5`, `runs/flat_sta` |
+| Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +6.2 ps in both modes (-37.0 ps at FF before the repair); flat +3.3 ps at FF in both modes | same runs |
+| Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top 22.2 / 28.2 / 42.7 ps at SS / TT / FF, 0 of 266 over; every partition's port registers within 27.2 ps of their mean at SS and 25.5 ps at FF in flat timing (limit 30) | same runs |
 | Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) with the stream and spine stages of commit e12c573; 20 in the layouts of the previous RTL | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
@@ -44,11 +43,11 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Partition utilization | 54% at the start | sized at 54% on the first synthesis, 57.9% routed in the first layout | `runs/sfu_part_route_1` |
 | Plain channels | at most 12 um | 8 um | `make check-targets` |
 | Keep-out, 30 x 30 um at 62% / 40% | no cells or M1 to M7 metal | no cells, and no wire, via or fill on M1 to M7 | `make check-targets` |
-| Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 763,925 = 36,917 at the top + 8 x 90,876 (fill, decap and taps aside) and 16 SRAMs; 763,773 on the first repaired top | `make check-targets` on the layout of `runs/sfu_top_eco_4` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_4` |
+| Placed cells | first estimate about 204,000; corrected plan about 757,000 (about 84,000 a partition and 23,000 at the top at first synthesis), and 16 SRAMs | 764,038 = 37,030 at the top + 8 x 90,876 (fill, decap and taps aside) and 16 SRAMs | `make check-targets` on the layout of `runs/sfu_top_eco_5` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_5` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`:
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has not yet run:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -96,9 +95,9 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | Level | Views | From |
 |---|---|---|
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
-| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_4` |
+| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_5` (second build) |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
-| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_top_kit_eco_4`, signed off by its own whole run; its flat timing misses the partitions' port-register spread at SS (33.5 ps against 30) |
+| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | not built from the current frozen top: its ECO rounds have not yet run; the earlier views came from `runs/sfu_top_kit_eco_4` |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
