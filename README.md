@@ -71,7 +71,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
-| `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 1 h 25 min on six threads, about an hour of it detailed routing at up to 15.7 GB (`runs/sfu_top_eco_4`). |
+| `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 44 minutes on six threads on the current build machine, 33 of them detailed routing at up to 16.0 GB (`runs/sfu_top_eco_5`, second build; 1 h 25 min on the older machine, `runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
 | `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
