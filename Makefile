@@ -1,6 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-NUM_CORES ?= 8
+# threads pinned per level, since a layout repeats exactly only at a fixed count: the partition's
+# records were built on 8 and the top's on 6 (NUM_CORES on the command line sets both)
+PART_CORES ?= 8
+TOP_CORES ?= 6
+cores = $(or $(NUM_CORES),$(if $(filter sfu_top,$(1)),$(TOP_CORES),$(PART_CORES)))
 RTL_DIR ?= $(CURDIR)/rtl
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
@@ -15,7 +19,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # the stock flow's goals run in order, also under make ci's -j
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE)'
+  NUM_CORES=$(call cores,$(1)) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
@@ -355,9 +359,13 @@ fourstate:
 
 # every level from RTL to GDS, the whole sign-off run of each, and the project's own checks
 .PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks own-checks-eco
-SIGNOFF_RUN := signoff run -j 8 --record
+# with no row left in signoff/pending, every whole run applies the release bars too
+SIGNOFF_OPEN := $(shell grep -c -v '^[[:space:]]*\(#\|$$\)' signoff/pending 2>/dev/null)
+SIGNOFF_RUN := signoff run -j 8 --record $(if $(filter-out 0,$(SIGNOFF_OPEN)),,--release)
 
-signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco own-checks own-checks-eco
+# the longest chain (the top's kit-update rounds, then their whole run) comes first, so that under
+# make -j 3 the other levels' whole runs and checks go beside it
+signoff: signoff-top-eco signoff-top signoff-part signoff-part-eco own-checks own-checks-eco
 
 signoff-part: part-abstract
 	$(SIGNOFF_RUN) signoff/sfu_part.toml --out $(BUILD)/signoff/sfu_part
@@ -400,7 +408,7 @@ KIT_BANNED_NAMES = $(shell cat $(KIT_UPDATE)/banned.txt 2>/dev/null)
 
 kit_orfs = $(if $(KIT_BANNED_NAMES),,$(error $(KIT_UPDATE)/banned.txt is missing or empty)) \
   $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD)/$(1)_eco NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE) $(KIT_BANNED_NAMES)' \
+  WORK_HOME=$(BUILD)/$(1)_eco NUM_CORES=$(call cores,$(1)) RTL_DIR=$(RTL_DIR) 'DONT_USE_CELLS=$(DONT_USE) $(KIT_BANNED_NAMES)' \
   LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 $(2)
 
