@@ -364,7 +364,8 @@ SIGNOFF_OPEN := $(shell grep -c -v '^[[:space:]]*\(#\|$$\)' signoff/pending 2>/d
 SIGNOFF_RUN := signoff run -j 8 --record $(if $(filter-out 0,$(SIGNOFF_OPEN)),,--release)
 
 # the longest chain (the top's kit-update rounds, then their whole run) comes first, so that under
-# make -j 3 the other levels' whole runs and checks go beside it
+# make -j 2 the other levels' whole runs and checks go one at a time beside it: a round takes up to
+# 12.4 GB, and beside two whole runs (the partition's and the top's) it was stopped out of memory
 signoff: signoff-top-eco signoff-top signoff-part signoff-part-eco own-checks own-checks-eco
 
 signoff-part: part-abstract
