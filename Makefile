@@ -211,7 +211,8 @@ TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/
   eco/pin_path.tcl eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl
 # room around the new cells for pin access, and a pin-access check before detailed routing
 TOP_ECO_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' 'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl'
-# the kit-update rounds after the first also route again after DRT-1231 on a net they did not touch
+# the kit-update rounds after the first list the net of a DRT-1231 stop, and eco/route_again.sh routes
+# the round again in fresh sessions from its database before detailed routing
 KIT_LATER_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' \
   'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl $(CURDIR)/eco/route_retry.tcl'
 top-eco: top-route part-abstract
@@ -468,6 +469,7 @@ kit_start = mkdir -p $(BUILD)/$(1)_eco/results/asap7/$(1)/base && \
 # since a split net has no parasitics in the session.
 kit_results = $(BUILD)/$(1)_eco/results/asap7/$(1)/base
 KIT_ROUND1_sfu_top := 5_4_eco_round1.odb
+KIT_RETRY_NETS = $(call kit_objects,sfu_top)/route_retry_nets.txt
 KIT2_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_clock.tcl eco/kit_input_hold.tcl \
   eco/hold_shift.tcl \
   eco/port_hold.tcl \
@@ -479,9 +481,12 @@ KIT2_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_clock.tcl eco/kit_input_hold.tcl 
 kit_round = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
   RUN_LOG_NAME_STEM=5_5_eco$(1)_extract run) && \
   $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2)),$(call kit_objects,sfu_top),KIT_TOP_HOLD) \
-  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) ECO_REPAIR=0 \
+  rm -f $(KIT_RETRY_NETS) && ( $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) ECO_REPAIR=0 \
   'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(3))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
-  $(KIT_LATER_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco$(1) run)
+  ECO_ROUTE_RETRY_NETS=$(KIT_RETRY_NETS) $(KIT_LATER_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco$(1) run) || \
+  eco/route_again.sh $(KIT_RETRY_NETS) $(call kit_objects,sfu_top)/5_4_eco_pre_drt.odb $(call kit_results,sfu_top)/5_4_eco_resume.odb \
+  3 5_5_eco$(1) $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=5_4_eco_resume.odb ECO_ROUTE_RETRY_NETS=$(KIT_RETRY_NETS) \
+  RUN_SCRIPT=$(CURDIR)/eco/route_resume.tcl run) )
 # The third round repeats the second's repeaters on the second's routed wires, where routing moved
 # the setup misses (runs/sfu_top_kit_eco_2); its edits run in the order of the second's.
 KIT_ROUND2_START := 5_4_eco_round2.odb
@@ -527,14 +532,14 @@ top-kit-eco: part-kit-eco top-final
 	  $(call results,sfu_top)/$(KIT_START_sfu_top) $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,round2,route,round,$(KIT_ROUND2_START),$(call kit_round,2,$(KIT_ROUND1_sfu_top),$(KIT2_TOP_EDITS)) && \
 	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND2_START),$(eco_files) $(KIT2_TOP_EDITS) \
-	  eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	  eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,round3,route,round2,$(KIT_ROUND3_START),$(call kit_round,3,$(KIT_ROUND2_START),$(KIT3_TOP_EDITS)) && \
 	  cp $(call kit_results,sfu_top)/5_4_eco_routed.odb $(call kit_results,sfu_top)/$(KIT_ROUND3_START),$(eco_files) \
-	  $(KIT3_TOP_EDITS) eco/kit_repeat.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl \
+	  $(KIT3_TOP_EDITS) eco/kit_repeat.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,round4,route,round3,$(KIT_ROUND4_RESULT),$(call kit_round,4,$(KIT_ROUND3_START),$(KIT4_TOP_EDITS)) && \
 	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND4_RESULT),$(eco_files) \
-	  $(KIT4_TOP_EDITS) eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl \
+	  $(KIT4_TOP_EDITS) eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,trunk,route,round4,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ECO_START=$(KIT_ROUND4_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
