@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition came out the same as before and gives SIGNOFF PASS with the same figures (`runs/sfu_part_eco_2`). The top's repair on the routed database now also runs the two edits for the flat-timing misses of the earlier layout (`eco/pin_path.tcl`, `eco/part_hold.tcl`) and mends slew to 20 ps under the limit. A new stage after it (`make top-trunk`, `eco/trunk_vt.tcl`) aligns the partitions' clock pins by RVT swaps of their own trunk buffers, which changes no wire. That top gives SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, whole run from commit 6461c08's stage inputs, 60 min at `-j 8`), and its flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). The first build of that flow failed its whole run on two slew pins, and the slew edit was changed for it. The partition's kit-update ECO passes its own whole run again (`runs/sfu_part_kit_eco_2`). The top's kit-update ECO is open again: its record (`runs/sfu_top_kit_eco_4`, SIGNOFF PASS) is of the earlier frozen top, and its four rounds and trunk stage have not yet run on the new one. The design is therefore not signed off as a whole, and `make signoff` has not run in one piece.
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top is half done (`runs/sfu_top_kit_eco_5`): its first two rounds are routed, after the second stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`); in the round's own view setup reads -2.5 ps at SS and hold +4.0 ps at FF after the second round (-49.6 ps of setup before the first). Its third and fourth rounds, the trunk stage, its whole run and its flat timing have not run, and `make signoff` has not run in one piece, so the design is not signed off as a whole.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,11 +18,11 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5`, flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the new frozen top: its four rounds, trunk stage, whole run and flat timing have not yet run (`make top-kit-eco`, `make signoff-top-eco`, `make flat-sta-eco`). The first round ran beside this layout's whole run: in its own view at the update's capacitance setup read -49.6 ps before it and -18.9 ps after its routing; it is not recorded in `runs/`, and the rounds after it have not run. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
+- The top's kit-update ECO on the new frozen top (`runs/sfu_top_kit_eco_5`): two of its four rounds are routed. In their own view at the update's capacitance, setup read -49.6 ps at SS before the first round, -18.9 ps after it and -2.5 ps after the second (`cfg_port.core.access_rdata[13]`), hold +4.0 ps at FF, no pin over the slew limit. The third and fourth rounds, the trunk stage, the whole run (`make signoff-top-eco`), flat timing (`make flat-sta-eco`) and `make check-eco-top` have not run on it. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- Weaknesses of the repair on the routed database: wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The first round still has no such fallback, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
-- Release 1.0 waits for the top's kit-update ECO on the new frozen top, its flat timing, and one `make signoff` that runs every level in one piece.
+- Release 1.0 waits for the top's kit-update ECO on the new frozen top, its flat timing, and one `make signoff` that runs every level in one piece. Two attempts at it stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
 
@@ -47,7 +47,7 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_5` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has not yet run:
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has routed two of its four rounds and has no whole run yet (`runs/sfu_top_kit_eco_5`):
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,13 +68,13 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above, as CI runs them (`.ci/run`). It took 614 s (10.2 minutes) from a clean clone of commit c11e2b5 with an empty HOME on 15 cores, beside the top's repair round on 6 threads, and 466 s from commit 3becf29 beside the partition's and the top's builds; 823 s from commit bb57cf7 beside two flat timing sessions, 750 s from commit f8b4b1a beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
-| `make signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below. It has not yet run in one piece. |
+| `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 44 minutes on six threads on the current build machine, 33 of them detailed routing at up to 16.0 GB (`runs/sfu_top_eco_5`, second build; 1 h 25 min on the older machine, `runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
@@ -84,7 +84,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. The top's first kit-update round took 1 h 17 min on 6 threads (the earlier records give 53, 50 and 62 minutes for the next three on an older build machine). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. On the new frozen top the first kit-update round took 1 h 17 min on 6 threads and the second 1 h 7 min, about 35 minutes of it a detailed routing that stopped with DRT-1231 (the earlier records give 50 and 62 minutes for the third and fourth on an older build machine). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
@@ -94,8 +94,8 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 
 | Level | Views | From |
 |---|---|---|
-| `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2` |
-| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_5` (second build) |
+| `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2`; built on the current build machine at commit e4a41e8 |
+| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_5` (second build); built on the current build machine at commit e4a41e8 (Liberty 0.56 MB a corner) |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
 | `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | not built from the current frozen top: its ECO rounds have not yet run; the earlier views came from `runs/sfu_top_kit_eco_4` |
 
