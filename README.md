@@ -67,7 +67,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 614 s (10.2 minutes) from a clean clone of commit c11e2b5 with an empty HOME on 15 cores, beside the top's repair round on 6 threads, and 466 s from commit 3becf29 beside the partition's and the top's builds; 823 s from commit bb57cf7 beside two flat timing sessions, 750 s from commit f8b4b1a beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 556 s (9.3 minutes) from a clean clone of commit eeb59ff with an empty HOME on 15 cores, beside the top's third kit-update round on 6 threads, and 614 s from a clean clone of commit c11e2b5 with an empty HOME on 15 cores, beside the top's repair round on 6 threads, and 466 s from commit 3becf29 beside the partition's and the top's builds; 823 s from commit bb57cf7 beside two flat timing sessions, 750 s from commit f8b4b1a beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
