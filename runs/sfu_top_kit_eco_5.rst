@@ -110,3 +110,26 @@ Round 2 as a stage
    worst slack min 3.97
 
 After the second round the round's own view reads setup -2.5 ps at SS and hold +4.0 ps at FF, with no pin over the slew limit (three were over after the first round, up to 323.4 ps). The worst path after the first round, into ``cfg_port.core.access_rdata[26]``, has no wire of 60 ps or more, so the second round's repeaters did not take it. Read in a session on the second round's routed database with the third round's extraction of it (``eco_before.spef``): it stands at -0.7 ps, since its nets were routed again as neighbours of new cells and the stage ending at ``place10749`` (its wire and the buffer) came out 20.8 ps faster (97.7 to 76.9 ps); the launching register's clock arrives 5.9 ps later than before. The worst endpoints are now ``cfg_port.core.access_rdata[13]`` (-2.5 ps) and ``access_rdata[26]`` (-0.7 ps); every other endpoint of ``clk_core`` has at least 6.4 ps (``prm_addr_q[70]``).
+
+Round 3
+-------
+
+The repeaters of ``eco/kit_repeat.tcl`` again (``eco/kit_round3.tcl``: slew bound 310 ps, endpoints under 20 ps, wires of 40 ps or more), 05:26 to 06:00 (34 minutes), no DRT-1231:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -2.47
+   worst slack min 3.97
+   hold_fix: 6 tables, 15195 endpoints read, 1 under 5 ps given 1 buffers
+   kit_repeat: 3 pins over 310 ps, 11 endpoints under 20 ps at the slow corner
+   kit_repeat: 11 repeaters
+   eco: 373 nets changed, 361 routed nets to route again
+   [INFO DRT-0199]   Number of violations = 2845.  124.  120.  0.
+   eco: after
+   worst slack max -3.79
+   worst slack min 8.81
+
+As on the earlier frozen top, the repeaters moved the setup misses rather than removing them: -2.5 ps before, -3.8 ps after routing. Among the repeaters' targets were the two read-path endpoints (``access_rdata[13]`` and ``[26]``), whose wires of 57.2 and 46.9 ps each took one.
+
+The round's report after routing lists eight ``u_part_0`` input pins over 320 ps (``seq_row_end`` 661.6 ps, ``seq_row[6]`` 481.3, ``seq_row[5]`` 435.0, ``seq_valid`` 432.1, ``bcast_data[2]`` 403.9, ``bcast_data[0]`` 394.9, ``prm_wdata[20]`` 338.0, ``chain_in_valid`` 326.4 ps). They are not new. Their wires are the same in the frozen top, after the second round and after the third (for example ``net10444``, into ``seq_row_end``: 163 um on M2, 2 on M3, 50 on M6, from a BUFx3 213 um away, read from each database), and an extraction of the second round's database at the update's rules, in a scratch session, gives the same capacitance as the fourth round's extraction of the third's (55.6 fF for ``net10444``; 42.4 fF at the kit's rules in the frozen top's sign-off). The kit's cell libraries hold each cell pin to 320 ps, while the partition's views and the top's SDC set no limit on a partition's input, so the rounds' reports leave these pins out; ``eco/kit_repeat.tcl`` sets the design's limit of 320 ps again after its search, and the report of the same session then holds the partition inputs to it. Sign-off judges the partitions' inputs through the partition's own run (kit_repeat's note), and flat timing takes the slow edge into the partition's input paths (``seq_row_end``: +322.3 ps of setup at SS in the round's view). These long M2 runs along the north strip into ``u_part_0`` are listed as a weakness of the frozen top: they meet timing, but their edges are far slower than the partition's own sign-off assumes at its inputs.
