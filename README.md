@@ -20,7 +20,7 @@ Closed so far:
 Open, with the figures in `signoff/pending` and `runs/`:
 - The top's kit-update ECO on the new frozen top (`runs/sfu_top_kit_eco_5`): two of its four rounds are routed. In their own view at the update's capacitance, setup read -49.6 ps at SS before the first round, -18.9 ps after it and -2.5 ps after the second (`cfg_port.core.access_rdata[13]`), hold +4.0 ps at FF, no pin over the slew limit. The third and fourth rounds, the trunk stage, the whole run (`make signoff-top-eco`), flat timing (`make flat-sta-eco`) and `make check-eco-top` have not run on it. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- A weakness of the frozen top's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2 and BUFx3 drivers up to 213 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
+- A weakness of the frozen top's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
 - Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The first round still has no such fallback, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 - Release 1.0 waits for the top's kit-update ECO on the new frozen top, its flat timing, and one `make signoff` that runs every level in one piece. Two attempts at it stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
