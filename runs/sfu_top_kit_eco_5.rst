@@ -1,6 +1,12 @@
 Kit-update ECO on the new frozen top
 ====================================
 
+.. image:: images/sfu_top_kit_eco_5.png
+   :width: 100%
+   :alt: Final database of the top's kit-update ECO on the new frozen top: the eight partitions hatched, the keep-out red, the evaluator orange, the sequencer blue, the broadcast spine green, the control port purple, other cells grey
+
+The picture is drawn from the ECO's final database (after the fourth round and the trunk stage) by ``flow/common/layout_boxes.tcl`` and ``flow/common/layout_image.py``, with the groups and width of ``make image-top`` and ``IMAGE_ODB`` set to ``build/sfu_top_eco/results/asap7/sfu_top/base/6_final.odb``. The rounds' new cells do not show at this scale.
+
 The kit-update ECO of ``make top-kit-eco`` on the top of ``runs/sfu_top_eco_5`` (second build), the frozen top that gives SIGNOFF PASS with flat timing passing. The rounds are those of ``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``, unchanged, with the partitions' clock pins aligned after the fourth round by ``eco/trunk_vt.tcl`` as at ``make top-trunk``. Threads: 6. Times are on the current build machine.
 
 ``make signoff`` in one piece
@@ -133,3 +139,51 @@ The repeaters of ``eco/kit_repeat.tcl`` again (``eco/kit_round3.tcl``: slew boun
 As on the earlier frozen top, the repeaters moved the setup misses rather than removing them: -2.5 ps before, -3.8 ps after routing. Among the repeaters' targets were the two read-path endpoints (``access_rdata[13]`` and ``[26]``), whose wires of 57.2 and 46.9 ps each took one.
 
 The round's report after routing lists eight ``u_part_0`` input pins over 320 ps (``seq_row_end`` 661.6 ps, ``seq_row[6]`` 481.3, ``seq_row[5]`` 435.0, ``seq_valid`` 432.1, ``bcast_data[2]`` 403.9, ``bcast_data[0]`` 394.9, ``prm_wdata[20]`` 338.0, ``chain_in_valid`` 326.4 ps). They are not new. Their wires are the same in the frozen top, after the second round and after the third (for example ``net10444``, into ``seq_row_end``: 163 um on M2, 2 on M3, 50 on M6, from a BUFx3 213 um away, read from each database), and an extraction of the second round's database at the update's rules, in a scratch session, gives the same capacitance as the fourth round's extraction of the third's (55.6 fF for ``net10444``; 42.4 fF at the kit's rules in the frozen top's sign-off). The kit's cell libraries hold each cell pin to 320 ps, while the partition's views and the top's SDC set no limit on a partition's input, so the rounds' reports leave these pins out; ``eco/kit_repeat.tcl`` sets the design's limit of 320 ps again after its search, and the report of the same session then holds the partition inputs to it. Sign-off judges the partitions' inputs through the partition's own run (kit_repeat's note), and flat timing takes the slow edge into the partition's input paths (``seq_row_end``: +322.3 ps of setup at SS in the round's view). These long M2 runs along the north strip into ``u_part_0`` are listed as a weakness of the frozen top: they meet timing, but their edges are far slower than the partition's own sign-off assumes at its inputs.
+
+Round 4
+-------
+
+Clock stages of their own for the registers within 15 ps of setup (``eco/kit_late.tcl``), 06:00 to 06:32 (32 minutes), no DRT-1231:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -3.79
+   worst slack min 8.81
+   kit_late: 5 endpoints under 15 ps of setup
+   kit_late: cfg_port.core.access_rdata[26]$_DFFE_PP_/D: setup -3.8 to 17.1 ps, 1 stages, launched paths 580.6 ps, hold in the tables after it 37.0 (data) / 19.9 (scan) ps; target met
+   kit_late: cfg_port.core.access_rdata[13]$_DFFE_PP_/D: setup 1.1 to 21.1 ps, 1 stages, launched paths 565.0 ps, hold in the tables after it 43.8 (data) / 22.3 (scan) ps; target met
+   kit_late: prm_addr_q[79]$_DFF_P_/D: setup 4.0 to 25.1 ps, 1 stages, ...
+   kit_late: prm_addr_q[70]$_DFF_P_/D: setup 10.8 to 31.5 ps, 1 stages, ...
+   kit_late: cfg_port.core.access_rdata[11]$_DFFE_PP_/D: setup 12.9 to 31.9 ps, 1 stages, ...
+   kit_late: 5 endpoints under 15 ps, 5 registers took 5 stages, 0 stages undone
+   hold_fix: 6 tables, 15195 endpoints read, 0 under 5 ps given 0 buffers
+   eco: 355 nets changed, 350 routed nets to route again
+   [INFO DRT-0199]   Number of violations = 1218.  117.  95.  2.  2.  0.
+   eco: after
+   worst slack max 13.44
+   worst slack min 8.76
+
+Five clock stages, each one BUFx4 in front of a register's clock pin, answer what three rounds of sizing and repeaters moved about: setup +13.4 ps at SS and hold +8.8 ps in the round's own view after routing. The paths that the five registers launch keep at least 509 ps of setup in the round's session (``access_rdata[11]``, ``[13]`` and ``[26]`` 543 to 581 ps), so their later clocks cost nothing downstream.
+
+Trunk stage, GDS and views
+--------------------------
+
+``eco/trunk_vt.tcl`` on the fourth round's routed and filled result, 06:32 to 06:39, then fill, GDS and the three views by 06:42:
+
+.. code-block:: text
+
+   trunk_vt: clock pins at SS u_part_0 714.4, u_part_1 714.5, u_part_2 714.9, u_part_3 713.9, u_part_4 709.6, u_part_5 715.1, u_part_6 714.8, u_part_7 716.0 ps, median 714.6 ps; worst setup 13.44 ps, worst hold 8.76 ps
+   trunk_vt: u_part_4: clktrunk_trim_u_part_4_route0 BUFx10_ASAP7_75t_L > BUFx10_ASAP7_75t_R: pin 709.6 to 728.9 ps, ...
+   trunk_vt: 0 swaps; ...
+   trunk_vt: 0 drivers swapped for slew, 0 pins left over their limit
+
+The partitions' clock pins span 6.4 ps at SS after the four rounds (the frozen top's trunk swaps hold), and the one candidate swap would have moved ``u_part_4`` past the others by 14 ps, so none was made. ``make top-kit-eco`` took 2 h 23 min for rounds 2 to 4, the trunk stage, GDS and views (04:19 to 06:42), on six threads.
+
+``make check-eco-top`` on the ECO's final database against the frozen one:
+
+.. code-block:: text
+
+   pass  instances changed, sfu_top: 824 of 37038 (2.22%, limit 5.0%): 435 added, 0 removed, 315 resized, 101 moved
+   pass  banned instances, sfu_top: 0 of 123 banned masters' instances
+   pass  macro placement and outline, sfu_top: 8 macros, moved: 0 , outline 0 0 977400 240840
