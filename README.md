@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top is half done (`runs/sfu_top_kit_eco_5`): its first two rounds are routed, after the second stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`); in the round's own view setup reads -2.5 ps at SS and hold +4.0 ps at FF after the second round (-49.6 ps of setup before the first). Its third and fourth rounds, the trunk stage, its whole run and its flat timing have not run, and `make signoff` has not run in one piece, so the design is not signed off as a whole.
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top has built its layout (`runs/sfu_top_kit_eco_5`): four rounds on the routed database, the second of which stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`), then the trunk stage, GDS and views. In the rounds' own view at the update's capacitance setup went from -49.6 ps at SS to +13.4 ps, and hold is +8.8 ps; `make check-eco-top` passes (824 of 37,038 instances changed, 2.22%, no banned instance, SRAMs and outline unchanged). Its whole run and its flat timing have not finished, and `make signoff` has not run in one piece, so the design is not signed off as a whole.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5`, flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the new frozen top (`runs/sfu_top_kit_eco_5`): two of its four rounds are routed. In their own view at the update's capacitance, setup read -49.6 ps at SS before the first round, -18.9 ps after it and -2.5 ps after the second (`cfg_port.core.access_rdata[13]`), hold +4.0 ps at FF, no pin over the slew limit. The third and fourth rounds, the trunk stage, the whole run (`make signoff-top-eco`), flat timing (`make flat-sta-eco`) and `make check-eco-top` have not run on it. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
+- The top's kit-update ECO on the new frozen top (`runs/sfu_top_kit_eco_5`): its four rounds, trunk stage, GDS and views are built. In the rounds' own view at the update's capacitance, setup read -49.6 ps at SS before the first round, then -18.9, -2.5, -3.8 and +13.4 ps after each round's routing, hold +8.8 ps at FF after the fourth; `make check-eco-top` passes (2.22% of instances changed). Its whole run (`make signoff-top-eco`) and flat timing (`make flat-sta-eco`) have not finished, so no ECO figure of this top is signed off. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - A weakness of the frozen top's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
 - Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The first round still has no such fallback, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
@@ -48,7 +48,7 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_5` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has routed two of its four rounds and has no whole run yet (`runs/sfu_top_kit_eco_5`):
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has built its layout, with setup +13.4 ps and hold +8.8 ps in its rounds' own view and 824 of 37,038 instances changed, and has no whole run yet (`runs/sfu_top_kit_eco_5`):
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -85,7 +85,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. On the new frozen top the first kit-update round took 1 h 17 min on 6 threads and the second 1 h 7 min, about 35 minutes of it a detailed routing that stopped with DRT-1231 (the earlier records give 50 and 62 minutes for the third and fourth on an older build machine). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. On the new frozen top the top's kit-update rounds took 1 h 17 min, 1 h 7 min (about 35 minutes of it a detailed routing that stopped with DRT-1231), 34 min and 32 min on 6 threads, and the trunk stage, GDS and views 10 minutes. A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
@@ -98,7 +98,7 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 | `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2`; built on the current build machine at commit e4a41e8 |
 | `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_5` (second build); built on the current build machine at commit e4a41e8 (Liberty 0.56 MB a corner) |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
-| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | not built from the current frozen top: its ECO rounds have not yet run; the earlier views came from `runs/sfu_top_kit_eco_4` |
+| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | the ECO's layout of `runs/sfu_top_kit_eco_5`, not yet signed off; not yet copied under `build/handoff` on this machine |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
