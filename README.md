@@ -75,7 +75,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 44 minutes on six threads on the current build machine, 33 of them detailed routing at up to 16.0 GB (`runs/sfu_top_eco_5`, second build; 1 h 25 min on the older machine, `runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (about 1 h 54 min, 53 min, 50 min and 62 min on six threads), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (1 h 17 min, 1 h 7 min, 34 min and 32 min on six threads on the current build machine, the second with a DRT-1231 stop), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
