@@ -148,4 +148,4 @@ Kit update
 
 The late kit update bans every xp33 cell and every buffer and inverter above x10, and raises wire capacitance by 10% on M1 to M3 and by 15% on M4 to M7. The frozen design was built with the banned masters barred and repaired against the raised layer estimates, so it has no banned instance. ``make kit-update`` derives the update from the installed platform, and the ECO scripts in ``eco/`` repair the routed databases at the raised capacitance with only the changed nets routed again (``runs/kit_update``, ``runs/sfu_part_kit_eco_1``). The ECO's own sign-off configurations are ``signoff/sfu_part_eco.toml`` and ``signoff/sfu_top_eco.toml``.
 
-At the partition the ECO of record changed nothing (``runs/sfu_part_kit_eco_2``): at the update's capacitance setup is +0.16 ps at SS in the round's own view, hold at least +5.64 ps in both modes at every corner, no banned master is in use and no slew or capacitance limit needed repair, so the ECO's layout is the signed-off layout with its SPEF and Liberty views extracted by the update's rules. A top integrating the partition after the update should take the views of ``make handoff-part-eco``; their port timing differs from the first sign-off's only by the raised wire capacitance. At the top the update costs more. The figures below are of the ECO of the earlier frozen top (``runs/sfu_top_eco_4``); on the current frozen top (``runs/sfu_top_eco_5``) the ECO has built its layout in the same four rounds and the trunk stage (``runs/sfu_top_kit_eco_5``: setup -49.6 ps at SS at the update's capacitance before the first round, +13.4 ps after the fourth, hold +8.8 ps, in the rounds' own view; 824 of 37,038 instances changed) and has no whole run yet, so its views after the update are not yet signed off. That signed-off top read setup -57.0 ps at SS at the update's capacitance, on the long wires of the parameter spine and of the control port's read path. Four rounds on the routed database follow (``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``): sizing and Vt swaps on 337 cells with 57 hold buffers; then two clock stages on each stream group, eight resized trunk buffers above the partitions' clock pins, 380 delay buffers on the stream input paths and 49 repeaters; then 16 more repeaters; then 15 clock stages of their own for 13 registers at the far end of the parameter spine, with one delay buffer on a scan input. Together they change 951 of 36,925 instances (2.58%), with no banned instance, and the SRAMs and outline stay where they were. The top's ECO passes its own whole sign-off (``runs/sfu_top_kit_eco_4``): setup +13.5 ps at SS, hold +7.5 ps at FF, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF, IR drop 1.76% and 1.80%. The stream registers' clocks now arrive two stages later than in the signed-off top, and their input paths carry delay buffers for the hold this costs; the input budgets themselves are unchanged. The parameter spine's last registers before the partitions are clocked one or two stages (about 20 ps each at SS) later than their neighbours, which their launched paths into the partitions absorb (at least 387 ps of setup). Flat timing of the ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30 (27.3 ps at FF): ``u_part_4``, ``u_part_6`` and ``u_part_7`` are clocked 6 to 13 ps earlier than the other five. A chip integrating this unit after the update takes the views of ``make handoff-top-eco``.
+At the partition the ECO of record changed nothing (``runs/sfu_part_kit_eco_2``): at the update's capacitance setup is +0.16 ps at SS in the round's own view, hold at least +5.64 ps in both modes at every corner, no banned master is in use and no slew or capacitance limit needed repair, so the ECO's layout is the signed-off layout with its SPEF and Liberty views extracted by the update's rules. A top integrating the partition after the update should take the views of ``make handoff-part-eco``; their port timing differs from the first sign-off's only by the raised wire capacitance. At the top the update costs more. The figures below are of the ECO of the earlier frozen top (``runs/sfu_top_eco_4``); on the current frozen top (``runs/sfu_top_eco_5``) the ECO has built its layout in the same four rounds and the trunk stage (``runs/sfu_top_kit_eco_5``: setup -49.6 ps at SS at the update's capacitance before the first round, +13.4 ps after the fourth, hold +8.8 ps, in the rounds' own view; 824 of 37,038 instances changed) and passes its whole sign-off at the update's rules (setup +13.4 ps, hold +8.8 ps, port registers 37.5 / 20.7 / 35.6 ps from their mean at SS / TT / FF, IR drop 1.76% and 1.80%) and flat timing in both modes (partitions' port registers within 28.8 ps of their mean). A chip integrating this unit after the update takes the views of ``make handoff-top-eco`` from that layout. That signed-off top read setup -57.0 ps at SS at the update's capacitance, on the long wires of the parameter spine and of the control port's read path. Four rounds on the routed database follow (``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``): sizing and Vt swaps on 337 cells with 57 hold buffers; then two clock stages on each stream group, eight resized trunk buffers above the partitions' clock pins, 380 delay buffers on the stream input paths and 49 repeaters; then 16 more repeaters; then 15 clock stages of their own for 13 registers at the far end of the parameter spine, with one delay buffer on a scan input. Together they change 951 of 36,925 instances (2.58%), with no banned instance, and the SRAMs and outline stay where they were. The top's ECO passes its own whole sign-off (``runs/sfu_top_kit_eco_4``): setup +13.5 ps at SS, hold +7.5 ps at FF, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF, IR drop 1.76% and 1.80%. The stream registers' clocks now arrive two stages later than in the signed-off top, and their input paths carry delay buffers for the hold this costs; the input budgets themselves are unchanged. The parameter spine's last registers before the partitions are clocked one or two stages (about 20 ps each at SS) later than their neighbours, which their launched paths into the partitions absorb (at least 387 ps of setup). Flat timing of the ECO layout passes setup and hold in both modes at SS and FF, but the partitions' port registers stand 33.5 ps from their mean at SS against the project's 30 (27.3 ps at FF): ``u_part_4``, ``u_part_6`` and ``u_part_7`` are clocked 6 to 13 ps earlier than the other five. A chip integrating this unit after the update takes the views of ``make handoff-top-eco``.

@@ -178,11 +178,11 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - not counted
      - SIGNOFF PASS (``signoff/sfu_top_eco.toml``), 30 checks passed (``drc`` on 490 windows): fourth kit-update round, clock stages for 13 spine registers; flat: setup and hold pass in both modes, partitions' port registers 33.5 ps at SS (limit 30)
    * - :doc:`sfu_top_kit_eco_5`
-     - -2.5 (round's own view)
-     - +4.0 (FF, round's own view)
-     - not counted
-     - not counted
-     - no sign-off yet: kit-update rounds 1 and 2 on the frozen top of ``sfu_top_eco_5`` (second build); the second stopped with DRT-1231 on an untouched net, routed again in the same session to 419 violations, and routed with none in a fresh session from its database before detailed routing; rounds 3 and 4 have not run
+     - +13.4 (-49.6 before the rounds)
+     - +8.8
+     - 37,038 at the top
+     - 412,710
+     - SIGNOFF PASS (``signoff/sfu_top_eco.toml``), 30 checks passed (``drc`` on the windows the tool draws): four kit-update rounds and the trunk stage on the frozen top of ``sfu_top_eco_5`` (second build); the second round's DRT-1231 stop routed again in a fresh session; flat timing passes in both modes, partitions' port registers 28.8 ps at SS (limit 30); 2.22% of instances changed
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

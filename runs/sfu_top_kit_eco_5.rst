@@ -187,3 +187,34 @@ The partitions' clock pins span 6.4 ps at SS after the four rounds (the frozen t
    pass  instances changed, sfu_top: 824 of 37038 (2.22%, limit 5.0%): 435 added, 0 removed, 315 resized, 101 moved
    pass  banned instances, sfu_top: 0 of 123 banned masters' instances
    pass  macro placement and outline, sfu_top: 8 macros, moved: 0 , outline 0 0 977400 240840
+
+The whole run
+-------------
+
+``make signoff-top-eco`` (``signoff run -j 8 --record signoff/sfu_top_eco.toml``) from commit 0e775cb, 06:42 to 07:40 (58 minutes, ``drc`` last):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 101 s
+   PASS  electrical   13 of 13 items passed, 103 s
+   PASS  slack        30 of 30 items passed, 108 s
+   PASS  frozen       5 of 5 items passed, 136 s
+   PASS  lvs          7 of 7 items passed, 894 s
+   figures: ... setup_slack_ns=0.013443 hold_slack_ns=0.008759 ...
+   SIGNOFF PASS sfu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +13.4 ps at SS (``prm_addr_q[77]``), hold +8.8 ps, as the fourth round's own view had them. Port registers of ``clk_core`` 37.5 / 20.7 / 35.6 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 36.6 ps at TT (limit 60), slew at most 310.5 ps (``place12715/A``, limit 320), capacitance at most 11.9 fF of 23.04, IR drop 1.76% (VDD) and 1.80% (VSS) against the top's 2%, LVS with no short or open, ``drc`` on the windows the tool draws, and the frozen ports, logic, pins, pin order and outline unchanged. ``runs/signoff.csv`` was written with ``--record``.
+
+Flat timing
+-----------
+
+``make flat-sta`` with the ECO's sign-off outputs (``FLAT_TOP_OUT=build/signoff/sfu_top_eco``, ``FLAT_PART_OUT=build/signoff/sfu_part_eco``, ``FLAT_DIR=build/flat_sta_eco``; the commands of ``make flat-sta-eco``, one session at a time beside the whole run), 06:48 to 07:40:
+
+.. code-block:: text
+
+   flat_sta func slow: setup 8.4 ps, hold 19.3 ps, port registers within 28.8 ps of their mean, all checks passed
+   flat_sta func fast: setup 261.6 ps, hold 6.2 ps, port registers within 24.6 ps of their mean, all checks passed
+   flat_sta shift slow: setup 80.6 ps, hold 19.3 ps, port registers within 28.8 ps of their mean, all checks passed
+   flat_sta shift fast: setup 391.1 ps, hold 6.2 ps, port registers within 24.6 ps of their mean, all checks passed
+
+Flat timing of the ECO layout passes in both modes at SS and FF, the partitions' port registers within 28.8 ps of their mean at SS (33.5 ps on the earlier frozen top's ECO, ``runs/sfu_top_kit_eco_4``), since the frozen top's trunk stage aligned the partitions' clock pins and the rounds kept them within 6.4 ps. The pending row ``flat_sta_eco`` is removed. Both levels now pass the kit-update ECO's own sign-off, each from a whole run of its own (``runs/sfu_part_kit_eco_2`` and this record), not yet from one ``make signoff``.

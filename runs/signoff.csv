@@ -42,16 +42,16 @@ sfu_top,timed_endpoints,26215
 sfu_top,wire_length_um,411941
 sfu_top_eco,bench_elements_per_cycle,16
 sfu_top_eco,bench_pass2_latency_cycles,21
-sfu_top_eco,cell_area_um2,4573.22
+sfu_top_eco,cell_area_um2,4573.26
 sfu_top_eco,core_area_um2,232770
 sfu_top_eco,die_area_um2,235397
 sfu_top_eco,excepted_endpoints,316
 sfu_top_eco,exceptions,11
-sfu_top_eco,hold_slack_ns,0.007482
+sfu_top_eco,hold_slack_ns,0.008759
 sfu_top_eco,max_delays_ns,0.937
 sfu_top_eco,period_ns,0.937
-sfu_top_eco,power_mw,294.283
-sfu_top_eco,setup_slack_ns,0.013494
+sfu_top_eco,power_mw,294.292
+sfu_top_eco,setup_slack_ns,0.013443
 sfu_top_eco,synth_cells,24836
 sfu_top_eco,timed_endpoints,26215
-sfu_top_eco,wire_length_um,412923
+sfu_top_eco,wire_length_um,412710

@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top has built its layout (`runs/sfu_top_kit_eco_5`): four rounds on the routed database, the second of which stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`), then the trunk stage, GDS and views. In the rounds' own view at the update's capacitance setup went from -49.6 ps at SS to +13.4 ps, and hold is +8.8 ps; `make check-eco-top` passes (824 of 37,038 instances changed, 2.22%, no banned instance, SRAMs and outline unchanged). Its whole run and its flat timing have not finished, and `make signoff` has not run in one piece, so the design is not signed off as a whole.
+Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top has built its layout (`runs/sfu_top_kit_eco_5`): four rounds on the routed database, the second of which stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`), then the trunk stage, GDS and views. Setup went from -49.6 ps at SS at the update's capacitance to +13.4 ps. Its whole run gives SIGNOFF PASS, 30 checks passed (setup +13.4 ps, hold +8.8 ps, 58 min at `-j 8`), its flat timing passes in both modes at SS and FF (port registers within 28.8 ps of their mean), and `make check-eco-top` passes (824 of 37,038 instances changed, 2.22%). Every level thus passes both sign-offs, each from a whole run of its own, but `make signoff` has not run in one piece, so release 1.0 is not declared.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -14,16 +14,16 @@ Closed so far:
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
 - The top, SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
-- On the earlier frozen top (`runs/sfu_top_eco_4`), the top's kit-update ECO gave SIGNOFF PASS at the update's extraction rules (`runs/sfu_top_kit_eco_4`); its rounds are to run again on the new frozen top: setup +13.5 ps at SS, hold +7.5 ps at FF in both modes, port registers 37.3 / 23.2 / 29.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 38.1 ps, slew 307.3 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -57.0 ps at SS. Four rounds on the routed database answer it: sizing and Vt swaps with 57 hold buffers; clock stages for the stream groups, resized trunk buffers, delay buffers on the input paths and repeaters; more repeaters; and clock stages of their own for 13 spine registers (`eco/kit_late.tcl`), which move no data wire. Each of the first three rounds routed its changed data wires and their neighbours again and moved the setup misses to other endpoints (-35.8, -13.8, -9.0 ps); the fourth's 15 ps target covered what routing the neighbours again cost (1.3 ps). `make check-eco-top` passes: 951 of 36,925 instances changed (2.58%), no banned instance, SRAMs and outline unchanged.
+- The top's kit-update ECO on the signed-off top gives SIGNOFF PASS at the update's extraction rules, 30 checks passed (`runs/sfu_top_kit_eco_5`, whole run from commit 0e775cb): setup +13.4 ps at SS, hold +8.8 ps in both modes, port registers 37.5 / 20.7 / 35.6 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 36.6 ps, slew 310.5 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -49.6 ps at SS. Four rounds on the routed database answer it, as for the earlier frozen top (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`): sizing and Vt swaps with 24 hold buffers; clock stages for the stream groups, three resized trunk buffers, 331 delay buffers on input hold paths and 44 repeaters; 11 more repeaters; and five clock stages of their own for registers still within 15 ps (`eco/kit_late.tcl`). The second round's DRT-1231 stop was routed again in a fresh session. Flat timing of the ECO layout passes in both modes at SS and FF (setup +8.4 ps, hold +6.2 ps, partitions' port registers within 28.8 ps of their mean), and `make check-eco-top` passes: 824 of 37,038 instances changed (2.22%), no banned instance, SRAMs and outline unchanged.
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5`, flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the new frozen top (`runs/sfu_top_kit_eco_5`): its four rounds, trunk stage, GDS and views are built. In the rounds' own view at the update's capacitance, setup read -49.6 ps at SS before the first round, then -18.9, -2.5, -3.8 and +13.4 ps after each round's routing, hold +8.8 ps at FF after the fourth; `make check-eco-top` passes (2.22% of instances changed). Its whole run (`make signoff-top-eco`) and flat timing (`make flat-sta-eco`) have not finished, so no ECO figure of this top is signed off. The earlier frozen top's ECO passed its own whole run and missed the partitions' port-register spread in flat timing (33.5 ps at SS against 30, pending row `flat_sta_eco`). The trunk stage, now after the fourth round too, answers that spread: on the new pre-update top it swapped exactly one trunk buffer for `u_part_0`, `u_part_6` and `u_part_7`, and flat timing of a netlist of the earlier ECO layout with such a swap and the same parasitics gave 27.5 ps at SS and 26.3 at FF.
+- The top's kit-update ECO on the new frozen top passes its whole run and flat timing (`runs/sfu_top_kit_eco_5`, see the table below); it has not yet run inside one `make signoff`.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
 - A weakness of the frozen top's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
 - Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The first round still has no such fallback, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
-- Release 1.0 waits for the top's kit-update ECO on the new frozen top, its flat timing, and one `make signoff` that runs every level in one piece. Two attempts at it stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
+- Release 1.0 waits for one `make signoff` that runs every level in one piece; with `signoff/pending` now empty, its whole runs apply the release bars too. Two attempts at it stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
 
 RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
 
@@ -48,16 +48,16 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_5` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's fourth round with its whole run, SIGNOFF PASS, from commit 255bfd1, and flat timing of its outputs (`runs/sfu_top_kit_eco_4`); earlier rounds' figures are in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_3`. The top's figures belong to the ECO of the earlier frozen top (`runs/sfu_top_eco_4`); the ECO of the current frozen top has built its layout, with setup +13.4 ps and hold +8.8 ps in its rounds' own view and 824 of 37,038 instances changed, and has no whole run yet (`runs/sfu_top_kit_eco_5`):
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's ECO on the current frozen top, four rounds and the trunk stage with its whole run, SIGNOFF PASS, from commit 0e775cb, and flat timing of its outputs (`runs/sfu_top_kit_eco_5`); the ECO of the earlier frozen top is in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV | met | partition +0.16 ps; top +13.5 ps (-57.0 ps before the rounds, -35.8 / -13.8 / -9.0 after the first three) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_4` |
-| Hold, SS to FF | met | partition +5.6 ps; top +7.5 ps at FF in both modes | same runs |
-| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 37.3 ps at SS, 23.2 at TT, 29.7 at FF, 0 of 266 over (63.5 ps at FF after the first round) | same runs |
-| Slew, capacitance | at most 320 ps | pass at both levels (9 pins over, worst 392.5 ps, after the top's first round) | same runs |
-| Flat timing | met | top: setup +8.4 ps at SS, hold +6.2 ps at FF in both modes; partitions' port registers within 33.5 ps of their mean at SS (limit 30, not met) and 27.3 ps at FF | `runs/sfu_top_kit_eco_4` |
-| Instances changed | under 5% | partition 0 of 90,878; top 951 of 36,925 (2.58%) after four rounds | `make check-eco` |
+| Setup at SS, 5% OCV | met | partition +0.16 ps; top +13.4 ps (-49.6 ps before the rounds, -18.9 / -2.5 / -3.8 after the first three, in their own view) | `runs/sfu_part_kit_eco_2`, `runs/sfu_top_kit_eco_5` |
+| Hold, SS to FF | met | partition +5.6 ps; top +8.8 ps in both modes | same runs |
+| Port registers against their mean | within 46.85 ps | partition within (SIGNOFF PASS); top 37.5 ps at SS, 20.7 at TT, 35.6 at FF, 0 of 266 over | same runs |
+| Slew, capacitance | at most 320 ps | pass at both levels; top 310.5 ps at most, 11.9 fF of 23.04 | same runs |
+| Flat timing | met | top: setup +8.4 ps at SS, hold +6.2 ps at FF in both modes; partitions' port registers within 28.8 ps of their mean at SS and 24.6 ps at FF (limit 30) | `runs/sfu_top_kit_eco_5` |
+| Instances changed | under 5% | partition 0 of 90,878; top 824 of 37,038 (2.22%) after four rounds | `make check-eco` |
 | Banned instances, SRAMs, outline | none; unchanged | none at either level; SRAMs and outline unchanged | `make check-eco` |
 | IR drop | 1% partition, 2% top | partition 0.80% (VDD), 0.75% (VSS); top 1.76% (VDD), 1.80% (VSS) | same runs |
 | LVS, frozen ports and logic, DRC | as before the update | pass at both levels (the top's `drc` on the windows the tool draws) | same runs |
