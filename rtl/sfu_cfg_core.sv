@@ -1,6 +1,7 @@
 module sfu_cfg_core (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            answer_rst_n,
   input  logic            request,
   input  logic            access_write,
   input  logic [7:0]      access_addr,
@@ -36,11 +37,13 @@ module sfu_cfg_core (
 
   // The answers are registered beside each partition before they are merged, because the merge
   // spans the whole partition row and takes more than a cycle after a partition's output.
+  // The answers are held clear until the partitions have followed a core reset
+  // (answer_rst_n), so that an answer to an access dropped by the reset is not taken.
   logic [7:0]       prm_ack_q;
   logic [7:0][31:0] prm_rdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!answer_rst_n) begin
       prm_ack_q <= '0;
     end else begin
       prm_ack_q <= prm_ack;

@@ -3,6 +3,7 @@ module sfu_cfg_port (
   input  logic             cfg_rst_n,
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             answer_rst_n,
   input  logic             cfg_req,
   input  logic             cfg_write,
   input  logic [7:0]       cfg_addr,
@@ -103,6 +104,7 @@ module sfu_cfg_port (
   sfu_cfg_core core (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .answer_rst_n (answer_rst_n),
     .request      (core_request),
     .access_write (core_write),
     .access_addr  (reg_addr),

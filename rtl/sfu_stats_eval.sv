@@ -366,16 +366,16 @@ module sfu_stats_eval (
   assign total_exponent = variance_total[30:23];
   assign total_exponent_half = {1'b0, total_exponent[7:1]} + 8'(total_exponent[0]);
 
+  // a total that is zero (either sign, or flushed), negative or NaN gives NaN
   logic       root_zero;
-  logic       root_infinite;
   logic       root_invalid;
   logic [7:0] root_base;
 
   always_ff @(posedge clk) begin
     if (phase[15]) begin
-      root_infinite <= total_exponent == 8'd0;
       root_zero <= variance_total == 32'h7F80_0000;
-      root_invalid <= (total_exponent == 8'hFF && variance_total[22:0] != 23'd0) || (variance_total[31] && total_exponent != 8'd0);
+      root_invalid <= (total_exponent == 8'hFF && variance_total[22:0] != 23'd0) || variance_total[31] ||
+        total_exponent == 8'd0;
       root_base <= 8'd191 - total_exponent_half;
     end
   end
@@ -423,8 +423,6 @@ module sfu_stats_eval (
   always_comb begin
     if (late_invalid || root_invalid) begin
       root = {8'hFF, 16'h8000};
-    end else if (root_infinite) begin
-      root = {8'hFF, 16'h0000};
     end else if (root_zero) begin
       root = 24'd0;
     end else begin

@@ -50,6 +50,20 @@ module sfu_top (
     end
   end
 
+  // The partitions enter and leave reset two edges after the top's logic (part_rst_n
+  // here, then the partition's own register), so for two edges after the top enters or
+  // leaves reset a partition can still present an output of the dropped tile. The
+  // registers that take partition outputs are held clear through that lag as well as
+  // through the top's reset.
+  logic [1:0] part_lag_n;
+  logic       part_out_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    part_lag_n <= {part_lag_n[0], core_rst_n};
+  end
+
+  assign part_out_rst_n = core_rst_n & part_lag_n[0] & part_lag_n[1];
+
   // Stream stage: every beat is registered once beside the in_data pins before it
   // reaches the partitions and the sequencer's K sample. The sequencer's spine
   // to the row ends needs a cycle of its own (runs/sfu_top_route_2), so the
@@ -116,7 +130,7 @@ module sfu_top (
   logic [7:0][63:0] chain_data;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!part_out_rst_n) begin
       token_valid <= 1'b0;
     end else begin
       token_valid <= chain_valid[7];
@@ -174,6 +188,7 @@ module sfu_top (
     .cfg_rst_n  (cfg_rst_n),
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
+    .answer_rst_n (part_out_rst_n),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),

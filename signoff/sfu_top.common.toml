@@ -63,15 +63,16 @@ reason = "the synchronized core reset, read in clk_cfg as STATUS.CORE_RESET thro
 
 # Flat synthesis folds registers whose next state equals another register's or a constant (Yosys
 # opt_merge and opt_dff): seq.seq_k into seq.row_k, which load the same beat_k on the same sample_valid,
-# and seq.result_reset_delay[0] into part_rst_n[0], which both load core_rst_n; the other bits below
+# and seq.result_reset_delay and part_lag_n, which both shift core_rst_n, into each other and into
+# part_rst_n[0]; the other bits below
 # are named by the comparison as only in the RTL, bits that synthesis found equal to another bit or to
 # a constant. None has a reset, so from independent start states the merged netlist differs for a
 # cycle and the comparison cannot pair them (220 of 4,379 registers differed, the result valid and end
 # delay chains behind seq.result_reset_delay among them).
 [[retimed]]
-registers = ["seq.seq_k", "seq.result_reset_delay", "stats_eval.count_square[28]", "stats_eval.count_square[27]",
+registers = ["seq.seq_k", "seq.result_reset_delay", "part_lag_n", "stats_eval.count_square[28]", "stats_eval.count_square[27]",
   "stats_eval.count_square[26]", "stats_eval.count_square[25]", "stats_eval.count_square[24]",
   "stats_eval.count_square[23]", "stats_eval.count_inverse.divisor[0]", "stats_eval.count_inverse.divisor[8]",
   "stats_eval.poly.c1_held[22]", "stats_eval.poly.c1_held[23]", "stats_eval.poly.c0_held[25]",
   "stats_eval.reciprocal_exponent_q[9]"]
-reason = "flat synthesis merges these reset-less registers into equal registers or constants (seq.seq_k into seq.row_k, seq.result_reset_delay[0] into part_rst_n[0]); what they feed rests on the random runs"
+reason = "flat synthesis merges these reset-less registers into equal registers or constants (seq.seq_k into seq.row_k, seq.result_reset_delay and part_lag_n into each other and into part_rst_n[0]); what they feed rests on the random runs"
