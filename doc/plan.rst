@@ -20,6 +20,8 @@ Stream data, gamma and beta are BF16 (1 sign bit, 8 exponent bits, 7 fraction bi
      - Read as zero of the same sign.
    * - Result below 2^-126 in magnitude
      - Returned as zero. The unit tests after rounding, and the acceptance rule takes either side of 2^-126.
+   * - Zero result
+     - The sign of a zero result is free.
    * - Result above the largest BF16 value
      - Rounded as usual, which gives infinity.
    * - NaN result
@@ -29,7 +31,9 @@ Stream data, gamma and beta are BF16 (1 sign bit, 8 exponent bits, 7 fraction bi
    * - Softmax row with a NaN or +inf
      - Every output of the row is NaN. A row of only -inf elements also returns NaN.
    * - Layer-norm row with a NaN or an infinity
-     - Every output of the row is NaN. So is every output of a row with var + epsilon zero, negative or NaN. An infinite epsilon gives beta.
+     - Every output of the row is NaN. So is every output of a row whose var + epsilon, as the evaluator forms it in FP32 (D + m^2 epsilon), is zero, negative or NaN. This includes a row whose squares (x - K)^2 fall below 2^-126 under an epsilon of zero. An infinite epsilon gives beta.
+   * - Layer-norm row or epsilon out of range
+     - The result is free for a row in which some |x - K| is 2^54 or more, and for an epsilon of 2^108 or more.
    * - Infinite or NaN gamma or beta
      - IEEE arithmetic for that element alone.
 
@@ -59,7 +63,7 @@ Pass 1 accumulates S1 = sum (x - K) and S2 = sum (x - K)^2 in FP32, where the sh
 
    mean = K + S1/N,  var = max(S2/N - (S1/N)^2, 0),  r = rsqrt(var + epsilon)
 
-with 1/N formed exactly by radix-4 division (N is 16 times a beat count from 16 to 512) and r from the rsqrt polynomial. The variance is computed without forming 1/N first: with N = 2^e m and m odd, the evaluator forms D = S2 m 2^-e - (S1 2^-e)^2, clamps it at zero, and takes r = m rsqrt(D + m^2 epsilon), which keeps the squares in range. The mean is formed and stored as a 40-bit float with a 31-bit fraction, and the pass-2 subtract x - mean is done at that width. An FP32 mean would not do. For a row of 6,144 elements of 256.0 with one of 258.0, S1/N is 3.255e-4, but the FP32 spacing at 256 is 3.05e-5, so an FP32 mean is off by 3% of x - mean and every output is off by about 6 BF16 ulp. r is stored with a 16-bit fraction, which is well inside the output's precision.
+with 1/N formed exactly by radix-4 division (N is 16 times a beat count from 16 to 512) and r from the rsqrt polynomial. The variance is computed without forming 1/N first: with N = 2^e m and m in [1, 2), the evaluator forms D = S2 m 2^-e - (S1 2^-e)^2, clamps it at zero, and takes r = m rsqrt(D + m^2 epsilon), which keeps the squares in range. The mean is formed and stored as a 40-bit float with a 31-bit fraction, and the pass-2 subtract x - mean is done at that width. An FP32 mean would not do. For a row of 6,144 elements of 256.0 with one of 258.0, S1/N is 3.255e-4, but the FP32 spacing at 256 is 3.05e-5, so an FP32 mean is off by 3% of x - mean and every output is off by about 6 BF16 ulp. r is stored with a 16-bit fraction, which is well inside the output's precision.
 
 Pass 2 subtracts the mean, multiplies by r, multiplies by gamma, adds beta and rounds. The scaled value gamma_i (x_i - mean) r is held in FP32 before beta is added, so it is zero below 2^-126 and infinite beyond the largest FP32 value, even where beta would bring the result back into range.
 
@@ -99,7 +103,7 @@ The rounded polynomials are within about 2e-6 of the functions, against half a B
 Accuracy
 --------
 
-The reference model (``model/sfu_ref.py``) computes every result in double precision from the definitions above. An output passes when it lies within one BF16 ulp of the reference, where ulp(v) = 2^(max(floor(log2 |v|), -126) - 7). A layer-norm output is held to one ulp of the largest of the scaled value s_i = gamma_i (x_i - mean) r, beta_i, the result, and 2^-8 |gamma_i| r |mean - K|. A correct unit cannot do better in either case. When beta cancels the scaled value, the result is far smaller than the terms it came from. When K lies far from the mean, the FP32 sums of x - K leave an absolute error near 2^-24 |mean - K| times the number of additions on the mean, which scaling by r and gamma carries onto every output, so an output close to zero cannot be held to its own ulp. For example a row of alternating +1 and -1 with epsilon 2^-16, gamma 1 and beta -1 has results near -7.6e-6, whose own ulp (3e-8) is smaller than the FP32 spacing of the scaled value near 1. Zero passes for any result below 2^-126 in magnitude, an infinity passes where the result rounds to it or lies within the tolerance of the largest finite value, and a NaN result must be 0x7FC0. The model gives each expected output as an interval of BF16 codes, which the benches compare with the codes ordered by value.
+The reference model (``model/sfu_ref.py``) computes every result in double precision from the definitions above. It decides the NaN case of a layer-norm row on D + m^2 epsilon formed in FP32 as the evaluator forms it, from row sums rounded once. An output passes when it lies within one BF16 ulp of the reference, where ulp(v) = 2^(max(floor(log2 |v|), -126) - 7). A layer-norm output is held to one ulp of the largest of the scaled value s_i = gamma_i (x_i - mean) r, beta_i, the result, and 2^-8 |gamma_i| r A, where A is the mean of |x - K| over the row. A correct unit cannot do better in either case. When beta cancels the scaled value, the result is far smaller than the terms it came from. When the terms x - K are large against their mean, their FP32 sums leave an absolute error near 2^-24 A times the number of additions on the mean, because each addition rounds at 2^-24 of its partial sum and the partial sums are bounded by the sum of |x - K|. Scaling by r and gamma carries that error onto every output, so an output close to zero cannot be held to its own ulp. For example a row of alternating +1 and -1 with epsilon 2^-16, gamma 1 and beta -1 has results near -7.6e-6, whose own ulp (3e-8) is smaller than the FP32 spacing of the scaled value near 1. Zero passes for any result below 2^-126 in magnitude, an infinity passes where the result rounds to it or lies within the tolerance of the largest finite value, and a NaN result must be 0x7FC0. The model gives each expected output as an interval of BF16 codes, which the benches compare with the codes ordered by value.
 
 Pipeline and latencies
 ----------------------

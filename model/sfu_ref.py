@@ -212,6 +212,72 @@ def softmax_row(codes):
 
 # layer norm
 
+def row_shift(values):
+    """K, the row's first element in lane 9."""
+    return values[9] if len(values) > 9 else 0.0
+
+
+def fp32_round(value):
+    """An exact value rounded to FP32 at nearest even, zero below 2^-126
+    after rounding and infinite beyond the largest finite value."""
+    if isinstance(value, float) and not math.isfinite(value):
+        return value
+    exact = Fraction(value)
+    if exact == 0:
+        return 0.0
+    magnitude = abs(exact)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if magnitude < Fraction(2) ** exponent:
+        exponent -= 1
+    significand = round(magnitude / Fraction(2) ** (exponent - 23))
+    if significand >> 24:
+        significand >>= 1
+        exponent += 1
+    if exponent > 127:
+        result = math.inf
+    elif exponent < -126:
+        result = 0.0
+    else:
+        result = math.ldexp(significand, exponent - 23)
+    return -result if exact < 0 else result
+
+
+def fp32_sum(terms):
+    if all(math.isfinite(term) for term in terms):
+        return fp32_round(sum(Fraction(term) for term in terms))
+    return math.nan if any(math.isnan(term) for term in terms) else math.fsum(terms)
+
+
+def fp32_product(a, b):
+    if math.isfinite(a) and math.isfinite(b):
+        return fp32_round(Fraction(a) * Fraction(b))
+    return a * b
+
+
+def evaluator_total(values, shift, eps_bits):
+    """var + eps as the evaluator forms it in FP32, D + m^2 eps with N = 2^e m
+    and m in [1, 2), from row sums of x - K and (x - K)^2 rounded once. The
+    unit's own sums follow the pass-1 order, which only a total at the edge
+    of zero or of the FP32 range can tell apart."""
+    count = len(values)
+    differences = [fp32_round(Fraction(value) - Fraction(shift)) for value in values]
+    first = fp32_sum(differences)
+    second = fp32_sum([fp32_product(step, step) for step in differences])
+    if not (math.isfinite(first) and math.isfinite(second)):
+        return math.nan
+
+    exponent = count.bit_length() - 1
+    scale = Fraction(count, 1 << exponent)
+    spread = fp32_round(Fraction(second) * scale / (1 << exponent))
+    centre = fp32_round(Fraction(first) / (1 << exponent))
+    difference = fp32_sum([spread, -fp32_product(centre, centre)])
+    scaled_epsilon = fp32_product(fp32_to_float(eps_bits), float(scale * scale))
+    # the difference is clamped by taking the scaled epsilon alone
+    if difference < 0:
+        return scaled_epsilon
+    return fp32_sum([difference, scaled_epsilon])
+
+
 def layernorm_terms(codes, gamma_codes, beta_codes, eps_bits):
     """Pairs (s, y) of scaled value and result for every element."""
     if not len(codes) == len(gamma_codes) == len(beta_codes):
@@ -222,13 +288,11 @@ def layernorm_terms(codes, gamma_codes, beta_codes, eps_bits):
     if not all(math.isfinite(value) for value in values):
         return nan_row
 
+    if not evaluator_total(values, row_shift(values), eps_bits) > 0:
+        return nan_row
     mean = math.fsum(values) / count
     variance = math.fsum((value - mean) ** 2 for value in values) / count
-    denominator = variance + fp32_to_float(eps_bits)
-    # a negative or NaN epsilon is treated like var + eps of zero
-    if not denominator > 0:
-        return nan_row
-    root = math.sqrt(denominator)
+    root = math.sqrt(variance + fp32_to_float(eps_bits))
 
     terms = []
     for value, gamma_code, beta_code in zip(values, gamma_codes, beta_codes):
@@ -254,8 +318,9 @@ def layernorm_values(codes, gamma_codes, beta_codes, eps_bits):
 
 
 def layernorm_sum_floors(codes, gamma_codes, eps_bits):
-    """2^-8 |gamma| |mean - K| / sqrt(var + eps) for every element, the size of
-    the error that the FP32 row sums of x - K leave on a scaled value."""
+    """2^-8 |gamma| r (mean of |x - K|) for every element. Each addition in the
+    FP32 row sums of x - K rounds at 2^-24 of a partial sum, which the sum of
+    |x - K| bounds, and the error reaches every scaled value through the mean."""
     values = [bf16_to_float(code) for code in codes]
     count = len(values)
     if count <= 9 or not all(math.isfinite(value) for value in values):
@@ -265,7 +330,9 @@ def layernorm_sum_floors(codes, gamma_codes, eps_bits):
     denominator = variance + fp32_to_float(eps_bits)
     if not denominator > 0:
         return [0.0] * count
-    offset = abs(mean - values[9]) / math.sqrt(denominator)
+    shift = row_shift(values)
+    spread = math.fsum(abs(value - shift) for value in values) / count
+    offset = spread / math.sqrt(denominator)
     return [2.0 ** -8 * abs(bf16_to_float(code)) * offset for code in gamma_codes]
 
 
@@ -312,7 +379,7 @@ def row_statistics(mode, codes, eps_bits=0, k_code=0):
     mean = shift + first / count
     variance = max(second / count - (first / count) ** 2, 0.0)
     denominator = variance + fp32_to_float(eps_bits)
-    if not denominator > 0:
+    if not evaluator_total(values, shift, eps_bits) > 0:
         return dict(unknown, S1=first, S2=second, mean=mean, var=variance)
     return {"nan_row": False, "S1": first, "S2": second, "mean": mean,
             "var": variance, "rsqrt": 1.0 / math.sqrt(denominator)}
@@ -423,8 +490,46 @@ def check_layernorm(test, inject_error):
     nan = (NAN_CODE, NAN_CODE)
     got = layernorm_row(constant, [ONE] * 256, [ZERO] * 256, 0x00000001)
     test.expect("layer norm var + eps of zero", set(got), {nan})
+
+    # differences of 2^-77 square to zero in FP32, though var is 2^-156 in double
+    tiny = [0x1C80, 0x1C81] * 128
+    test.expect("layer norm FP32 total of zero", evaluator_total([bf16_to_float(code) for code in tiny],
+                                                                 bf16_to_float(tiny[9]), 0), 0.0)
+    got = layernorm_row(tiny, [ONE] * 256, [ZERO] * 256, 0x00000000)
+    test.expect("layer norm squares below 2^-126", set(got), {nan})
+    test.expect("statistics of squares below 2^-126", row_statistics(1, tiny, 0, tiny[9])["nan_row"], True)
     got = layernorm_row([ONE] * 255 + [MINUS_INF], [ONE] * 256, [ZERO] * 256, EPS_1E5)
     test.expect("layer norm row with -inf", set(got), {nan})
+
+
+def check_sum_error(test):
+    """Pairs of +a and -a around K = 0: the mean is exactly K, but the FP32
+    sums round at the size of a and move every output of the unit."""
+    import sfu_bits
+
+    row = [ZERO] * 256
+    places = [index for index in range(256) if index != 9]
+    for pair in range(85):
+        magnitude = float_to_bf16(2.0 ** (-12 + 24 * pair / 84))
+        row[places[2 * pair]] = magnitude
+        row[places[2 * pair + 1]] = magnitude | 0x8000
+    gamma = [ONE] * 256
+    beta = [ZERO] * 256
+    codes = sfu_bits.row_results(1, row, [0] * 16, EPS_1E5, gamma, beta)[1]
+
+    intervals = layernorm_row(row, gamma, beta, EPS_1E5)
+    inside = sum(in_interval(code, interval) for code, interval in zip(codes, intervals))
+    test.expect("sum error, outputs within the rule", inside, 256)
+
+    # the same rule with |mean - K| in place of the mean of |x - K|
+    values = [bf16_to_float(code) for code in row]
+    mean = math.fsum(values) / 256
+    root = 1 / math.sqrt(math.fsum((value - mean) ** 2 for value in values) / 256 + fp32_to_float(EPS_1E5))
+    floor = 2.0 ** -8 * root * abs(mean - values[9])
+    inside = 0
+    for code, (scaled, y) in zip(codes, layernorm_terms(row, gamma, beta, EPS_1E5)):
+        inside += in_interval(code, accept_interval(y, max(abs(scaled), abs(y), floor)))
+    test.expect("sum error, outputs within the rule on |mean - K|", inside < 256, True)
 
 
 def random_code(generator):
@@ -488,6 +593,7 @@ def self_test(inject_error):
     check_codecs(test)
     check_softmax(test, inject_error)
     check_layernorm(test, inject_error)
+    check_sum_error(test)
     check_random_rows(test)
     print(f"self-test: {test.passed} passed, {test.failed} failed")
     return 1 if test.failed else 0
