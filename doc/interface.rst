@@ -116,7 +116,7 @@ The compiler that drives the stream must keep the following rules. The unit does
 Control port protocol
 ---------------------
 
-An access starts at a rising edge of ``clk_cfg`` at which ``cfg_req`` is high and the port is idle. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be held until the access ends. The access ends in the cycle in which ``cfg_ack`` is high. The host must then drive ``cfg_req`` low for at least one cycle before the next access, and the port starts no access until it has seen ``cfg_req`` low. Addresses 0x00 to 0x0F are answered by the control domain alone, so they are acknowledged in the cycle after they start. Every other address is carried across to the core domain and back, which takes a few cycles of each clock, and longer for a parameter access that waits for a free cycle of the gamma/beta SRAM.
+An access starts at a rising edge of ``clk_cfg`` at which ``cfg_req`` is high and the port is idle. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be held until the access ends. The access ends in the cycle in which ``cfg_ack`` is high. The host must then drive ``cfg_req`` low for at least one cycle before the next access, and the port starts no access until it has seen ``cfg_req`` low. Addresses 0x00 to 0x0F are answered by the control domain alone, and their ``cfg_ack`` is driven by the edge that starts the access. Every other address is carried across to the core domain and back, and a parameter access also waits for a free cycle of the gamma/beta SRAM. At the rated clocks a core-address access is acknowledged at most 8 ``clk_cfg`` cycles after it starts, outside a core reset.
 
 An unmapped address reads as zero and ignores writes. Reserved bits read as zero.
 
@@ -143,8 +143,8 @@ Registers
      - ``STATUS``
      - cfg
      - RO
-     - 0x0000_0001
-     - Bit 0 ``CORE_RESET``: 1 while the core domain is in reset (synchronized into ``clk_cfg``).
+     - 0x0000_0001 in a core reset
+     - Bit 0 ``CORE_RESET``: 1 while the core domain is in reset (synchronized into ``clk_cfg``). A reset of the control domain alone does not set ``CORE_RESET``.
    * - 0x10
      - ``MODE``
      - core
@@ -186,7 +186,7 @@ Registers
      - core
      - RO
      - 0
-     - Bits 6:0 row of the current pass, bit 8 pass (0 pass 1, 1 pass 2), bits 31:16 number of tiles started (wraps).
+     - Bits 6:0 row and bit 8 pass (0 pass 1, 1 pass 2) of the next beat, bits 31:16 number of tiles started (wraps), counting a tile whose first beat has been sampled. Each field changes at edge 1 of the beat that moves it.
    * - 0x20
      - ``PRM_ADDR``
      - core
@@ -232,7 +232,7 @@ Each partition holds the gamma and beta of its two lanes in a 256-word by 128-bi
      - 127:96
      - Lane 1, beat 2w+1
 
-Writes of slices 0 to 2 are held in a staging register of the partition. A write of slice 3 writes the whole word, slices 0 to 2 from the staging register, so a word is loaded by four writes of ``PRM_DATA`` in slice order, which the address increment gives. A read returns the slice from the SRAM. Pass 2 reads the SRAM on even beats of a layer-norm row, and loads and reads use the other cycles. A load that meets a pass-2 read of the same word is ordered freely: the read returns either the old or the new word, never a mix.
+Writes of slices 0 to 2 are held in a staging register of the partition. A write of slice 3 writes the whole word, slices 0 to 2 from the staging register, and leaves the staging register as it is. A word is therefore loaded by four writes of ``PRM_DATA`` in slice order, which the address increment gives. A read returns the slice from the SRAM. Pass 2 reads the SRAM on even beats of a layer-norm row, and loads and reads use the other cycles. A load that meets a pass-2 read of the same word is ordered freely: the read returns either the old or the new word, never a mix.
 
 Resets
 ------
@@ -250,9 +250,9 @@ While a reset takes hold, work already in flight may still appear at the ports: 
    * - ``rst_core_n`` low
      - Every core register returns to its reset value, including the pending and active sets and ``COMMIT``. The tile in progress is dropped, and the first beat sampled from the third ``clk_core`` edge after ``rst_core_n`` rises begins pass 1 of a new tile. ``out_valid`` is low and ``out_data`` zero until the first result of that tile. The SRAM contents are kept, so gamma and beta need not be loaded again. A staging register that holds part of a gamma/beta word is cleared. ``STATUS.CORE_RESET`` reads 1.
    * - Control access during a core reset
-     - An access to a core address is held without acknowledge until the core leaves reset, and is then performed against the reset values and acknowledged. An access that the reset caught in the core domain is performed again after it, so a ``PRM_DATA`` access then uses ``PRM_ADDR`` 0. Addresses 0x00 to 0x0F are answered at once. ``STATUS.CORE_RESET`` follows the core reset two ``clk_core`` edges and two ``clk_cfg`` edges late.
+     - An access to a core address is held without acknowledge until the core leaves reset, and is then performed against the reset values and acknowledged. An access that the reset caught in the core domain is performed again after it, so a ``PRM_DATA`` access then uses ``PRM_ADDR`` 0, and a read returns the data of either performance. Addresses 0x00 to 0x0F are answered at once. ``STATUS.CORE_RESET`` follows the core reset two ``clk_core`` edges and two ``clk_cfg`` edges late.
    * - ``rst_cfg_n`` low
-     - The control domain returns to idle, ``cfg_ack`` and ``cfg_rdata`` are low, and no request is accepted. The core domain keeps its registers and its tile. An access that had already been carried to the core domain completes there, but is not acknowledged. The first request accepted is one sampled at the third ``clk_cfg`` edge after ``rst_cfg_n`` rises or later.
+     - ``rst_cfg_n`` must be held low across at least two rising edges of ``clk_cfg``. The control domain returns to idle, ``cfg_ack`` and ``cfg_rdata`` are low, and no request is accepted. A request sampled at the first or second ``clk_cfg`` edge after ``rst_cfg_n`` falls may still be accepted and acknowledged. The core domain keeps its registers and its tile. An access that had already been carried to the core domain completes there, but is not acknowledged. The first request accepted is one sampled at the third ``clk_cfg`` edge after ``rst_cfg_n`` rises or later.
 
 Partition ports
 ---------------
