@@ -11,14 +11,14 @@ The compiler places every beat, and the unit never stalls. A tile of T rows (1 t
 Programming
 -----------
 
-A tile's settings are written to ``MODE``, ``ROWS`` and ``EPSILON`` in any order, then ``COMMIT`` is written with 1. The next tile takes them at its first beat, and ``COMMIT`` reads 0 from then on. A tile that starts before ``COMMIT`` is written keeps the previous settings. Gamma and beta are loaded by writing the first address to ``PRM_ADDR`` and then 32-bit slices to ``PRM_DATA``, four to a word, with the address advancing by itself. Each access to a core-side register takes a few cycles of both clocks, so a whole load of 8,192 elements into one partition takes about 4,096 accesses.
+A tile's settings are written to ``MODE``, ``ROWS`` and ``EPSILON`` in any order, then ``COMMIT`` is written with 1. The next tile takes them at its first beat, and ``COMMIT`` reads 0 from then on. A tile that starts before ``COMMIT`` is written keeps the previous settings. Gamma and beta are loaded by writing the first address to ``PRM_ADDR`` and then 32-bit slices to ``PRM_DATA``, four to a word, with the address advancing by itself. One slice holds the gamma and beta of one element, so a partition's 1,024 elements take 1,024 ``PRM_DATA`` writes, and a row of 8,192 elements takes 8,192.
 
 After a core reset the settings are back at their reset values and must be written again, while gamma and beta are kept. ``STATUS.CORE_RESET`` shows when the core is in reset, and accesses to core-side registers wait without acknowledge until it leaves.
 
 Clocks and timing
 -----------------
 
-``clk_core`` (937 ps) and ``clk_cfg`` (10 ns) are asynchronous. The stream budgets are 420 ps input delay and 375 ps output delay, and the control port has 5 ns each way. Budgets count from the mean clock arrival at the unit's port registers, so the chip's clock tree must balance those registers against the neighbouring memory slices. The unit's own tree is meant to keep its port registers within 30 ps of their mean.
+``clk_core`` (937 ps) and ``clk_cfg`` (10 ns) are asynchronous. Function does not depend on the ratio of the two clocks, and either may stop while the other runs (``clk_cfg`` with no access open, ``clk_core`` between tiles). A core-address access then waits for ``clk_core``. The stream budgets are 420 ps input delay and 375 ps output delay, and the control port has 5 ns each way. Budgets count from the mean clock arrival at the unit's port registers, so the chip's clock tree must balance those registers against the neighbouring memory slices. The unit's own tree is meant to keep its port registers within 30 ps of their mean.
 
 Inside a partition the mean clock arrival at the port registers, from the partition's ``clk_core`` pin, is 333 ps at SS, 239 ps at TT and 187 ps at FF, and the port registers lie within 37 ps of that mean (``runs/sfu_part_route_2``). The partition's SRAM clock pins are on leaf buffers of their own, so the tree's balance is unchanged by them.
 

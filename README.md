@@ -36,7 +36,7 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 937 ps | partition +16.1 ps; top +13.8 ps (-74.7 ps before the repair); flat +13.8 ps | `runs/sfu_part_eco_2`, `runs/sfu_top_eco_5`, `runs/flat_sta` |
 | Hold, 8 ps uncertainty, SS to FF | met | partition +4.2 ps in both modes; top +6.2 ps in both modes (-37.0 ps at FF before the repair); flat +3.3 ps at FF in both modes | same runs |
 | Port registers against their mean | within 5% of the period (46.9 ps) at every corner | partition 36.8 ps at SS, 33.5 at TT, 32.0 at FF; top 22.2 / 28.2 / 42.7 ps at SS / TT / FF, 0 of 266 over; every partition's port registers within 27.2 ps of their mean at SS and 25.5 ps at FF in flat timing (limit 30) | same runs |
-| Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) with the stream and spine stages of commit e12c573; 20 in the layouts of the previous RTL | top bench, `test=workload` |
+| Pass-2 latency, port to port | at most 21 cycles | 21 (`bench_pass2_latency_cycles`) | top bench, `test=workload` |
 | Throughput | 16 elements per cycle | 16 (`bench_elements_per_cycle`) | top bench, `test=workload` |
 | Chain hop | at most 6 cycles | 4 (`bench_chain_hop_cycles`) | partition bench |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make check-targets` |
