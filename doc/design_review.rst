@@ -73,7 +73,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The acceptance rule keeps one ulp for the three functions and softmax outputs, and holds a layer-norm output to one ulp of the largest of the scaled value, beta and the result.
      - ``test=numerics``, the alternating row with beta -1.
    * - S5
-     - A layer-norm row whose shift K lies far from its mean. The FP32 sums of x - K carry an absolute error near 2^-24 |mean - K| per addition, and the evaluator's FP32 S1/N another, so the mean is off by that much. An element that lies next to the mean has a result near zero, whose own ulp is far smaller than that error after scaling by r. The evaluator's own check found 400 to 800 of 5.2 million outputs outside one ulp on random rows with an outlying K, all inside it with exact statistics from the same sums.
+     - A layer-norm row whose terms x - K are large against their mean. Each addition in the FP32 sums of x - K rounds at 2^-24 of its partial sum, which the sum of |x - K| bounds, and the evaluator's FP32 S1/N rounds once more, so the mean is off by that much. An element that lies next to the mean has a result near zero, whose own ulp is far smaller than that error after scaling by r. The evaluator's own check found 400 to 800 of 5.2 million outputs outside one ulp on random rows with an outlying K, all inside it with exact statistics from the same sums.
      - medium
-     - The FP32 accumulation is the plan's, so the acceptance rule holds a layer-norm output to one ulp of the largest of the scaled value, beta, the result and 2^-8 |gamma| r |mean - K|. The bound is 2^16 times the single rounding of the sums, enough for their longest chain of additions. It leaves the other cases of the rule unchanged, for example the row of 767 x 300.0 and one 302.0, where S1 is exact.
+     - The FP32 accumulation is the plan's, so the acceptance rule holds a layer-norm output to one ulp of the largest of the scaled value, beta, the result and 2^-8 |gamma| r times the mean of |x - K| over the row. The bound is 2^16 times the single rounding of the sums, enough for their longest chain of additions. It leaves the other cases of the rule unchanged, for example the row of 767 x 300.0 and one 302.0, where S1 is exact.
      - ``test=numerics`` and every layer-norm row of the other runs, against intervals from the model.
