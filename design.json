@@ -78,7 +78,9 @@
       "+test=core_reset +seed=7",
       "+test=cfg_reset +seed=8",
       "+test=registers",
-      "+test=low_bits"
+      "+test=low_bits",
+      "+test=short_reset +seed=11",
+      "+test=zero_variance"
     ]
   },
   "spec": "doc/plan.rst",

@@ -455,20 +455,19 @@ def root_word(total, fraction, invalid):
         root_fraction, guard, sticky, shift = scaled >> 12 & 0xFFFF, scaled >> 11 & 1, scaled & 0x7FF, 2
     rounded = root_fraction + (guard & (1 if sticky or root_fraction & 1 else 0))
     base = (191 - ((exponent >> 1) + (exponent & 1))) & 0xFF
-    root_invalid = (exponent == 0xFF and total & 0x7FFFFF) or (total >> 31 and exponent != 0)
+    # a zero total (either sign, or flushed) is invalid, as a negative one is
+    root_invalid = (exponent == 0xFF and total & 0x7FFFFF) or total >> 31 or exponent == 0
     if invalid or root_invalid:
         return 0xFF << 16 | 0x8000
-    if exponent == 0:
-        return 0xFF << 16
     if total == 0x7F800000:
         return 0
     return ((base - shift + (rounded >> 16)) & 0xFF) << 16 | rounded & 0xFFFF
 
 
-def layernorm_word(token, elements, k_code, epsilon):
+def variance_total(token, elements, epsilon):
+    """D + m^2 epsilon in FP32, the argument of the rsqrt, with N = 2^e m."""
     first_sum = token & 0xFFFFFFFF
     second_sum = token >> 32 & 0xFFFFFFFF
-    invalid = (first_sum >> 23 & 0xFF) == 0xFF or (second_sum >> 23 & 0xFF) == 0xFF or (k_code >> 7 & 0xFF) == 0xFF
     exponent, fraction = count_parts(elements)
 
     first_exponent = first_sum >> 23 & 0xFF
@@ -490,11 +489,18 @@ def layernorm_word(token, elements, k_code, epsilon):
     spread = float_mul(second_sum, count_scale)
     scaled_epsilon = float_mul(epsilon, count_square)
     difference = float_add(spread, squared ^ 0x80000000)
-    total = float_add(difference, scaled_epsilon)
     if difference >> 31:
-        total = scaled_epsilon
+        return scaled_epsilon
+    return float_add(difference, scaled_epsilon)
+
+
+def layernorm_word(token, elements, k_code, epsilon):
+    first_sum = token & 0xFFFFFFFF
+    second_sum = token >> 32 & 0xFFFFFFFF
+    invalid = (first_sum >> 23 & 0xFF) == 0xFF or (second_sum >> 23 & 0xFF) == 0xFF or (k_code >> 7 & 0xFF) == 0xFF
+    total = variance_total(token, elements, epsilon)
     mean = mean_word(float_mul(first_sum, inverse_count(elements)), k_code, invalid)
-    return root_word(total, fraction, invalid) << 40 | mean
+    return root_word(total, count_parts(elements)[1], invalid) << 40 | mean
 
 
 def statistics_word(mode, token, elements, k_code, epsilon):
@@ -599,6 +605,11 @@ def self_test():
         ("cancel to +0", float_add(0x3F800000, 0xBF800000), 0x00000000),
         ("rescale to nothing", rescale(0x3F800000, 127), 0x00000000),
         ("softmax merge", merge(0, 3 << 32 | 0x3F800000, 1 << 32 | 0x40000000), 3 << 32 | 0x3FC00000),
+        ("root of +0", root_word(0x00000000, 0, False), 0xFF8000),
+        ("root of -0", root_word(0x80000000, 0, False), 0xFF8000),
+        ("root of a flushed total", root_word(0x00400000, 5, False), 0xFF8000),
+        ("root of -1", root_word(0xBF800000, 0, False), 0xFF8000),
+        ("var + epsilon of +1, -1 and epsilon -1", variance_total(0x44000000 << 32 | 0xC3800000, 256, 0xBF800000), 0),
     ]
     for name, got, expected in checks:
         if got != expected:

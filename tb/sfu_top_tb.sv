@@ -90,6 +90,7 @@ module sfu_top_tb;
   // run state
 
   string test_name;
+  string step_name = "";
   bit clocks_ready = 1'b0;
   int core_high_ps = 0;
   int core_low_ps = 0;
@@ -98,7 +99,7 @@ module sfu_top_tb;
   longint cfg_edge = 0;
 
   task automatic fail(input string why);
-    $display("BENCH FAIL %s (test %s, clk_core edge %0d, clk_cfg edge %0d)", why, test_name, core_edge, cfg_edge);
+    $display("BENCH FAIL %s (test %s%s, clk_core edge %0d, clk_cfg edge %0d)", why, test_name, step_name, core_edge, cfg_edge);
     $finish;
   endtask
 
@@ -1330,6 +1331,114 @@ module sfu_top_tb;
     expect_reg(ADDR_PRM_ADDR, 32'h0, "after a core reset that followed a PRM_ADDR write");
   endtask
 
+  // core resets of one and two edges in pass 1, at every offset of a 16-beat row
+
+  int core_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_low_edges++;
+    end
+  end
+
+  task automatic reuse_tile(input int tile);
+    tile_ready[tile] = 1'b0;
+    clear_tile(tile);
+  endtask
+
+  // the pin falls after the beat of pass-1 row 8 at the given offset is driven, so the edge that
+  // samples that beat is the first of the edges that sample the pin low
+  task automatic short_core_reset(input int dropped, input int offset, input int edges);
+    longint reset_edge;
+    int low_before;
+
+    reuse_tile(dropped);
+    prepare_tile(dropped);
+    queue_tile(dropped);
+    while (!tile_started[dropped]) begin
+      @(negedge clk_core);
+    end
+    reset_edge = tile_first_edge[dropped] + 128 + offset;
+    while (core_edge < reset_edge - 1) begin
+      @(negedge clk_core);
+    end
+    #100;
+    if (pass_beats[dropped][0] != 129 + offset || pass_last[dropped][0] != reset_edge) begin
+      fail($sformatf("stimulus: beat %0d of pass 1 is not sampled at edge %0d", 128 + offset, reset_edge));
+    end
+    low_before = core_low_edges;
+    assert_core_reset();
+    wait_core(edges - 1);
+    release_core_reset();
+    if (core_low_edges - low_before != edges) begin
+      fail($sformatf("stimulus: rst_core_n sampled low at %0d edges, not %0d", core_low_edges - low_before, edges));
+    end
+    wait_core(3);
+  endtask
+
+  task automatic run_short_reset();
+    logic [31:0] value;
+    int only = -1;
+    int cases = 0;
+
+    load_case("short_reset");
+    cfg_phase_ps = $urandom_range(9999, 0);
+    void'($value$plusargs("case=%d", only));
+    start_unit();
+    load_section(1);
+    for (int index = 0; index < 32; index++) begin
+      int edges = 1 + index / 16;
+      int offset = index % 16;
+      int dropped = 1 + offset % 2;
+      int first = 3 + 2 * (2 * ((offset / 2) % 2) + (offset + edges + 1) % 2);
+
+      if (only >= 0 && index != only) begin
+        continue;
+      end
+      step_name = $sformatf(", case %0d: %0d-edge reset at offset %0d of pass-1 row 8 of tile %0d, then tiles %0d and %0d",
+                            index, edges, offset, dropped, first, first + 1);
+      short_core_reset(dropped, offset, edges);
+      reuse_tile(first);
+      reuse_tile(first + 1);
+      play_tiles(first, first + 1);
+      drain();
+      cfg_read_reg(ADDR_POSITION, value);
+      if (value[31:16] !== 16'd2) begin
+        fail($sformatf("POSITION reads %08h after two tiles", value));
+      end
+      cases++;
+    end
+    step_name = "";
+    if (results_checked != cases * 2 * 4 * 16) begin
+      fail($sformatf("%0d results checked, not %0d", results_checked, cases * 2 * 4 * 16));
+    end
+  endtask
+
+  task automatic run_zero_variance();
+    int only = 0;
+    int rows = 0;
+
+    load_case("zero_variance");
+    void'($value$plusargs("case=%d", only));
+    start_unit();
+    if (only > 0) begin
+      if (tile_section(only) == 0) begin
+        load_section(tile_section(1));
+      end
+      play_tiles(only, only);
+      rows = tile_rows(only);
+    end else begin
+      play_tiles(1, tile_count);
+      for (int tile = 1; tile <= tile_count; tile++) begin
+        rows += tile_rows(tile);
+      end
+    end
+    drain();
+    if (results_checked != rows * 16) begin
+      fail($sformatf("%0d results checked, not %0d", results_checked, rows * 16));
+    end
+  endtask
+
   task automatic assert_cfg_reset();
     rst_cfg_n = 1'b0;
     cfg_abort = 1'b1;
@@ -1572,6 +1681,8 @@ module sfu_top_tb;
       "cfg_reset": run_cfg_reset();
       "registers": run_registers();
       "low_bits": run_low_bits();
+      "short_reset": run_short_reset();
+      "zero_variance": run_zero_variance();
       default: fail("unknown +test");
     endcase
     finish_run();

@@ -121,6 +121,7 @@ class Tile:
         self.eps = eps
         self.repeat = repeat
         self.half = False
+        self.zero_total = False
         self.section = 0
         self.load_in_pass2 = False
         self.idle1 = []
@@ -181,13 +182,28 @@ def beat_data(codes):
     return data
 
 
+def zero_total_row(tile, row, gaps):
+    """NaN for every output of a row whose var + epsilon, formed in FP32 as the evaluator does, is zero.
+    The double-precision reference sees the tiny variance that FP32 flushes."""
+    token = bits.chain_tokens(1, row, gaps)[-1]
+    if bits.variance_total(token, len(row), tile.eps) >> 23 & 0xFF:
+        raise ArithmeticError("a row marked zero_total has a nonzero var + epsilon")
+    return [(ref.NAN_CODE, ref.NAN_CODE)] * len(row)
+
+
 def tile_intervals(tile, image):
     result = []
+    start = 0
     for row in tile.rows:
+        beats = len(row) // LANES
+        gaps = tile.idle1[start:start + beats]
+        start += beats
         if tile.mode == 0:
             result.append(ref.softmax_row(row))
+        elif tile.zero_total:
+            result.append(zero_total_row(tile, row, gaps))
         else:
-            gammas, betas = image.row_params(len(row) // LANES)
+            gammas, betas = image.row_params(beats)
             result.append(ref.layernorm_row(row, gammas, betas, tile.eps))
     return result
 
@@ -769,6 +785,57 @@ def case_core_reset():
     return case
 
 
+# each core reset of one or two edges drops a tile of 16 rows in pass 1, at row 8, and one of the
+# pairs of tiles below follows it. the bench picks the dropped tile and the pair
+def case_short_reset():
+    rng = random.Random(11)
+    case = Case("short_reset")
+    image = ParamImage()
+    section = case.add_params(param_entries(rng, range(8)), image)
+
+    tiles = [Tile(0, varied_softmax_rows(rng, [16] * 16)), Tile(1, varied_normal_rows(rng, [16] * 16))]
+    for pair in range(4):
+        for _ in range(2):
+            if pair % 2:
+                tiles.append(Tile(1, varied_normal_rows(rng, [16] * 4), eps=0x3C23D70A if pair == 3 else EPS_DEFAULT))
+            else:
+                tiles.append(Tile(0, varied_softmax_rows(rng, [16] * 4)))
+    tiles[0].section = section
+    for tile in tiles:
+        tile.schedule(rng)
+        case.add_tile(tile, image)
+    return case
+
+
+def alternating_row():
+    # +1 where beat + lane is odd, -1 elsewhere: mean 0 and var exactly 1
+    return [ONE if (beat + lane) % 2 else MINUS_ONE for beat in range(16) for lane in range(LANES)]
+
+
+def case_zero_variance():
+    rng = random.Random(12)
+    case = Case("zero_variance")
+    image = ParamImage()
+    section = case.add_params([(partition, word, plain_word(rng, rng.choice([-1.0, 1.0])), 1)
+                               for partition in range(PARTITIONS) for word in range(8)], image)
+
+    # the squares (x - K)^2 flush to zero, near 2^-126 and near 2^-70, so D is zero in FP32
+    tiny = [rng.getrandbits(1) << 15 | rng.randint(0x0080, 0x017F) for _ in range(256)]
+    small = [bf16(rng.choice([-1, 1]) * 2.0 ** -70 * rng.uniform(1.0, 2.0)) for _ in range(256)]
+    tiles = [
+        Tile(1, [alternating_row()], eps=0xBF800000),
+        Tile(1, [tiny, small], eps=0x00000000),
+        Tile(1, [tiny], eps=0x80000000),
+    ]
+    tiles[0].section = section
+    tiles[1].zero_total = True
+    tiles[2].zero_total = True
+    for tile in tiles:
+        tile.schedule(rng)
+        case.add_tile(tile, image)
+    return case
+
+
 def case_cfg_reset():
     rng = random.Random(8)
     case = Case("cfg_reset")
@@ -1116,6 +1183,8 @@ CASE_MAKERS = {
     "params": case_params,
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
+    "short_reset": case_short_reset,
+    "zero_variance": case_zero_variance,
     "registers": case_registers,
     "low_bits": case_low_bits,
 }
