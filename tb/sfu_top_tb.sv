@@ -97,6 +97,7 @@ module sfu_top_tb;
   int cfg_phase_ps = 0;
   longint core_edge = 0;
   longint cfg_edge = 0;
+  longint core_rise_ps = 0;
 
   task automatic fail(input string why);
     $display("BENCH FAIL %s (test %s%s, clk_core edge %0d, clk_cfg edge %0d)", why, test_name, step_name, core_edge, cfg_edge);
@@ -126,6 +127,7 @@ module sfu_top_tb;
     forever begin
       #(core_low_ps);
       core_edge = core_edge + 1;
+      core_rise_ps = $time;
       clk_core = 1'b1;
       #(core_high_ps);
       clk_core = 1'b0;
@@ -641,6 +643,7 @@ module sfu_top_tb;
   longint core_fall_cfg_edge = 0;
   longint core_rise_cfg_edge = 0;
   bit last_access_held = 1'b0;
+  int cfg_acks = 0;
 
   task automatic check_cfg_outputs();
     if (!cfg_judge || cfg_edge < cfg_quiet_until) begin
@@ -663,6 +666,7 @@ module sfu_top_tb;
         fail($sformatf("cfg_rdata is %08h on a write acknowledge", cfg_rdata));
       end
       access_value = cfg_rdata;
+      cfg_acks++;
       access_done = 1'b1;
       access_open = 1'b0;
       ack_core_edge = core_edge;
@@ -1414,6 +1418,254 @@ module sfu_top_tb;
     end
   endtask
 
+  // PRM_DATA accesses cut by core resets of one and two edges, at every clk_core edge of their life
+
+  localparam int SWEEP_WRITE_PARTITION = 5;
+  localparam int SWEEP_WRITE_WORD = 77;
+  localparam int SWEEP_READ_PARTITION = 3;
+  localparam int SWEEP_READ_WORD = 5;
+  localparam int SWEEP_READ_SLICE = 2;
+  localparam int SWEEP_QUIET = 12;
+  localparam int SWEEP_PHASE_PS = 100;
+  localparam int SWEEP_PHASE_SPAN_PS = 100;
+
+  // the pin falls in the low phase before edge offset, counted from the clk_cfg edge that starts
+  // the access, so that edge is the first to sample it low; offset 0 runs the access with no reset
+  task automatic prm_access_across_reset(input bit write, input logic [31:0] data, input int offset, input int edges,
+                                         output logic [31:0] value, output int ack_edges);
+    longint start_core;
+    longint reset_edge;
+    int acks_before = cfg_acks;
+    int low_before;
+    int phase;
+    bit waited = 1'b0;
+    bit done = 1'b0;
+    logic [31:0] answer;
+
+    // every access starts at the same phase of clk_cfg against clk_core, so that an offset is the
+    // same place in the access's life from case to case; the access starts 1.5 clk_cfg periods on
+    set_core_period(core_period_ps);
+    wait_core(4);
+    do begin
+      @(cfg_tick);
+      phase = int'(($time + 15000 - core_rise_ps) % core_period_ps);
+    end while (phase < SWEEP_PHASE_PS || phase >= SWEEP_PHASE_PS + SWEEP_PHASE_SPAN_PS);
+
+    fork
+      begin
+        cfg_access(write, ADDR_PRM_DATA, data, answer);
+        done = 1'b1;
+      end
+    join_none
+    wait (access_open);
+    @(posedge clk_cfg);
+    if (cfg_edge != access_start) begin
+      fail("stimulus: the PRM_DATA access did not start at the expected clk_cfg edge");
+    end
+    start_core = core_edge;
+
+    if (offset > 0) begin
+      reset_edge = start_core + offset;
+      if (clk_core) begin
+        @(negedge clk_core);
+        waited = 1'b1;
+      end
+      while (core_edge < reset_edge - 1) begin
+        @(negedge clk_core);
+        waited = 1'b1;
+      end
+      #(waited ? 100 : 1);
+      if (core_edge != reset_edge - 1 || clk_core !== 1'b0) begin
+        fail($sformatf("stimulus: rst_core_n does not fall before clk_core edge %0d", reset_edge));
+      end
+      low_before = core_low_edges;
+      assert_core_reset();
+      wait_core(edges - 1);
+      release_core_reset();
+      if (core_low_edges - low_before != edges) begin
+        fail($sformatf("stimulus: rst_core_n sampled low at %0d edges, not %0d", core_low_edges - low_before, edges));
+      end
+    end
+
+    wait (done);
+    value = answer;
+    ack_edges = int'(ack_core_edge - start_core);
+
+    // the checks that follow are paced by clk_cfg
+    set_core_period(bulk_period_ps);
+
+    // a second acknowledge would show here, with no access open
+    wait_cfg(SWEEP_QUIET);
+    if (cfg_acks - acks_before != 1) begin
+      fail($sformatf("PRM_DATA access acknowledged %0d times", cfg_acks - acks_before));
+    end
+  endtask
+
+  task automatic read_prm_after_reset(input string what);
+    logic [31:0] value;
+    cfg_read_reg(ADDR_PRM_ADDR, value);
+    if (value !== 32'h0 && value !== 32'h1) begin
+      fail($sformatf("PRM_ADDR reads %08h after a %s cut by a core reset, expected 0 or 1", value, what));
+    end
+    prm_address = 13'(value);
+  endtask
+
+  task automatic read_prm_word(input int partition, input int word, output logic [127:0] seen);
+    logic [31:0] value;
+    prm_seek(13'(partition * 1024 + word * 4));
+    for (int slice = 0; slice < 4; slice++) begin
+      cfg_read_reg(ADDR_PRM_DATA, value);
+      prm_address = prm_address + 13'd1;
+      seen[32 * slice +: 32] = value;
+    end
+  endtask
+
+  // slices 1 to 3 of partition 0 word 0 complete the word that the staging register holds
+  task automatic complete_first_word();
+    prm_seek(13'd1);
+    for (int slice = 1; slice < 4; slice++) begin
+      prm_write($urandom);
+    end
+    prm_check_word(0, 0);
+  endtask
+
+  task automatic prm_write_case(input int offset, input int edges);
+    int target = SWEEP_WRITE_PARTITION * 256 + SWEEP_WRITE_WORD;
+    logic [127:0] old_word = gb_image[target];
+    logic [127:0] new_word;
+    logic [127:0] seen;
+    logic [31:0] ignored;
+    bit repeated;
+    int ack_edges;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      new_word[32 * slice +: 32] = $urandom;
+      if (new_word[32 * slice +: 32] == old_word[32 * slice +: 32]) begin
+        new_word[32 * slice +: 32] = ~old_word[32 * slice +: 32];
+      end
+    end
+    prm_seek(13'(SWEEP_WRITE_PARTITION * 1024 + SWEEP_WRITE_WORD * 4));
+    for (int slice = 0; slice < 3; slice++) begin
+      prm_write(new_word[32 * slice +: 32]);
+    end
+    prm_access_across_reset(1'b1, new_word[127:96], offset, edges, ignored, ack_edges);
+
+    // performed before the reset, or again after it as slice 0 of partition 0 word 0
+    read_prm_after_reset("PRM_DATA write");
+    repeated = prm_address == 13'd1;
+    if (repeated) begin
+      gb_staging[0][31:0] = new_word[127:96];
+    end
+    read_prm_word(SWEEP_WRITE_PARTITION, SWEEP_WRITE_WORD, seen);
+    if (seen !== new_word && !(repeated && seen === old_word)) begin
+      fail($sformatf("partition %0d word %0d reads %032h after a slice-3 write cut by a core reset, with PRM_ADDR %0d after it, expected %032h%s",
+                     SWEEP_WRITE_PARTITION, SWEEP_WRITE_WORD, seen, repeated, new_word, repeated ? $sformatf(" or %032h", old_word) : ""));
+    end
+    gb_image[target] = seen;
+    complete_first_word();
+  endtask
+
+  task automatic prm_read_case(input int offset, input int edges);
+    logic [31:0] first = gb_image[SWEEP_READ_PARTITION * 256 + SWEEP_READ_WORD][32 * SWEEP_READ_SLICE +: 32];
+    logic [31:0] again = gb_image[0][31:0];
+    logic [31:0] value;
+    int ack_edges;
+
+    if (first == again) begin
+      fail("stimulus: the two words a cut PRM_DATA read may return are equal");
+    end
+    prm_seek(13'(SWEEP_READ_PARTITION * 1024 + SWEEP_READ_WORD * 4 + SWEEP_READ_SLICE));
+    prm_access_across_reset(1'b0, 32'h0, offset, edges, value, ack_edges);
+
+    // data of the access before the reset, or of its repeat at PRM_ADDR 0
+    read_prm_after_reset("PRM_DATA read");
+    if (value !== first && !(prm_address == 13'd1 && value === again)) begin
+      fail($sformatf("PRM_DATA read cut by a core reset returned %08h with PRM_ADDR %0d after it, expected %08h%s", value, prm_address, first,
+                     prm_address == 13'd1 ? $sformatf(" or %08h", again) : ""));
+    end
+    prm_check_word(SWEEP_READ_PARTITION, SWEEP_READ_WORD);
+    complete_first_word();
+  endtask
+
+  task automatic run_prm_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] ignored;
+    int ack_edges;
+    int span = 0;
+    int index = -1;
+    int only = -1;
+    int cases = 0;
+    int results_before;
+    int tile = tile_count;
+
+    void'($value$plusargs("case=%d", only));
+    drain();
+
+    // the life of an unbroken write and read, in clk_core edges from the clk_cfg edge that starts it
+    prm_seek(13'(SWEEP_WRITE_PARTITION * 1024 + SWEEP_WRITE_WORD * 4));
+    for (int slice = 0; slice < 3; slice++) begin
+      prm_write($urandom);
+    end
+    value = $urandom;
+    prm_access_across_reset(1'b1, value, 0, 0, ignored, ack_edges);
+    gb_image[SWEEP_WRITE_PARTITION * 256 + SWEEP_WRITE_WORD] = {value, gb_staging[SWEEP_WRITE_PARTITION]};
+    prm_address = prm_address + 13'd1;
+    span = ack_edges;
+    prm_seek(13'(SWEEP_READ_PARTITION * 1024 + SWEEP_READ_WORD * 4 + SWEEP_READ_SLICE));
+    prm_access_across_reset(1'b0, 32'h0, 0, 0, value, ack_edges);
+    prm_address = prm_address + 13'd1;
+    if (value !== gb_image[SWEEP_READ_PARTITION * 256 + SWEEP_READ_WORD][32 * SWEEP_READ_SLICE +: 32]) begin
+      fail($sformatf("PRM_DATA read returned %08h with no reset", value));
+    end
+    span = ack_edges > span ? ack_edges : span;
+    prm_check_word(SWEEP_WRITE_PARTITION, SWEEP_WRITE_WORD);
+
+    // every edge up to the acknowledge and two beyond it
+    span = span + 2;
+    for (int write = 1; write >= 0; write--) begin
+      for (int edges = 1; edges <= 2; edges++) begin
+        for (int offset = 1; offset <= span; offset++) begin
+          index++;
+          if (only >= 0 && index != only) begin
+            continue;
+          end
+          step_name = $sformatf(", PRM_DATA %s case %0d: %0d-edge core reset at clk_core edge %0d of the access", write ? "write" : "read", index,
+                                edges, offset);
+          if (write) begin
+            prm_write_case(offset, edges);
+          end else begin
+            prm_read_case(offset, edges);
+          end
+          cases++;
+        end
+      end
+    end
+    set_core_period(core_period_ps);
+    step_name = ", after the PRM_DATA reset sweep";
+    $display("PRM_DATA reset sweep: %0d cases, offsets 1 to %0d", cases, span);
+
+    // gamma and beta loaded again and read back, then the last layer-norm tile again
+    for (int section = 1; section <= 2; section++) begin
+      load_section(section);
+    end
+    for (int section = 1; section <= 2; section++) begin
+      check_section(section);
+    end
+    if (!tile_mode(tile)) begin
+      fail("the last params tile is not a layer-norm tile");
+    end
+    results_before = results_checked;
+    reuse_tile(tile);
+    prepare_tile(tile);
+    queue_tile(tile);
+    note_tile_start(tile);
+    drain();
+    if (results_checked - results_before != tile_rows(tile) * 16) begin
+      fail($sformatf("%0d results checked after the sweep, not %0d", results_checked - results_before, tile_rows(tile) * 16));
+    end
+    step_name = "";
+  endtask
+
   task automatic run_zero_variance();
     int only = 0;
     int rows = 0;
@@ -1676,7 +1928,10 @@ module sfu_top_tb;
       "gap": run_gap();
       "numerics": run_numerics();
       "mixed": run_mixed();
-      "params": run_params();
+      "params": begin
+        run_params();
+        run_prm_reset_sweep();
+      end
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "registers": run_registers();
