@@ -258,11 +258,18 @@ image-part:
 image-top:
 	$(call image,sfu_top,$(IMAGE),seq[./]* stats_eval[./]* bcast[./]* cfg_port[./]*,1600)
 
-# continuous integration: the partition through global placement, then its checks
-# the placement and supply checks run with the functional constraints only
-ci-flow: part-gpl
-	CI_SDC=$(CURDIR)/constraints/sfu_part.sdc $(call run_script,sfu_part,flow/common/ci_checks.tcl)
-	CI_SDC=$(CURDIR)/constraints/sfu_part.shift.sdc $(call run_script,sfu_part,flow/common/ci_checks.tcl)
+# continuous integration: the partition through global placement, then its checks, one mode a session
+# the placement, macro and supply checks run with the functional constraints only
+ci_checks = CI_SDC=$(CURDIR)/constraints/$(2) $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+  RUN_LOG_NAME_STEM=ci_checks_$(3) run
+
+ci-flow: ci-flow-func ci-flow-shift
+
+ci-flow-func: part-gpl
+	$(call ci_checks,sfu_part,sfu_part.sdc,func)
+
+ci-flow-shift: part-gpl
+	$(call ci_checks,sfu_part,sfu_part.shift.sdc,shift)
 
 # floorplan and scan targets on the placed databases
 check-floorplan-part:
@@ -270,6 +277,10 @@ check-floorplan-part:
 
 check-floorplan-top:
 	CHECK_ODB=3_place.odb $(call run_script,sfu_top,scripts/check_floorplan.tcl)
+
+# the same targets on the partition that CI placed
+ci-floorplan: part-gpl
+	CHECK_ODB=3_3_place_gp.odb $(call run_script,sfu_part,scripts/check_floorplan.tcl)
 
 # early partition views from the floorplan, so that CI can synthesize the top
 CI_VIEWS := $(BUILD)/sfu_part/ci_views
@@ -285,7 +296,8 @@ ci-abstract: part-floorplan
 # continuous integration, the README's test command
 SIGNOFF_CI := signoff run -j 4
 
-.PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-early ci-early-part ci-early-top ci-abstract
+.PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-early ci-early-part ci-early-top ci-abstract \
+  ci-flow-func ci-flow-shift ci-floorplan
 
 ci-model:
 	$(PYTHON) model/sfu_ref.py --self-test
@@ -301,18 +313,21 @@ ci-function-part:
 ci-function-top:
 	signoff run -j 6 signoff/sfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_top
 
-# the partition's early run starts once its floorplan exists, beside the views and the top's synthesis
+# the partition's early run takes the database that CI placed, beside its placement checks
 ci-early: ci-early-part ci-early-top
 
-ci-early-part: part-floorplan
-	$(SIGNOFF_CI) signoff/sfu_part.toml --early $(call results,sfu_part)/2_floorplan.odb --out $(BUILD)/signoff/early_sfu_part
+ci-early-part: part-gpl
+	$(SIGNOFF_CI) signoff/sfu_part.toml --early $(call results,sfu_part)/3_3_place_gp.odb --out $(BUILD)/signoff/early_sfu_part
 
 ci-early-top: ci-abstract
 	$(MAKE) --no-print-directory top-synth PART_VIEWS_TARGET= PART_VIEWS=$(CI_VIEWS)
 	$(SIGNOFF_CI) signoff/sfu_top.toml -D views=$(CI_VIEWS) --early $(call results,sfu_top)/1_2_yosys.v --out $(BUILD)/signoff/early_sfu_top
 
+# the partition's chain to global placement is the longest, so it starts first; the views, the top's
+# synthesis and the benches run beside it
 ci:
-	$(MAKE) --no-print-directory -j 5 ci-model ci-function-part ci-function-top ci-early-part ci-early-top
+	$(MAKE) --no-print-directory -j 8 ci-early-part ci-flow-func ci-flow-shift ci-floorplan ci-function-top \
+	  ci-early-top ci-function-part ci-model
 
 # targets that the sign-off tool does not measure, on the final databases of both levels
 .PHONY: check-targets flat-sta

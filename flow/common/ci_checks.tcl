@@ -43,14 +43,38 @@ if {$::env(CI_SDC) ne $::env(SDC_FILE)} {
   exit 0
 }
 
-# legal macros and a legalizable placement
+# a legalizable placement
 detailed_placement
 if {[catch {check_placement -verbose} violations] || ($violations ne "" && $violations != 0)} {
   fail "check_placement: $violations"
 }
 
-# every supply pin joined to its net, and each net's grid connected
+# check_placement passes a fixed macro that overlaps another or leaves the core, so those are checked here
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] is not inside the core"
+  }
+  foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# every supply pin joined to its net, and each net's grid connected
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
