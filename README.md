@@ -64,11 +64,11 @@ After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, ba
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-test and the coefficient check, the benches, coverage and mutants of both levels under `signoff`, the partition's synthesis and floorplan with `signoff run --early` on it, early views of that floorplan, the top's synthesis, and `signoff run --early` on the top.
+The test command is `make ci`. It runs the reference model's self-test and the coefficient check, the benches, coverage and mutants of both levels under `signoff`, and the partition's flow through global placement. On the placed partition, `flow/common/ci_checks.tcl` reads the constraints of each mode in a session of its own and fails on a name that matches nothing or an endpoint that `check_setup` reports; with the functional constraints it also fails on a placement that does not legalize, a macro that is not fixed, leaves the core or overlaps another, a supply pin without a net, or a supply grid that is not connected. `scripts/check_floorplan.tcl` holds the same database and the flow's settings to the floorplan and scan targets, and `signoff run --early` runs on it. Early views of the partition's floorplan let CI synthesize the top, and `signoff run --early` runs on the top's netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). It took 556 s (9.3 minutes) from a clean clone of commit eeb59ff with an empty HOME on 15 cores, beside the top's third kit-update round on 6 threads, and 614 s from a clean clone of commit c11e2b5 with an empty HOME on 15 cores, beside the top's repair round on 6 threads, and 466 s from commit 3becf29 beside the partition's and the top's builds; 823 s from commit bb57cf7 beside two flat timing sessions, 750 s from commit f8b4b1a beside the top's hand-off views, and 673 s from commit a58767c beside the top's third kit-update round; 871 s from commit f83d13a beside the `drc` of a whole `signoff` run at `-j 8`. It took 907 s from commit 70d7638 beside the top's kit-update round on 6 threads, and 711 s from commit 5b0e196 beside the partition's synthesis and floorplan on 8 threads; the partition's synthesis and the top's mutants lead it. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). It passed in 1,605 s (26.8 minutes) from a clean clone of commit 7853ce8 with an empty HOME on 15 cores, beside the top's detailed routing on 6 threads, the partition's hold repair on 8 threads and Verilator builds (load 13 to 23). This misses the 20 minutes aimed at. The partition's chain leads it (synthesis 8.7 minutes, the three global placement steps 13.3 minutes, then 2.6 minutes of checks), while the benches, coverage, mutants and the top's early run had finished after 14.3 minutes. Before the placement and its checks were restored, CI took 466 to 907 s. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
