@@ -42,6 +42,16 @@ foreach inst [$block getInsts] {
     dict lappend answers [expr {$bit / 32}] $inst
   }
 }
+
+# Each partition's parameter request register (prm_valid_q) joins them. Its pin fans out widely inside
+# the partition and leaves the register little of the cycle, while the register's own input has most of
+# one: left free, the register of u_part_7 stood beside the control port's end of its net, 560 um from
+# the pin, and missed setup by 17.8 ps at the top's repair (runs/sfu_top_eco_6).
+foreach inst [$block getInsts] {
+  if {[regexp {^prm_valid_q\\?\[([0-9]+)\\?\]} [$inst getName] -> part]} {
+    dict lappend answers $part $inst
+  }
+}
 if {[dict size $answers] != [llength $parts]} {
   error "guides: answer registers for [dict size $answers] partitions, [llength $parts] partitions"
 }
