@@ -211,19 +211,25 @@ TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/
   eco/pin_path.tcl eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl
 # room around the new cells for pin access, and a pin-access check before detailed routing
 TOP_ECO_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' 'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl'
-# the kit-update rounds after the first list the net of a DRT-1231 stop, and eco/route_again.sh routes
-# the round again in fresh sessions from its database before detailed routing
+# the top's repair round and the kit-update rounds after the first list the net of a DRT-1231 stop, and
+# eco/route_again.sh routes the round again in fresh sessions from its database before detailed routing
 KIT_LATER_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' \
   'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl $(CURDIR)/eco/route_retry.tcl'
+TOP_RETRY_NETS = $(call eco_objects,sfu_top)/route_retry_nets.txt
 top-eco: top-route part-abstract
 	$(call stage,sfu_top,eco,route,route,5_4_eco.odb,$(TOP_ECO_VIEWS) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run && \
 	  $(call eco_hold_ends,$(call orfs,sfu_top) $(TOP_ECO_VIEWS),$(call eco_objects,sfu_top),TOP_HOLD) \
-	  $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_REPAIR=0 'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(TOP_ECO_EDITS))' \
-	  'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
-	  $(TOP_ECO_HOOKS) ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  rm -f $(TOP_RETRY_NETS) && ( $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_REPAIR=0 \
+	  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(TOP_ECO_EDITS))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call eco_objects,sfu_top))' \
+	  ECO_ROUTE_RETRY_NETS=$(TOP_RETRY_NETS) $(KIT_LATER_HOOKS) ECO_RESULT=5_4_eco.odb RUN_SCRIPT=$(CURDIR)/eco/round.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run || \
+	  eco/route_again.sh $(TOP_RETRY_NETS) $(call eco_objects,sfu_top)/5_4_eco_pre_drt.odb $(call results,sfu_top)/5_4_eco_resume.odb \
+	  3 5_4_eco $(call orfs,sfu_top) $(TOP_ECO_VIEWS) ECO_START=5_4_eco_resume.odb ECO_RESULT=5_4_eco.odb \
+	  ECO_ROUTE_RETRY_NETS=$(TOP_RETRY_NETS) RUN_SCRIPT=$(CURDIR)/eco/route_resume.tcl run ) && \
 	  cp $(call results,sfu_top)/5_4_eco.odb $(call results,sfu_top)/5_route.odb, \
 	  eco/extract.tcl eco/hold_ends.tcl eco/round.tcl eco/pin_room.tcl eco/pin_check.tcl eco/common.tcl $(TOP_ECO_EDITS) \
+	  eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
 	  $(foreach c,slow fast typical,$(call results,sfu_part)/sfu_part_$(c).lib))
 
 # The partitions' clock pins aligned by threshold-voltage swaps of their own trunk buffers on the repaired,

@@ -1,5 +1,5 @@
 #!/bin/sh
-# After a top kit-update round stopped: route it again in fresh sessions while each stop is a DRT-1231
+# After the top's repair round or a later kit-update round stopped: route it again in fresh sessions while each stop is a DRT-1231
 # that listed a new net (eco/route_retry.tcl), at most ATTEMPTS times, from the round's database before
 # detailed routing (eco/route_resume.tcl). Any other stop fails.
 # usage: route_again.sh NETS PRE_DRT RESUME_ODB ATTEMPTS LOG_STEM command...

@@ -1,5 +1,5 @@
-# Top kit-update rounds 2 to 4, after a DRT-1231 stop (eco/route_retry.tcl, run by eco/route_again.sh):
-# a fresh session on the round's database before detailed routing (ECO_START, a copy of the round's
+# The top's repair round and its kit-update rounds 2 to 4, after a DRT-1231 stop (eco/route_retry.tcl, run
+# by eco/route_again.sh): a fresh session on the round's database before detailed routing (ECO_START, a copy of the round's
 # 5_4_eco_pre_drt.odb in the results folder), the listed nets' wires taken off, and the rest of the round
 # as eco/round.tcl runs it from that point: detailed routing, antenna repair, the violation check, fill,
 # the results and the extraction. The rest is read from eco/round.tcl itself, so that both sessions run

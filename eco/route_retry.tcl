@@ -1,4 +1,4 @@
-# Top kit-update rounds 2 to 4 (eco/round.tcl, ECO_HOOK_GLOBAL, after eco/pin_check.tcl, and
+# The top's repair round and its kit-update rounds 2 to 4 (eco/round.tcl, ECO_HOOK_GLOBAL, after eco/pin_check.tcl, and
 # eco/route_resume.tcl): the net of a DRT-1231 stop, for a fresh session to route again.
 #
 # The second round on the frozen top of runs/sfu_top_eco_5 passed eco/pin_check.tcl and stopped in the
