@@ -313,11 +313,12 @@ ci-model:
 
 ci-function: ci-function-part ci-function-top
 
+# the benches run at a lower priority, so that the partition's placement chain, which sets CI's time, keeps its cores
 ci-function-part:
-	$(SIGNOFF_CI) signoff/sfu_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_part
+	nice -n 10 $(SIGNOFF_CI) signoff/sfu_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_part
 
 ci-function-top:
-	signoff run -j 6 signoff/sfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_top
+	nice -n 10 signoff run -j 6 signoff/sfu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sfu_top
 
 # the partition's early run takes the database that CI placed, beside its placement checks
 ci-early: ci-early-part ci-early-top
