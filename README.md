@@ -6,30 +6,31 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-Both levels pass their whole `signoff` run before the kit update, in both modes (`func` and `shift`), on layouts rebuilt from an empty build folder in this build machine, and flat timing of the unit passes in both modes at SS and FF. The partition gives SIGNOFF PASS (`runs/sfu_part_eco_2`), and so does its kit-update ECO (`runs/sfu_part_kit_eco_2`). The top's repair on the routed database and the trunk stage after it (`make top-trunk`, `eco/trunk_vt.tcl`, RVT swaps of the partitions' own trunk buffers, which change no wire) give SIGNOFF PASS, 29 checks passed (`runs/sfu_top_eco_5`, second build, 60 min at `-j 8`), and flat timing passes: setup +13.8 ps, hold +3.3 ps, the partitions' port registers within 27.2 ps of their mean (`runs/flat_sta`). On 2026-12-24, within attempts at one `make signoff` (commits 6ac8979 and e13a580), the whole runs of `sfu_part`, `sfu_part_eco` and `sfu_top` gave SIGNOFF PASS again with the same figures. The top's kit-update ECO on this frozen top has built its layout (`runs/sfu_top_kit_eco_5`): four rounds on the routed database, the second of which stopped in detailed routing with DRT-1231 on a net it had not touched and was routed again in a fresh session from its database before detailed routing (`eco/route_again.sh`, `eco/route_resume.tcl`), then the trunk stage, GDS and views. Setup went from -49.6 ps at SS at the update's capacitance to +13.4 ps. Its whole run gives SIGNOFF PASS, 30 checks passed (setup +13.4 ps, hold +8.8 ps, 58 min at `-j 8`), its flat timing passes in both modes at SS and FF (port registers within 28.8 ps of their mean), and `make check-eco-top` passes (824 of 37,038 instances changed, 2.22%). Every level thus passes both sign-offs, each from a whole run of its own, but `make signoff` has not run in one piece, so release 1.0 is not declared.
+The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current RTL only the partition, whose RTL is unchanged, is signed off. Rebuilt from an empty build folder on the current build machine, it gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`), with the figures of record. The top was laid out again from the current RTL (`runs/sfu_top_eco_6`). It reached its routed layout, and its repair round on the routed database stopped in detailed routing with DRT-1231 on a pin that the round had not touched. In the round's own view one setup path stayed short, `prm_valid_q[7]` into `u_part_7/prm_valid` at -17.8 ps, because the placer had put that register 560 um from its pin. The flow now guides each partition's `prm_valid_q` beside that partition's parameter pins, which took the pin from 54.6 to 193.5 ps of setup at global placement, and routes the repair round again in a fresh session after a DRT-1231 stop. Neither has been built into a layout yet. The top therefore has no whole sign-off run, kit-update ECO, flat timing or final-netlist check on the current RTL (`signoff/pending`), and release 1.0 is not declared. The last top signed off, with its kit-update ECO and flat timing, is of the RTL of commit 0c791ec (`runs/sfu_top_eco_5`, `runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
-- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.6% of lines and 97.9% of branches, and the top's 98.6% and 97.7%. Mutants: 26 of 30 are caught in the partition's draw and 26 of 30 in the top's, against a bar of 26. The top bench compares every output bit for bit with the bit-accurate model and has a case that reaches the low bits of the lanes.
+- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.6% of lines and 97.9% of branches, and the top's 98.8% and 98.1%. Mutants: 26 of 30 are caught in the partition's draw (19 of 20 of its control draw) and 26 of 30 in the top's (18 of 20), against a bar of 26. The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`).
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
-- The top, SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
+- On the RTL of commit 0c791ec, the top gave SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
-- The top's kit-update ECO on the signed-off top gives SIGNOFF PASS at the update's extraction rules, 30 checks passed (`runs/sfu_top_kit_eco_5`, whole run from commit 0e775cb): setup +13.4 ps at SS, hold +8.8 ps in both modes, port registers 37.5 / 20.7 / 35.6 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 36.6 ps, slew 310.5 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -49.6 ps at SS. Four rounds on the routed database answer it, as for the earlier frozen top (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`): sizing and Vt swaps with 24 hold buffers; clock stages for the stream groups, three resized trunk buffers, 331 delay buffers on input hold paths and 44 repeaters; 11 more repeaters; and five clock stages of their own for registers still within 15 ps (`eco/kit_late.tcl`). The second round's DRT-1231 stop was routed again in a fresh session. Flat timing of the ECO layout passes in both modes at SS and FF (setup +8.4 ps, hold +6.2 ps, partitions' port registers within 28.8 ps of their mean), and `make check-eco-top` passes: 824 of 37,038 instances changed (2.22%), no banned instance, SRAMs and outline unchanged.
-- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5`, flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
+- On the RTL of commit 0c791ec, the top's kit-update ECO on the signed-off top gave SIGNOFF PASS at the update's extraction rules, 30 checks passed (`runs/sfu_top_kit_eco_5`, whole run from commit 0e775cb): setup +13.4 ps at SS, hold +8.8 ps in both modes, port registers 37.5 / 20.7 / 35.6 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), clock slew 36.6 ps, slew 310.5 ps at most (limit 320), IR drop 1.76% and 1.80% (top share 2%), DRC on the windows that the tool draws, LVS, and the frozen ports, logic, pins, pin order and outline. At the update's capacitance the signed-off top read setup -49.6 ps at SS. Four rounds on the routed database answer it, as for the earlier frozen top (`runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`): sizing and Vt swaps with 24 hold buffers; clock stages for the stream groups, three resized trunk buffers, 331 delay buffers on input hold paths and 44 repeaters; 11 more repeaters; and five clock stages of their own for registers still within 15 ps (`eco/kit_late.tcl`). The second round's DRT-1231 stop was routed again in a fresh session. Flat timing of the ECO layout passes in both modes at SS and FF (setup +8.4 ps, hold +6.2 ps, partitions' port registers within 28.8 ps of their mean), and `make check-eco-top` passes: 824 of 37,038 instances changed (2.22%), no banned instance, SRAMs and outline unchanged.
+- The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5` (RTL of commit 0c791ec), flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the new frozen top passes its whole run and flat timing (`runs/sfu_top_kit_eco_5`, see the table below); it has not yet run inside one `make signoff`.
-- Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet.
-- A weakness of the frozen top's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
-- Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The first round still has no such fallback, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
+- The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`): its repair round stopped with DRT-1231 on `cfg_port.access_sync.sync_stage[37]/SI`, and its own view left `u_part_7/prm_valid` at -17.8 ps of setup and `place11188/A` at 340.5 ps of slew (limit 320, its driver already the strongest RVT buffer allowed). The placement guide for `prm_valid_q` (commit 0f25a4d) and the repair round's fresh-session routing (commit 799996b) are in the flow and unbuilt, so the next `make` rebuilds the top from global placement. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow.
+- Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs take 45 s together, over the 40 s that keeps gate simulation and mutants short. Survivors of the top's draws: 12 (above), 18 (a leading-zero count in the evaluator's mean adder), 21 (`bcast.root_valid` held at reset), 24 (a stats SRAM read enable stuck at 1), and in the control draw 96 (`bcast_valid_q` not cleared by a core reset) and 99 (a partition's `prm_addr_q` loaded on every cycle); none has a test that kills it yet.
+- A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
+- Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The top's repair round now has the same fallback (not yet run); the first kit-update round still has none, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
-- Release 1.0 waits for one `make signoff` that runs every level in one piece; with `signoff/pending` now empty, its whole runs apply the release bars too. Two attempts at it stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
+- Release 1.0 waits for the top on the current RTL and then for one `make signoff` that runs every level in one piece. Two earlier attempts at it, on the RTL of commit 0c791ec, stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
+- A gap in the layer-norm accuracy rule: rows whose squares (x - K)^2 fall partly below 2^-126, under a small epsilon, give outputs outside the rule, which neither the NaN case of a zero FP32 var + epsilon nor the free range covers. Example: K = 2^-60, 254 elements with x - K = 2^-64, one with 2^-60, and epsilon 2^-126: every output misses (the bit-accurate model gives 0xBCE0 where the interval is about 0xBCCA to 0xBCCB); with epsilon 2^-100 or 2^-64 none does. The rule needs a decision, either a free clause for such rows or a wider interval.
 
-RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Two changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review.
+RTL freeze: the RTL under `rtl/` was frozen at commit af48109, the RTL of both first layouts. Since then an RTL change needs a reason from a report, a review or a failing test. Three changes have been made. At commit 2f31bef the partitions' parameter answers are registered beside each partition before the control port merges them, because the merge across the row missed setup by 260 ps at the top's global route (`runs/sfu_top_route_2`). At commit e12c573 a register stage is added on the stream and beside each partition on the sequencer, broadcast and parameter spines, because the spines missed setup by 61.4 ps at SS in the second top layout. Pass-2 latency becomes 21 cycles, the specification's limit, and the change has its row in the design review. At commit 8560b1f the top's registers that take partition outputs (the chain return `token_valid` and the parameter answers `prm_ack_q`) are held clear through the two edges by which the partitions follow a core reset, and a zero var + epsilon total gives NaN in the evaluator, because the top bench's `short_reset` (a core reset of one or two `clk_core` cycles during pass 1, after which later tiles took other rows' statistics) and `zero_variance` (infinities where every output must be NaN) failed on the earlier RTL.
 
 ## Targets and results
 
-Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, signed off whole and rebuilt unchanged from an empty build folder on the current machine. The top's figures come from its build of `runs/sfu_top_eco_5` (second build): the current RTL, repaired on the routed database by `make top-eco` and aligned by `make top-trunk` with the stage inputs of commit 6461c08, and its whole sign-off run, SIGNOFF PASS. Flat timing comes from the same layout's sign-off outputs (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
+Figures come from the runs named. The partition's layout of record (`runs/sfu_part_eco_2`) is its second layout, built on the flow of commit 7b535ee with the partition RTL of commit af48109, after the hold repair of commit bc27730, signed off whole and rebuilt unchanged from an empty build folder on the current machine. The top's figures come from its build of `runs/sfu_top_eco_5` (second build) of the RTL of commit 0c791ec, the last top signed off, since the top of the current RTL has no finished layout yet: that RTL, repaired on the routed database by `make top-eco` and aligned by `make top-trunk` with the stage inputs of commit 6461c08, and its whole sign-off run, SIGNOFF PASS. Flat timing comes from the same layout's sign-off outputs (`runs/flat_sta`). Bench figures come from the bench runs of the current RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,7 +49,7 @@ Figures come from the runs named. The partition's layout of record (`runs/sfu_pa
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.80% (VDD), 0.75% (VSS); top 1.74% (VDD), 1.78% (VSS) | sign-off `ir`, `runs/sfu_part_route_2`, `runs/sfu_top_eco_5` |
 | Masters banned by the kit update | none | partition 0; top 0 (3 BUFx12f on the first repaired top, from the repair's setup sizing, since barred) | `make check-targets` (`runs/check_targets`), `eco/check_eco.tcl` |
 
-After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's ECO on the current frozen top, four rounds and the trunk stage with its whole run, SIGNOFF PASS, from commit 0e775cb, and flat timing of its outputs (`runs/sfu_top_kit_eco_5`); the ECO of the earlier frozen top is in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`:
+After the kit update (10% more wire capacitance on M1 to M3, 15% on M4 to M7, banned masters barred), at the update's extraction rules. The figures come from the partition's ECO of record (`runs/sfu_part_kit_eco_2`) and from the top's ECO on the frozen top of the RTL of commit 0c791ec, four rounds and the trunk stage with its whole run, SIGNOFF PASS, from commit 0e775cb, and flat timing of its outputs (`runs/sfu_top_kit_eco_5`); the ECO of the earlier frozen top is in `runs/sfu_top_kit_eco_1` to `runs/sfu_top_kit_eco_4`:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,7 +69,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). It passed in 1,605 s (26.8 minutes) from a clean clone of commit 7853ce8 with an empty HOME on 15 cores, beside the top's detailed routing on 6 threads, the partition's hold repair on 8 threads and Verilator builds (load 13 to 23). This misses the 20 minutes aimed at. The partition's chain leads it (synthesis 8.7 minutes, the three global placement steps 13.3 minutes, then 2.6 minutes of checks), while the benches, coverage, mutants and the top's early run had finished after 14.3 minutes. Before the placement and its checks were restored, CI took 466 to 907 s. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). From a clean clone with an empty HOME on 15 cores with nothing beside it, it passed in 1,155 s (19 min 15 s) at commit 3aeb264, where the benches, coverage and mutants run at nice 10, and in 1,170 s (19 min 30 s) at commit 353db65 without that. The partition's chain sets the time: synthesis 7 min, floorplan 1 min 40 s, the three global placement steps 8 min 34 s, then its checks, of which the functional session (legalization, macros and the two supply grids) takes 2 min 7 s. The benches, coverage, mutants and the top's early run finish within 12 minutes beside it. This is just inside the 20 minutes aimed at, with little room: beside two layout jobs it took 1,605 s at commit 7853ce8. Before the placement and its checks were restored, CI took 466 to 907 s. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
@@ -85,7 +86,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 | `python3 tests/gen_cases.py` | Writes the bench cases in `tests/cases` from the model (`--check` compares). |
 | `python3 model/gen_coeffs.py` | Writes the polynomial tables `rtl/sfu_*_coeff.sv` (`--check` compares). |
 
-`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the current build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. On the new frozen top the top's kit-update rounds took 1 h 17 min, 1 h 7 min (about 35 minutes of it a detailed routing that stopped with DRT-1231), 34 min and 32 min on 6 threads, and the trunk stage, GDS and views 10 minutes. A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
+`build/` holds every result and is not committed. Each flow stage is run again when the content of its inputs changes. On the previous build machine (15 cores, 47 GB), from an empty build folder at commit 3becf29 (2026-12-23): the partition took 18 minutes to its clock tree and the views the top is built from, 1 h 4 min to its routed layout, 33 minutes for the hold repair on the routed database and 6 minutes for GDS and views, all on 8 threads (1 h 47 min in all); its whole sign-off run took 18 minutes at `-j 8`, its kit-update round 13 minutes and that round's whole run 16 minutes. The top, started after the partition's clock-tree views, took 1 h 3 min to its routed layout on 6 threads, then 45 minutes for its repair on the routed database, 8 minutes for the trunk stage and 3 minutes for fill and GDS; its whole run took 60 minutes at `-j 8`, most of it `drc`, which reported last. On the new frozen top the top's kit-update rounds took 1 h 17 min, 1 h 7 min (about 35 minutes of it a detailed routing that stopped with DRT-1231), 34 min and 32 min on 6 threads, and the trunk stage, GDS and views 10 minutes. On the current build machine (15 cores, 47 GB), from an empty build folder on 2026-12-24 with continuous-integration trials and benches beside it (load up to 23): the partition took 2 h 7 min to its routed layout, 1 h 9 min more to its hold repair, GDS and views (3 h 16 min in all), its whole run 36 minutes, its kit-update round and views 8 minutes and that round's whole run 24 minutes; the top took 2 h 17 min to its routed layout, and its repair round stopped after 1 h (`runs/sfu_top_eco_6`). A full `make signoff` has not been run in one piece. From these stage times its longest chain (partition to views, top repair and trunk stage, the top's four kit-update rounds and trunk stage, its whole run) comes to about 7 h 15 min, with each level's sign-off beside the next build.
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off and the only source of a SIGNOFF PASS; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform; Yosys with its built-in slang front end; Verilator; Icarus Verilog 13 or later; KLayout; Python 3 with NumPy.
 
@@ -95,10 +96,10 @@ Required tools, as installed on the build machine: the `signoff` command, which 
 
 | Level | Views | From |
 |---|---|---|
-| `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2`; built on the current build machine at commit e4a41e8 |
-| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout, `runs/sfu_top_eco_5` (second build); built on the current build machine at commit e4a41e8 (Liberty 0.56 MB a corner) |
+| `sfu_part` | all of the above | the signed-off layout, `runs/sfu_part_eco_2`; built on the previous build machine at commit e4a41e8, not yet on the current one |
+| `sfu_top` (`make handoff-top`) | all of the above | the signed-off layout of the RTL of commit 0c791ec, `runs/sfu_top_eco_5` (second build); built on the previous build machine at commit e4a41e8 (Liberty 0.56 MB a corner). The top of the current RTL has no layout to build them from yet |
 | `sfu_part` after the kit-update ECO (`make handoff-part-eco`, under `build/handoff/sfu_part_eco`) | all of the above, SPEF from the update's extraction rules | `runs/sfu_part_kit_eco_2` |
-| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | the ECO's layout of `runs/sfu_top_kit_eco_5`, not yet signed off; not yet copied under `build/handoff` on this machine |
+| `sfu_top` after the kit-update ECO (`make handoff-top-eco`, under `build/handoff/sfu_top_eco`) | all of the above, SPEF from the update's extraction rules | the ECO's layout of `runs/sfu_top_kit_eco_5` (RTL of commit 0c791ec); not built on the current build machine |
 
 The SRAMs have typical views only, so every timing figure on a path through an SRAM, in the partition's Liberty views too, is an estimate.
 
