@@ -1041,6 +1041,18 @@ module sfu_top_tb;
     model_core_reset();
   endtask
 
+  // rst_core_n low at exactly the given number of clk_core edges, counted by the bench
+  task automatic pulse_core_reset(input int edges);
+    int low_before = core_low_edges;
+
+    assert_core_reset();
+    wait_core(edges - 1);
+    release_core_reset();
+    if (core_low_edges - low_before != edges) begin
+      fail($sformatf("stimulus: rst_core_n sampled low at %0d edges, not %0d", core_low_edges - low_before, edges));
+    end
+  endtask
+
   task automatic finish_run();
     drain();
     while (cfg_lock) begin
@@ -1354,7 +1366,6 @@ module sfu_top_tb;
   // samples that beat is the first of the edges that sample the pin low
   task automatic short_core_reset(input int dropped, input int offset, input int edges);
     longint reset_edge;
-    int low_before;
 
     reuse_tile(dropped);
     prepare_tile(dropped);
@@ -1370,13 +1381,7 @@ module sfu_top_tb;
     if (pass_beats[dropped][0] != 129 + offset || pass_last[dropped][0] != reset_edge) begin
       fail($sformatf("stimulus: beat %0d of pass 1 is not sampled at edge %0d", 128 + offset, reset_edge));
     end
-    low_before = core_low_edges;
-    assert_core_reset();
-    wait_core(edges - 1);
-    release_core_reset();
-    if (core_low_edges - low_before != edges) begin
-      fail($sformatf("stimulus: rst_core_n sampled low at %0d edges, not %0d", core_low_edges - low_before, edges));
-    end
+    pulse_core_reset(edges);
     wait_core(3);
   endtask
 
@@ -1436,7 +1441,6 @@ module sfu_top_tb;
     longint start_core;
     longint reset_edge;
     int acks_before = cfg_acks;
-    int low_before;
     int phase;
     bit waited = 1'b0;
     bit done = 1'b0;
@@ -1478,13 +1482,7 @@ module sfu_top_tb;
       if (core_edge != reset_edge - 1 || clk_core !== 1'b0) begin
         fail($sformatf("stimulus: rst_core_n does not fall before clk_core edge %0d", reset_edge));
       end
-      low_before = core_low_edges;
-      assert_core_reset();
-      wait_core(edges - 1);
-      release_core_reset();
-      if (core_low_edges - low_before != edges) begin
-        fail($sformatf("stimulus: rst_core_n sampled low at %0d edges, not %0d", core_low_edges - low_before, edges));
-      end
+      pulse_core_reset(edges);
     end
 
     wait (done);
