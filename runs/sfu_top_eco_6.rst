@@ -71,7 +71,7 @@ The cause is placement: the spine register is free to sit anywhere along its two
      - 193.5
      - 446.4
 
-The least pin slack of the eight goes from 54.6 to 193.5 ps, and the least slack at the registers' own inputs is 165.8 ps (``prm_valid_q[1]``). The layout has not been built with the guide.
+The least pin slack of the eight goes from 54.6 to 193.5 ps, and the least slack at the registers' own inputs is 165.8 ps (``prm_valid_q[1]``). ``make top-place`` at commit 3aeb264 then placed the top with the guide in the flow (global placement and placement rerun, synthesis and floorplan kept). After legalization and resizing the eight pins read 193.6 ps of setup at the least (``u_part_7``) and the registers' inputs 186.7 ps at the least, in the same ideal-clock timing. The place report reads setup -103.5 ps and TNS -239.0 ps (-104.7 ps and -192.5 ps before), led as before by ``scan_en`` into the partitions, which the later stages repair. The clock tree, routing and the repair round have not been run with the guide.
 
 Not run on this layout, since the repair round did not finish: the trunk stage, fill and GDS, the whole sign-off run, flat timing, ``make check-targets``, the scan flush, the hand-off views and the kit-update ECO. The slew that ``eco/slew_fix.tcl`` could not mend in the round's view (``place11188/A``, 340.5 ps against 320, its driver already the strongest RVT buffer allowed) is also open.
 

@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current RTL only the partition, whose RTL is unchanged, is signed off. Rebuilt from an empty build folder on the current build machine, it gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`), with the figures of record. The top was laid out again from the current RTL (`runs/sfu_top_eco_6`). It reached its routed layout, and its repair round on the routed database stopped in detailed routing with DRT-1231 on a pin that the round had not touched. In the round's own view one setup path stayed short, `prm_valid_q[7]` into `u_part_7/prm_valid` at -17.8 ps, because the placer had put that register 560 um from its pin. The flow now guides each partition's `prm_valid_q` beside that partition's parameter pins, which took the pin from 54.6 to 193.5 ps of setup at global placement, and routes the repair round again in a fresh session after a DRT-1231 stop. Neither has been built into a layout yet. The top therefore has no whole sign-off run, kit-update ECO, flat timing or final-netlist check on the current RTL (`signoff/pending`), and release 1.0 is not declared. The last top signed off, with its kit-update ECO and flat timing, is of the RTL of commit 0c791ec (`runs/sfu_top_eco_5`, `runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
+The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current RTL only the partition, whose RTL is unchanged, is signed off. Rebuilt from an empty build folder on the current build machine, it gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`), with the figures of record. The top was laid out again from the current RTL (`runs/sfu_top_eco_6`). It reached its routed layout, and its repair round on the routed database stopped in detailed routing with DRT-1231 on a pin that the round had not touched. In the round's own view one setup path stayed short, `prm_valid_q[7]` into `u_part_7/prm_valid` at -17.8 ps, because the placer had put that register 560 um from its pin. The flow now guides each partition's `prm_valid_q` beside that partition's parameter pins, which took the pin from 54.6 to 193.6 ps of setup at placement (`make top-place`), and routes the repair round again in a fresh session after a DRT-1231 stop. The top has been placed with the guide; its clock tree, routing and repair round have not been run again. The top therefore has no whole sign-off run, kit-update ECO, flat timing or final-netlist check on the current RTL (`signoff/pending`), and release 1.0 is not declared. The last top signed off, with its kit-update ECO and flat timing, is of the RTL of commit 0c791ec (`runs/sfu_top_eco_5`, `runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5` (RTL of commit 0c791ec), flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`): its repair round stopped with DRT-1231 on `cfg_port.access_sync.sync_stage[37]/SI`, and its own view left `u_part_7/prm_valid` at -17.8 ps of setup and `place11188/A` at 340.5 ps of slew (limit 320, its driver already the strongest RVT buffer allowed). The placement guide for `prm_valid_q` (commit 0f25a4d) and the repair round's fresh-session routing (commit 799996b) are in the flow and unbuilt, so the next `make` rebuilds the top from global placement. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow.
+- The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`): its repair round stopped with DRT-1231 on `cfg_port.access_sync.sync_stage[37]/SI`, and its own view left `u_part_7/prm_valid` at -17.8 ps of setup and `place11188/A` at 340.5 ps of slew (limit 320, its driver already the strongest RVT buffer allowed). The placement guide for `prm_valid_q` (commit 0f25a4d) and the repair round's fresh-session routing (commit 799996b) are in the flow. The top has been placed with the guide, and the next `make` goes on from its clock tree. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. Mutant 12 of the top's draw (a leading-zero count stuck in one lane's merge adder) is reachable and has no test yet. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs take 45 s together, over the 40 s that keeps gate simulation and mutants short. Survivors of the top's draws: 12 (above), 18 (a leading-zero count in the evaluator's mean adder), 21 (`bcast.root_valid` held at reset), 24 (a stats SRAM read enable stuck at 1), and in the control draw 96 (`bcast_valid_q` not cleared by a core reset) and 99 (a partition's `prm_addr_q` loaded on every cycle); none has a test that kills it yet.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
 - Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The top's repair round now has the same fallback (not yet run); the first kit-update round still has none, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
