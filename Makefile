@@ -331,10 +331,13 @@ ci-early-top: ci-abstract
 	$(SIGNOFF_CI) signoff/sfu_top.toml -D views=$(CI_VIEWS) --early $(call results,sfu_top)/1_2_yosys.v --out $(BUILD)/signoff/early_sfu_top
 
 # the partition's chain to global placement is the longest, so it starts first; the views, the top's
-# synthesis and the benches run beside it
+# synthesis and the benches run beside it. CI's global placement leaves out the timing- and
+# routability-driven iterations, which judge no constraint, macro or supply (from the same floorplan on
+# 8 threads, the step took 7 min 28 s with them and 55 s without); the layout targets keep them.
+CI_GPL := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
-	$(MAKE) --no-print-directory -j 8 ci-early-part ci-flow-func ci-flow-shift ci-floorplan ci-function-top \
-	  ci-early-top ci-function-part ci-model
+	$(MAKE) --no-print-directory -j 8 $(CI_GPL) ci-early-part ci-flow-func ci-flow-shift ci-floorplan \
+	  ci-function-top ci-early-top ci-function-part ci-model
 
 # targets that the sign-off tool does not measure, on the final databases of both levels
 .PHONY: check-targets flat-sta
