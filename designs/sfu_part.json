@@ -47,7 +47,8 @@
       "+test=stream +case=lengths +part=6 +seed=2",
       "+test=stream +case=gap +part=0 +seed=3",
       "+test=stream +case=mixed +part=3 +seed=4",
-      "+test=params +case=params +part=5 +seed=5"
+      "+test=params +case=params +part=5 +seed=5",
+      "+test=stream +case=limits +part=1 +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

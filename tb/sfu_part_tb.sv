@@ -12,6 +12,8 @@ module sfu_part_tb;
   localparam int PRM_ACK_LIMIT = 12;
   localparam int RESET_SETTLE = 2;
   localparam real SUM_TOLERANCE = 1.0e-5;
+  // 2^128 widened by the tolerance, since an infinite word reads as 2^128 in the real check
+  localparam real FP32_BEYOND = 3.4029e38;
   localparam logic [31:0] MAGIC = 32'h5346_5543;
 
   localparam int TILE_DEPTH = 64;
@@ -547,10 +549,20 @@ module sfu_part_tb;
       if (error < 0.0) begin
         error = -error;
       end
-      if (error > SUM_TOLERANCE * first_scale + 1.0e-30) begin
+
+      // a sum beyond the FP32 range must be an infinity of its sign
+      if (first > FP32_BEYOND || first < -FP32_BEYOND) begin
+        if (chain_out_data[31:0] !== {first < 0.0, 31'h7F80_0000}) begin
+          fail($sformatf("chain S1 of tile %0d row %0d is %08h, expected an infinity for %g", hop.tile, hop.row, chain_out_data[31:0], first));
+        end
+      end else if (error > SUM_TOLERANCE * first_scale + 1.0e-30) begin
         fail($sformatf("chain S1 of tile %0d row %0d is %g, expected %g", hop.tile, hop.row, got_first, first));
       end
-      if (got_second < second * (1.0 - SUM_TOLERANCE) || got_second > second * (1.0 + SUM_TOLERANCE)) begin
+      if (second > FP32_BEYOND) begin
+        if (chain_out_data[63:32] !== 32'h7F80_0000) begin
+          fail($sformatf("chain S2 of tile %0d row %0d is %08h, expected an infinity for %g", hop.tile, hop.row, chain_out_data[63:32], second));
+        end
+      end else if (got_second < second * (1.0 - SUM_TOLERANCE) || got_second > second * (1.0 + SUM_TOLERANCE)) begin
         fail($sformatf("chain S2 of tile %0d row %0d is %g, expected %g", hop.tile, hop.row, got_second, second));
       end
     end

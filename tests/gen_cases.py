@@ -126,6 +126,7 @@ class Tile:
         self.load_in_pass2 = False
         self.idle1 = []
         self.idle2 = []
+        self.forced_words = None
 
     @property
     def row_count(self):
@@ -191,14 +192,29 @@ def zero_total_row(tile, row, gaps):
     return [(ref.NAN_CODE, ref.NAN_CODE)] * len(row)
 
 
+def forced_softmax_row(row, word):
+    """p R 2^(floor(x) - M) in double for a statistics word given in place of the evaluator's."""
+    maximum = bits.signed(word, 16)
+    reciprocal = ref.fp32_to_float(word >> 16 & 0xFFFFFFFF)
+    intervals = []
+    for code in row:
+        logit = ref.clamp_logit(ref.bf16_to_float(code))
+        floor = math.floor(logit)
+        value = 2.0 ** (logit - floor) * reciprocal * 2.0 ** (floor - maximum)
+        intervals.append(ref.accept_interval(value, value))
+    return intervals
+
+
 def tile_intervals(tile, image):
     result = []
     start = 0
-    for row in tile.rows:
+    for index, row in enumerate(tile.rows):
         beats = len(row) // LANES
         gaps = tile.idle1[start:start + beats]
         start += beats
-        if tile.mode == 0:
+        if tile.forced_words:
+            result.append(forced_softmax_row(row, tile.forced_words[index]))
+        elif tile.mode == 0:
             result.append(ref.softmax_row(row))
         elif tile.zero_total:
             result.append(zero_total_row(tile, row, gaps))
@@ -212,10 +228,13 @@ def tile_codes(tile, image):
     """The unit's own result codes, from the bit-accurate model and the pass-1 idle cycles."""
     result = []
     start = 0
-    for row in tile.rows:
+    for index, row in enumerate(tile.rows):
         beats = len(row) // LANES
         gaps = tile.idle1[start:start + beats]
         start += beats
+        if tile.forced_words:
+            result.append([bits.softmax_result(code, tile.forced_words[index]) for code in row])
+            continue
         gammas, betas = image.row_params(beats) if tile.mode else (None, None)
         result.append(bits.row_results(tile.mode, row, gaps, tile.eps, gammas, betas)[1])
     return result
@@ -251,6 +270,9 @@ def stats_word(mode, row, eps, total):
         # a softmax row with a NaN carries R = NaN, which turns every output into NaN
         if mode == 0 and math.isnan(stats["S"]):
             return (total >> 32 & 0xFFFF) | bits.QUIET_NAN << 16, k_code
+        # a layer-norm row whose FP32 sums overflow carries the evaluator's invalid word
+        if mode == 1 and 0xFF in (total >> 23 & 0xFF, total >> 55 & 0xFF):
+            return bits.statistics_word(1, total, len(row), k_code, eps), k_code
         raise ValueError("partition rows must have finite statistics")
     if mode == 0:
         return (stats["M"] & 0xFFFF) | fp32_bits(stats["R"]) << 16, k_code
@@ -324,11 +346,13 @@ class Case:
         if stats:
             first_stats = len(self.stats) + 1
             start = 0
-            for row in tile.rows:
+            for index, row in enumerate(tile.rows):
                 beats = len(row) // LANES
                 tokens = bits.chain_tokens(tile.mode, row, tile.idle1[start:start + beats])
                 start += beats
                 word, k_code = stats_word(tile.mode, row, tile.eps, tokens[-1])
+                if tile.forced_words:
+                    word = tile.forced_words[index]
                 line = word | k_code << 64
                 for partition, token in enumerate(tokens):
                     line |= token << (80 + 64 * partition)
@@ -1174,6 +1198,73 @@ def case_registers():
     return case
 
 
+# partition rows at the edges of the lanes' ranges. two statistics words that no row of the unit
+# yields, R = +inf and R = 2^-123 under an M far below the row, put p R on the infinity and on the
+# lowest exponents of the output rounding. in a layer-norm row every lane sums to 1.5 2^127, so
+# that each partition's lane combine overflows. in the last rows each lane holds 2^24 and two ones,
+# and the slots decide whether a one is lost to the tie with 2^24. one pass-1 idle stretch is
+# longer than the accumulator's window by a count that is no multiple of 3, and the odd lanes
+# hold the same values negated, so that a slot taken one place off shows in every token.
+
+def counted_in_full(gaps):
+    """The idle cycles with each stretch beyond the accumulator's window cut to one that it counts in
+    full and that leaves every beat in the slot it would have if the clock ran on."""
+    return [idle if idle + 1 < bits.ACCUMULATE_WINDOW else 8 + (idle + 1) % 3 for idle in gaps]
+
+
+def held_lanes(mode, row, gaps):
+    """Lanes whose partition sends another token when that lane alone counts the long stretches."""
+    beats = len(row) // LANES
+    tokens = bits.chain_tokens(mode, row, gaps)
+    lanes = set()
+    for partition in range(PARTITIONS):
+        partials = []
+        for lane in range(2):
+            codes = [row[LANES * beat + 2 * partition + lane] for beat in range(beats)]
+            partials.append([bits.lane_partial(mode, codes, row[9], schedule) for schedule in (gaps, counted_in_full(gaps))])
+        for lane in range(2):
+            pair = [partials[0][0], partials[1][0]]
+            pair[lane] = partials[lane][1]
+            if bits.merge(mode, tokens[partition], bits.merge(mode, *pair)) != tokens[partition + 1]:
+                lanes.add(2 * partition + lane)
+    return lanes
+
+
+def case_limits():
+    rng = random.Random(13)
+    case = Case("limits")
+    image = ParamImage()
+
+    forced = Tile(0, [softmax_row(rng, 16), softmax_row(rng, 16)])
+    maximum = max(math.ceil(ref.bf16_to_float(code)) for code in forced.rows[0])
+    forced.forced_words = [maximum & 0xFFFF | 0x7F800000 << 16, -100 & 0xFFFF | 0x02000000 << 16]
+    forced.schedule(rng)
+
+    overflow = [0x0000] * (16 * LANES)
+    overflow[3 * LANES:4 * LANES] = [0x7F40] * LANES
+    held = []
+    held_gaps = []
+    for idle, ones in [(14, (2, 8)), (16, (3, 8))]:
+        pattern = [0.0] * 16
+        pattern[1] = 2.0 ** 24
+        for beat in ones:
+            pattern[beat] = 1.0
+        held.append([bf16(pattern[beat] if lane % 2 == 0 else -pattern[beat]) for beat in range(16) for lane in range(LANES)])
+        held_gaps += [idle if beat == 8 else 0 for beat in range(16)]
+    layernorm = Tile(1, [overflow] + held)
+    layernorm.section = case.add_params(param_entries(rng, range(8)), image)
+    layernorm.idle1 = [0] * 16 + held_gaps
+    layernorm.idle2 = [0] * len(layernorm.idle1)
+    layernorm.meet_gap()
+    for row, start in zip(held, (16, 32)):
+        if len(held_lanes(1, row, layernorm.idle1[start:start + 16])) != LANES:
+            raise ArithmeticError("a held slot does not show in every lane")
+
+    for tile in [forced, layernorm]:
+        case.add_tile(tile, image, stats=True)
+    return case
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "lengths": case_lengths,
@@ -1187,6 +1278,7 @@ CASE_MAKERS = {
     "zero_variance": case_zero_variance,
     "registers": case_registers,
     "low_bits": case_low_bits,
+    "limits": case_limits,
 }
 
 
