@@ -10,7 +10,7 @@ The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
-- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.6% of lines and 97.9% of branches, and the top's 98.8% and 98.1%. Mutants: 26 of 30 are caught in the partition's draw (19 of 20 of its control draw) and 26 of 30 in the top's (18 of 20), against a bar of 26. The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`).
+- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.8% of lines and 98.3% of branches, and the top's 98.8% and 98.1%. Mutants: 28 of 30 are caught in the partition's draw (20 of 20 of its control draw) and 26 of 30 in the top's (18 of 20), against a bar of 26. The partition's `test=stream,case=limits` drives statistics words that no row yields (R = +inf, and R = 2^-123 under an M far below the row), a layer-norm row that overflows each lane combine, and rows whose sums show a slot taken one place off after a pass-1 idle stretch beyond the accumulator's window. The two survivors of the partition's draw cannot be reached from its ports. Mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift. At exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`).
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
 - On the RTL of commit 0c791ec, the top gave SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
