@@ -620,6 +620,23 @@ def exact_tiles(rng):
     return [Tile(0, softmax), Tile(1, layernorm)]
 
 
+# Every lane's first slot merge subtracts a sum whose lowest set bit lands on the round bit after
+# alignment, which leaves a tie that rounds up to an exact +-1. A sticky bit set from a trailing-zero
+# count one short turns the tie into a round down. The lanes cancel in pairs, so the mean is zero and
+# a lane one ulp off moves it by 2^-32, which every zero element of the row then shows.
+def round_bit_rows():
+    rows = []
+    for distance in (11, 13, 15, 17):
+        row = [0.0] * (16 * LANES)
+        for lane in range(LANES):
+            sign = 1.0 if lane % 2 == 0 else -1.0
+            terms = [(1, sign), (4, sign * 2.0 ** -distance), (2, -sign * 2.0 ** -distance), (5, -sign * 2.0 ** -25)]
+            for beat, value in terms:
+                row[beat * LANES + lane] = value
+        rows.append([bf16(value) for value in row])
+    return rows
+
+
 def case_numerics():
     rng = random.Random(4)
     case = Case("numerics")
@@ -672,6 +689,13 @@ def case_numerics():
                          normal_subnormal, ln_inf, ln_minus_inf, ln_nan, wide_range])
     layernorm.schedule(rng, idle_chance=0.02)
     case.add_tile(layernorm, image)
+
+    # no idle cycle in pass 1, so that the terms fall in the slots that round_bit_rows intends
+    ties = Tile(1, round_bit_rows())
+    ties.idle1 = [0] * ties.beat_count()
+    ties.idle2 = [0] * ties.beat_count()
+    ties.meet_gap()
+    case.add_tile(ties, image)
 
     alternating = Tile(1, [[ONE, MINUS_ONE] * 128, [0x4000, 0xC000] * 128], eps=0x37800000)
     alternating.section = case.add_params(constant_entries(8, ONE, MINUS_ONE), image)
