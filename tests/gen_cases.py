@@ -623,7 +623,8 @@ def exact_tiles(rng):
 # Every lane's first slot merge subtracts a sum whose lowest set bit lands on the round bit after
 # alignment, which leaves a tie that rounds up to an exact +-1. A sticky bit set from a trailing-zero
 # count one short turns the tie into a round down. The lanes cancel in pairs, so the mean is zero and
-# a lane one ulp off moves it by 2^-32, which every zero element of the row then shows.
+# a lane one ulp off moves it by 2^-32, which every zero element of the row then shows under the gamma
+# of 1 and beta of 0 loaded for the softmax tile.
 def round_bit_rows():
     rows = []
     for distance in (11, 13, 15, 17):
