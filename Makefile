@@ -208,7 +208,7 @@ TOP_ECO_VIEWS = PART_VIEWS=$(call results,sfu_part)
 SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_HOLD_typical = 'ADDITIONAL_LIBS=$(call results,sfu_part)/sfu_part_typical.lib $(SRAM_VIEWS)'
 TOP_ECO_EDITS = eco/hold_snapshot.tcl eco/clock_skew.tcl eco/port_clock.tcl eco/setup_sizing.tcl eco/pin_slew.tcl \
-  eco/pin_path.tcl eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl
+  eco/pin_path.tcl eco/slew_fix.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fit.tcl eco/hold_fix.tcl
 # room around the new cells for pin access, and a pin-access check before detailed routing
 TOP_ECO_HOOKS = 'ECO_HOOK_PLACE=$(CURDIR)/eco/pin_room.tcl' 'ECO_HOOK_GLOBAL=$(CURDIR)/eco/pin_check.tcl'
 # the top's repair round and the kit-update rounds after the first list the net of a DRT-1231 stop, and
@@ -515,7 +515,7 @@ kit_round = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) RUN_SCRIPT=
 # The third round repeats the second's repeaters on the second's routed wires, where routing moved
 # the setup misses (runs/sfu_top_kit_eco_2); its edits run in the order of the second's.
 KIT_ROUND2_START := 5_4_eco_round2.odb
-KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fix.tcl \
+KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/hold_fit.tcl eco/hold_fix.tcl \
   eco/kit_round3.tcl eco/unchanged.tcl
 # The fourth round moves no data wire: the registers still within ECO_LATE_TARGET of setup after the
 # third take clock stages of their own (eco/kit_late.tcl), whose hold the tables guard at the data and
