@@ -10,7 +10,7 @@ The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
-- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.8% of lines and 98.3% of branches, and the top's 98.8% and 98.1%. Mutants: 28 of 30 are caught in the partition's draw (20 of 20 of its control draw) and 27 of 30 in the top's (18 of 20), against a bar of 26. The partition's `test=stream,case=limits` drives statistics words that no row yields (R = +inf, and R = 2^-123 under an M far below the row), a layer-norm row that overflows each lane combine, and rows whose sums show a slot taken one place off after a pass-1 idle stretch beyond the accumulator's window. The two survivors of the partition's draw cannot be reached from its ports. Mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift. At exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`).
+- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.8% of lines and 98.3% of branches, and the top's 98.8% and 98.1%. Mutants: 28 of 30 are caught in the partition's draw (20 of 20 of its control draw) and 27 of 30 in the top's (18 of 20), against a bar of 26, in the function runs of the merged benches (`signoff run --only lock,design,bench,coverage,mutants`, partition at commit a42d770, top at commit a3a7696). The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes and round-bit rows in `test=numerics` that catch a sticky bit set one place off in a lane's merge adder, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`). The partition's `test=stream,case=limits` drives statistics words that no row yields (R = +inf, and R = 2^-123 under an M far below the row), a layer-norm row that overflows each lane combine, and rows whose sums show a slot taken one place off after a pass-1 idle stretch beyond the accumulator's window.
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
 - On the RTL of commit 0c791ec, the top gave SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
@@ -19,7 +19,8 @@ Closed so far:
 
 Open, with the figures in `signoff/pending` and `runs/`:
 - The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`): its repair round stopped with DRT-1231 on `cfg_port.access_sync.sync_stage[37]/SI`, and its own view left `u_part_7/prm_valid` at -17.8 ps of setup and `place11188/A` at 340.5 ps of slew (limit 320, its driver already the strongest RVT buffer allowed). The placement guide for `prm_valid_q` (commit 0f25a4d) and the repair round's fresh-session routing (commit 799996b) are in the flow. The top has been placed with the guide, and the next `make` goes on from its clock tree. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow.
-- Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to the numerics case and 34 s after, on a machine with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short. Mutant 12 of the top's draw (a trailing-zero count one short in lane 10's merge adder) is caught by the round-bit rows of `test=numerics`. The other survivors of the top's draws (18, 21 and 24, and 96 and 99 of the control draw) change no output under inputs that the interface allows, so no test is written for them. Mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one, because operands at most one place apart leave a multiple of 2^10 and a smaller operand two or more places down cannot cancel the top bit. In the mutated netlist 21 and 96 hold the broadcast's valid at 1 in every cycle, not only in reset, because synthesis folds the reset into an AND, and 24 reads the stats SRAM in every cycle. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped. The gap rule has every pass-2 read follow its row's broadcast in the same tile. The statistics word is taken only at the edge after a pass-2 read, so the extra reads are never used. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Signoff leaves them as survivors because its search for such differences does not finish on a design of this size.
+- Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
+- Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
 - Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The top's repair round now has the same fallback (not yet run); the first kit-update round still has none, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
@@ -69,7 +70,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). From a clean clone with an empty HOME on 15 cores with nothing beside it, it passed in 1,155 s (19 min 15 s) at commit 3aeb264, where the benches, coverage and mutants run at nice 10, and in 1,170 s (19 min 30 s) at commit 353db65 without that. The partition's chain sets the time: synthesis 7 min, floorplan 1 min 40 s, the three global placement steps 8 min 34 s, then its checks, of which the functional session (legalization, macros and the two supply grids) takes 2 min 7 s. The benches, coverage, mutants and the top's early run finish within 12 minutes beside it. This is just inside the 20 minutes aimed at, with little room: beside two layout jobs it took 1,605 s at commit 7853ce8. Before the placement and its checks were restored, CI took 466 to 907 s. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
