@@ -9,7 +9,11 @@
 # setup slack in this session is under ECO_PIN_SHARE of that edge plus ECO_PIN_MARGIN is mended in two
 # steps: first the driver of its net takes stronger masters of its family while the edge stays over the
 # limit and the pin's slack grows; then, if the edge is still over ECO_PIN_BUFFER, a buffer goes in front
-# of the pin, at the pin, so that the long wire ends on the buffer and the pin sees the buffer's edge.
+# of the pin, halfway between its driver and the pin, so that the long wire is cut in two.
+# A buffer at the pin itself only moved the slow edge onto its own input: in the repair round of the top
+# of commit 853a60c the two such buffers read 670 and 676 ps at their inputs after routing (limit 320) and
+# setup fell from -40.3 to -153.8 ps, while the round's own view before routing had lost the split net's
+# parasitics and showed neither.
 # In the round that buffered every such pin, u_part_0/rst_core_n (515 ps) met after routing, while
 # u_part_5/prm_valid (199 ps) went from about +40 to -46.7 ps: on a moderate edge the buffer's own delay
 # at SS (90 ps for a BUFx4 on a 163 ps edge) outweighs what it saves. This session's timing of a new
@@ -94,8 +98,9 @@ foreach entry [lsort -real -decreasing -index 1 $pins] {
   # the driver of the pin's net, stronger while the edge stays over the limit and the slack grows
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver ""
+  set source ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; set source $iterm }
   }
   if {$driver ne ""} {
     foreach master [pin_stronger [[$driver getMaster] getName]] {
@@ -115,11 +120,17 @@ foreach entry [lsort -real -decreasing -index 1 $pins] {
   set result [format "%s: edge %.1f ps, setup %.1f ps; driver %s: %.1f ps, %.1f ps" $name $slew $slack \
     [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}] $after_sizing $slack_sized]
   if {$after_sizing > $::env(ECO_PIN_BUFFER)} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set location [lmap v [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] {
-      expr {$v / double([$block getDbUnitsPerMicron])}
-    }]
+    # halfway from the driver, or at the pin on a net that a top port drives
+    set ends [list [sta::sta_to_db_pin $pin]]
+    if {$source ne ""} { lappend ends $source }
+    set x 0
+    set y 0
+    foreach end $ends {
+      set box [$end getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $ends]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $ends]}]
+    }
+    set location [lmap v [list $x $y] { expr {$v / double([$block getDbUnitsPerMicron])} }]
     insert_buffer -buffer_cell $::env(ECO_PIN_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
       -location $location -buffer_name eco_pin_$buffered -net_name eco_pin_net_$buffered
     incr buffered
