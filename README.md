@@ -6,11 +6,11 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current RTL only the partition, whose RTL is unchanged, is signed off. Rebuilt from an empty build folder on the current build machine, it gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`), with the figures of record. The top was laid out again from the current RTL (`runs/sfu_top_eco_6`). It reached its routed layout, and its repair round on the routed database stopped in detailed routing with DRT-1231 on a pin that the round had not touched. In the round's own view one setup path stayed short, `prm_valid_q[7]` into `u_part_7/prm_valid` at -17.8 ps, because the placer had put that register 560 um from its pin. The flow now guides each partition's `prm_valid_q` beside that partition's parameter pins, which took the pin from 54.6 to 193.6 ps of setup at placement (`make top-place`), and routes the repair round again in a fresh session after a DRT-1231 stop. The top has been placed with the guide; its clock tree, routing and repair round have not been run again. The top therefore has no whole sign-off run, kit-update ECO, flat timing or final-netlist check on the current RTL (`signoff/pending`), and release 1.0 is not declared. The last top signed off, with its kit-update ECO and flat timing, is of the RTL of commit 0c791ec (`runs/sfu_top_eco_5`, `runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
+The RTL changed at commit 8560b1f (see the RTL freeze below), and on the current RTL only the partition, whose RTL is unchanged, is signed off. Rebuilt from an empty build folder on the current build machine, it gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`), with the figures of record. The top was laid out again from the current RTL (`runs/sfu_top_eco_6`). Its first build's repair round stopped with DRT-1231 and left `u_part_7/prm_valid` 17.8 ps short, its register placed 560 um from the pin. The second build, with that register guided beside its partition's parameter pins, routed with no violation, and its repair round came through a DRT-1231 stop by routing again in a fresh session. Its whole sign-off run (commit d87ff93, not recorded) failed only on two slew pins and one setup path, all made by the round's own edit: `eco/pin_slew.tcl` had put a buffer at each of two `u_part_0` input pins, which left the long wires' slow edges (670 and 676 ps, limit 320) on the buffers' inputs, and `part_rst_n[0]` into `u_part_0/rst_core_n` missed setup by 137.4 ps. Every other check passed, among them LVS, equivalence, the RTL comparison, gate simulation, IR drop, the benches, coverage and mutants. The edit now places such a buffer halfway along the wire (commit d87ff93). The repair round run again with it routed with no violation, and a partial sign-off run of its final layout misses on one net only, by 9.0 ps of setup and 6.9 ps of slew (see Open below). The top therefore has no signed-off layout, kit-update ECO, flat timing or final-netlist check on the current RTL (`signoff/pending`), and release 1.0 is not declared. The last top signed off, with its kit-update ECO and flat timing, is of the RTL of commit 0c791ec (`runs/sfu_top_eco_5`, `runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
-- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.8% of lines and 98.3% of branches, and the top's 98.8% and 98.1%. Mutants: 28 of 30 are caught in the partition's draw (20 of 20 of its control draw) and 27 of 30 in the top's (18 of 20), against a bar of 26, in the function runs of the merged benches (`signoff run --only lock,design,bench,coverage,mutants`, partition at commit a42d770, top at commit a3a7696). The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes and round-bit rows in `test=numerics` that catch a sticky bit set one place off in a lane's merge adder, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`). The partition's `test=stream,case=limits` drives statistics words that no row yields (R = +inf, and R = 2^-123 under an M far below the row), a layer-norm row that overflows each lane combine, and rows whose sums show a slot taken one place off after a pass-1 idle stretch beyond the accumulator's window.
+- The RTL of both levels. Its benches pass every run. The partition's benches cover 99.8% of lines and 98.3% of branches, and the top's 98.8% and 98.1%. Mutants: 28 of 30 are caught in the partition's draw (20 of 20 of its control draw) and 27 of 30 in the top's (18 of 20), against a bar of 26, at commit d87ff93 (the partition in `signoff run --only lock,design,bench,coverage,mutants`, the top in the whole run of its second build). The top bench compares every output bit for bit with the bit-accurate model, has a case that reaches the low bits of the lanes and round-bit rows in `test=numerics` that catch a sticky bit set one place off in a lane's merge adder, and runs core resets of one and of two `clk_core` cycles at every offset of a pass-1 row (`test=short_reset`), `PRM_DATA` reads and writes cut by such resets at every `clk_core` edge of the access (in `test=params`), and layer-norm rows whose var + epsilon is zero (`test=zero_variance`). The partition's `test=stream,case=limits` drives statistics words that no row yields (R = +inf, and R = 2^-123 under an M far below the row), a layer-norm row that overflows each lane combine, and rows whose sums show a slot taken one place off after a pass-1 idle stretch beyond the accumulator's window.
 - The partition, SIGNOFF PASS: setup +16.1 ps at SS with 5% OCV, hold +4.2 ps (worst of both modes and three corners), and every other check of its whole run, DRC, LVS, gate simulation, equivalence, the RTL comparison, coverage and mutants among them (`runs/sfu_part_eco_2`). The route stage left hold at -1.9 ps (`func`) and -5.3 ps (`shift`) at FF on input-port paths (`runs/sfu_part_route_2`). `make part-eco` then times hold one mode and corner a session, as sign-off does, puts 31 buffers in front of the 30 endpoints under 5 ps, and routes the 60 changed nets again with no violation.
 - On the RTL of commit 0c791ec, the top gave SIGNOFF PASS, 29 checks passed: setup +13.8 ps at SS, hold +6.2 ps at FF in both modes, port registers 22.2 / 28.2 / 42.7 ps from their mean at SS / TT / FF (limit 46.85, 0 of 266 over), slew 311.8 ps at most at SS (limit 320), clock slew 35.3 ps (limit 60), IR drop 1.74% and 1.78% (top share 2%), every register proved equal to the RTL, LVS with no short or open, and `drc` on the 490 windows that the tool draws (`runs/sfu_top_eco_5`). The routed top misses setup by 74.7 ps and hold by 37.0 ps before its repair on the routed database. The repair round: group clock stages, a late port register moved to a nearby leaf, setup sizing, partition pin edges and the paths behind a slow-edged pin, slew to 20 ps under the limit, and hold buffers with more hold margin on input paths and on paths from partition outputs; the nets of every cell within 1.5 um of a new or moved cell are routed again (6,277 nets), with no violation. The trunk stage then swaps three trunk buffers to RVT, so that the partitions' clock pins span 8.2 ps at SS (14.1 ps before). Earlier rounds are on record in `runs/sfu_top_eco_1` to `runs/sfu_top_eco_4`, two of them stopped in detailed routing with DRT-1231; the earlier layout of `runs/sfu_top_eco_4` also gave SIGNOFF PASS and missed flat timing by 1.8 ps of setup and 1.6 ps of hold.
 - The kit update derived from the platform, with its extraction rules checked on the routed partition: 10.00% more wire capacitance on an M2 net and 14.84% on an M5 net (`runs/kit_update`). The partition's kit-update ECO changed no instance and passes its own whole run at the update's extraction rules, SIGNOFF PASS, setup +0.16 ps at SS and hold +5.6 ps (`runs/sfu_part_kit_eco_2`).
@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of `runs/sfu_top_eco_5` (RTL of commit 0c791ec), flat timing passes in both modes at SS and FF (`runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,038 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`): its repair round stopped with DRT-1231 on `cfg_port.access_sync.sync_stage[37]/SI`, and its own view left `u_part_7/prm_valid` at -17.8 ps of setup and `place11188/A` at 340.5 ps of slew (limit 320, its driver already the strongest RVT buffer allowed). The placement guide for `prm_valid_q` (commit 0f25a4d) and the repair round's fresh-session routing (commit 799996b) are in the flow. The top has been placed with the guide, and the next `make` goes on from its clock tree. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow.
+- The top on the current RTL (`runs/sfu_top_eco_6`, pending rows `top_layout` and `top_kit_eco`). Its latest layout, from the repair round of commit d87ff93 and the trunk stage, reads in a partial sign-off run (`--only parasitics,slack,electrical`): setup -9.0 ps at SS from `part_rst_n[0]` into `u_part_0/rst_core_n`, hold +8.4 ps, and 326.9 ps of slew at `eco_pin_120915/A`, the buffer halfway along that net (limit 320). Those two misses are to be mended by an edit on the routed database. Its whole run, kit-update ECO, flat timing, `make check-targets`, the scan flush and the hand-off views then follow. The repair round now also gives an endpoint whose setup cannot take a whole chain of hold buffers the buffers it can afford (`eco/hold_fit.tcl`: `seq.sample_row_end` one of three, `seq.sample_valid` two of three), so their hold is for flat timing to judge, and it has not yet been run.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
 - Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round).
