@@ -572,10 +572,12 @@ KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/
 # The fourth round moves no data wire: the registers still within ECO_LATE_TARGET of setup after the
 # third take clock stages of their own (eco/kit_late.tcl), whose hold the tables guard at the data and
 # scan inputs, since each round of repeaters and sizing moved the misses to other endpoints
-# (runs/sfu_top_kit_eco_3).
+# (runs/sfu_top_kit_eco_3). A top register that launches into a partition pin still under 10 ps takes
+# its clock from an earlier leaf nearby (eco/kit_early.tcl), since the parameter request's valid for
+# u_part_7 stands far from it on a late leaf (runs/sfu_top_kit_eco_6).
 KIT_ROUND3_START := 5_4_eco_round3.odb
-KIT4_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_late.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl \
-  eco/hold_fix.tcl eco/unchanged.tcl
+KIT4_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_late.tcl eco/kit_early.tcl eco/hold_shift.tcl eco/port_hold.tcl \
+  eco/part_hold.tcl eco/hold_fix.tcl eco/unchanged.tcl
 # The fourth round's routed and filled result is kept under its own name; the partitions' clock pins are
 # then aligned on it by Vt swaps of their own trunk buffers, as at top-trunk (eco/trunk_vt.tcl), since
 # trunk buffers resized inside a round moved with the wires routed again (runs/sfu_top_kit_eco_4), and
