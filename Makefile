@@ -621,7 +621,7 @@ top-kit-eco: part-kit-eco top-final
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,round4,route,round3,$(KIT_ROUND4_RESULT),$(call kit_round,4,$(KIT_ROUND3_START),$(KIT4_TOP_EDITS)) && \
 	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND4_RESULT),$(eco_files) \
-	  $(KIT4_TOP_EDITS) eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
+	  $(KIT4_TOP_EDITS) eco/port_path.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
 	$(call kit_stage,sfu_top,trunk,route,round4,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
 	  ECO_START=$(KIT_ROUND4_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \

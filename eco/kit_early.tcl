@@ -36,6 +36,7 @@ dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] port_path.tcl]
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -55,25 +56,6 @@ proc kit_early_clock_pin {cell} {
     if {[kit_early_sig $pin] eq "CLOCK"} { return $pin }
   }
   error "kit_early: $cell has no clock pin"
-}
-# whether the register's data comes from a port of the top or its output reaches one (scan and clock
-# ports aside)
-proc kit_early_on_port {cell} {
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-    if {[kit_early_sig $pin] eq "CLOCK"} { continue }
-    foreach start [get_fanin -to $pin -flat -startpoints_only] {
-      if {[$start is_top_level_port]} {
-        set name [get_full_name $start]
-        if {![string match scan_* $name] && ![string match clk_* $name]} { return 1 }
-      }
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
-    foreach end [get_fanout -from $pin -flat -endpoints_only] {
-      if {[$end is_top_level_port] && ![string match scan_* [get_full_name $end]]} { return 1 }
-    }
-  }
-  return 0
 }
 # the least setup slack of the register's timed inputs other than its clock (ps)
 proc kit_early_input_setup {cell} {
@@ -178,7 +160,7 @@ foreach pair $ends {
     puts "kit_early: $end: launched by $cell, not a register of the top, left alone"
     continue
   }
-  if {[kit_early_on_port $cell]} { puts "kit_early: $end: $cell is a register of a port path, left alone"; continue }
+  if {[eco_on_port_path $cell]} { puts "kit_early: $end: $cell is a register of a port path, left alone"; continue }
   set clock [kit_early_clock_pin $cell]
   set clock_iterm [sta::sta_to_db_pin $clock]
   set old_net [$clock_iterm getNet]

@@ -45,6 +45,7 @@ dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] port_path.tcl]
 if {[get_lib_cells $::env(ECO_LATE_CELL)] eq ""} { error "kit_late: no cell $::env(ECO_LATE_CELL)" }
 set block [ord::get_db_block]
 
@@ -69,24 +70,6 @@ proc kit_late_launched {cell} {
 }
 proc kit_late_sig {pin} {
   return [[[sta::sta_to_db_pin $pin] getMTerm] getSigType]
-}
-# whether the register's data comes from a port of the top or its output reaches one
-proc kit_late_on_port {cell} {
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-    if {[kit_late_sig $pin] eq "CLOCK"} { continue }
-    foreach start [get_fanin -to $pin -flat -startpoints_only] {
-      if {[$start is_top_level_port]} {
-        set name [get_full_name $start]
-        if {![string match scan_* $name] && ![string match clk_* $name]} { return 1 }
-      }
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
-    foreach end [get_fanout -from $pin -flat -endpoints_only] {
-      if {[$end is_top_level_port] && ![string match scan_* [get_full_name $end]]} { return 1 }
-    }
-  }
-  return 0
 }
 # the register's timed inputs (data and scan) that the tables hold; none is an error
 proc kit_late_inputs {cell hold} {
@@ -159,7 +142,7 @@ foreach end $ends {
   }
   if {$clock eq ""} { error "kit_late: $cell has no clock pin" }
   set clock_iterm [sta::sta_to_db_pin $clock]
-  if {[kit_late_on_port $cell]} {
+  if {[eco_on_port_path $cell]} {
     puts "kit_late: $end: register of a port path, left alone"
     continue
   }
