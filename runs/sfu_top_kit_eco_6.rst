@@ -1,0 +1,158 @@
+Kit-update ECO on the top of the current RTL
+============================================
+
+.. image:: images/sfu_top_kit_eco_6.png
+   :width: 100%
+   :alt: Routed database of the third kit-update round on the top of the current RTL: the eight partitions hatched, u_part_7 at the east end, the keep-out red, the evaluator orange, the sequencer blue, the broadcast spine green, the control port purple, other cells grey
+
+The picture is drawn from the third round's routed database (``build/sfu_top_eco/results/asap7/sfu_top/base/5_4_eco_round3.odb``) by ``flow/common/layout_boxes.tcl`` and ``flow/common/layout_image.py``, with the groups and width of ``make image-top``. The rounds' new cells do not show at this scale. ``u_part_7`` is the easternmost partition (x 867.0 to 975.8 um); ``prm_valid_q[7]`` stands in the north strip at x 612.4 um, above the gap beside the evaluator.
+
+The kit-update ECO of ``make top-kit-eco`` on the top's layout of record on the RTL of commit 8560b1f (``runs/sfu_top_eco_6``: the repair round, the trunk stage, the mend and the alignment at SS and FF), started from the alignment's routed database (``5_8_align_routed.odb``), with the partition's kit-update ECO of record (``runs/sfu_part_kit_eco_2``) as its views. The rounds are those of ``runs/sfu_top_kit_eco_5``, with the top's kit-update rounds keeping 20 ps of setup after a hold buffer (``ECO_HOLD_KEEP=20``) and the trunk stage setting the partitions' clock pins at SS and then at SS and FF together (``eco/trunk_vt.tcl``, then ``eco/trunk_corners.tcl``). Built by the flow of commit ad444b3 (unchanged since 9690ecc), six threads, on the current build machine, from 14:28 (2026-12-25), with a continuous-integration trial beside the second round.
+
+Round 1
+-------
+
+Extraction at the update's rules, hold tables one mode and corner a session, then the round (sizing and Vt swaps, a clock stage, slew, hold), 14:28 to 16:05 (1 h 37 min, about 45 minutes of it detailed routing):
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -51.65
+   worst slack min 1.77
+   [INFO RSZ-0051] Resized 310 instances: 124 up, 1 up match, 0 down, 185 VT
+   kit_skew: cfg_port.core.access_rdata[18]$_DFFE_PP_/D: setup -9.3 to 14.0 ps, 1 stages, launched paths 529.0 ps, hold at the input 30.5 ps; met
+   slew_fix: 46 of 55 pins over 300 ps mended, 59 resizes
+   hold_fix: 6 tables, 15192 endpoints read, 16 under 5 ps given 16 buffers
+   replace_banned: 0 instances of 123 banned masters replaced
+   eco: 8180 nets changed, 7479 routed nets to route again
+   pin_check: 25566 cell pins on 8180 nets, 0 without an access point, pin access 154 s
+   [INFO DRT-0199]   Number of violations = 12756.  991.  569.  54.  15.  5.  4.  4.  0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max -21.95
+   worst slack min 4.67
+   place10877/A                          320.00  321.32   -1.32 (VIOLATED)
+
+At the update's capacitance the top of record reads -51.6 ps of setup at SS and +1.8 ps of hold (the frozen top of the earlier RTL read -49.6 and -9.0 ps). The setup repair stopped at -27.5 ps on ``prm_wdata_q[231]`` with sizing and Vt swaps alone (RSZ-0062), as on the earlier top. With 20 ps of setup kept after a hold buffer, the hold repair passed where the first try of ``runs/sfu_top_eco_6`` had stopped on two row-queue inputs.
+
+Round 2
+-------
+
+Clock stages for the stream groups, five resized trunk buffers, input-hold buffers, hold buffers and repeaters, 16:05 to 17:58 (1 h 53 min, with the fresh-session routing), a continuous-integration trial beside it:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -21.95
+   worst slack min 4.67
+   kit_clock: 11 stages on 8 groups, 0 partition clock pins trimmed, 5 trunk buffers resized
+   kit_input_hold: 124 endpoints of input hold paths under 39 ps, 124 given 124 buffers
+   hold_fix: 6 tables, 15192 endpoints read, 6 under 5 ps given 6 buffers
+   kit_repeat: 17 pins over 300 ps, 47 endpoints under 25 ps at the slow corner
+   kit_repeat: 26 repeaters
+   eco: 3134 nets changed, 2967 routed nets to route again
+   pin_check: 7986 cell pins on 3134 nets, 0 without an access point, pin access 152 s
+   [INFO DRT-0199]   Number of violations = 6114.  332.
+   [ERROR DRT-1231] Pin seq.result_valid_delay\[0\]$_SDFF_PN0_/SE does not have access point
+   route_retry: DRT-1231 on seq.result_valid_delay\[0\]$_SDFF_PN0_/SE; net net12880 listed in .../route_retry_nets.txt for a fresh session
+   route_again: attempt 1 with 1 listed nets
+   route_resume: net net12880 routed again from its guides
+   route_resume: the round goes on from its database before detailed routing
+   [INFO DRT-0199]   Number of violations = 6137.  346.  225.  5.  0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max -21.89
+   worst slack min 9.15
+
+The second round stopped with DRT-1231 on the scan enable of a sequencer register, in its second optimization iteration, 48 minutes into detailed routing, as the second round on the earlier frozen top did on another register's scan input; the fresh-session routing of ``eco/route_again.sh`` took it up and routed with no violation in 56 minutes (its first two iterations took 22 minutes each).
+
+The round's own view after routing reads setup -21.9 ps at SS, as before it, and hold +9.2 ps at FF. Read in a session on its routed database with its extraction (``eco_after.spef``; a scratch session, not a stage), the worst endpoint is the partition pin ``u_part_7/prm_valid`` (-21.9 ps), then ``stats_eval.row_token[42]`` (-7.8 ps) and ``cfg_port.core.access_rdata[21]`` (-7.7 ps):
+
+.. code-block:: text
+
+   1074.0 ^ prm_valid_q[7]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)    clock: group 5, four delay stages, leaf 115
+     94.0 1168.0 v prm_valid_q[7]$_SDFF_PN0_/QN
+     36.0 1204.0 ^ _08697_/Y (INVx8_ASAP7_75t_R)                   x 614.5 um
+     82.7 1286.6 ^ place11673/Y (BUFx6f_ASAP7_75t_R)               x 692.8 um
+    125.2 1411.9 ^ place11672/Y (BUFx6f_ASAP7_75t_R)               x 790.1 um
+    126.4 1538.3 ^ eco_pin_021052/Y (BUFx10_ASAP7_75t_R)           x 879.8 um
+     25.9 1564.2 ^ u_part_7/prm_valid (sfu_part)                   x 969.2 um
+   required 1542.3 (partition clock pin 1580.6, library setup 65.9): slack -21.9
+
+``prm_valid_q[7]``, the register that the RTL puts beside ``u_part_7`` on the parameter spine, stands at x = 612.4 um, about 355 um west of the partition's pin, among the other ``prm_valid_q`` bits (x 262 to 712 um), and it takes its clock from one of the latest leaves of clock group 5 (1,073.5 ps at SS). Its data input has 287.2 ps of setup. The same path was the flat setup path of the top of record (+1.9 ps, ``runs/flat_sta``); the update's capacitance takes it to -21.9 ps. Its four wires are already buffered, so the repeaters of the third round gain little on it, and ``eco/kit_late.tcl`` of the fourth round only delays clocks and leaves partition pins alone. The leaves of clock group 4 about 35 um to its west arrive 35 to 45 ps earlier at SS.
+
+A new edit of the fourth round answers it (commit 4ac04d1): ``eco/kit_early.tcl`` moves the clock pin of a top register that launches into a partition pin under 10 ps of setup to the nearest leaf within 60 um that arrives early enough, and keeps the move only if the pin's setup rises, the register's own inputs keep 60 ps of setup, the hold of every endpoint it launches into keeps 15 ps in the tables and the session's worst setup does not fall. In a scratch session on the second round's routed database it moved ``prm_valid_q[7]`` to ``clknet_leaf_20_clktop_group4_out`` (1,032.9 ps, 32.2 um away): the pin read +20.6 ps (the new branch of the leaf net has no parasitics in that session), the register's own inputs 253.4 ps, the hold of its launched endpoints 44.6 ps in the tables (``scan_out[34]`` 37.1 ps at FF in the session, from 73.6), and the session's worst setup -7.8 ps. With ``ECO_EARLY_KEEP=300`` the same session undid the move and left the clock pin on its leaf.
+
+Round 3
+-------
+
+The repeaters of ``eco/kit_repeat.tcl`` again (``eco/kit_round3.tcl``), 17:58 to 19:06 (1 h 8 min, 52 minutes of it detailed routing, with scratch sessions and a continuous-integration trial beside it), no DRT-1231:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -21.89
+   worst slack min 9.15
+   hold_fix: 6 tables, 15192 endpoints read, 0 under 5 ps given 0 buffers
+   kit_repeat: cfg_port.core.access_rdata[18]$_DFFE_PP_/D at 0.7 ps of setup: no wire of 40 ps or more on its path
+   kit_repeat: 0 pins over 310 ps, 26 endpoints under 20 ps at the slow corner
+   kit_repeat: place11672/A, wire 59.5 ps on the path into u_part_7/prm_valid (setup -21.9 ps): net net11668 from place11673 (BUFx6f_ASAP7_75t_R), 98.7 um: a repeater halfway for 1 of its 1 loads
+   kit_repeat: 12 repeaters
+   eco: 458 nets changed, 446 routed nets to route again
+   pin_check: 1459 cell pins on 458 nets, 0 without an access point, pin access 211 s
+   [INFO DRT-0199]   Number of violations = 2799.  117.  67.  8.  8.  0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max -17.11
+   worst slack min 8.53
+
+The round's own view reads -17.1 ps of setup after routing, now on the control port's read path into ``cfg_port.core.access_rdata[27]`` (as the fourth round's session read it). The repeater on the ``u_part_7/prm_valid`` path and the routing of its neighbours took that pin from -21.9 to about -3.7 ps (as ``eco/kit_early.tcl`` read it in the fourth round's session, after ``eco/kit_late.tcl``'s stages), while the clock of ``prm_valid_q[7]`` came 12.4 ps later (1,086.4 ps). The round's report lists four ``u_part_0`` input pins over 320 ps at SS (``bcast_data[28]`` 455.5 ps, ``bcast_data[22]`` 391.1, ``seq_row[4]`` 329.4, ``seq_valid`` 322.8 ps), the north-strip M2 wires of the top of record (``bcast_data[28]`` read 412.9 ps there at the kit's rules), as on the earlier frozen top's ECO (``runs/sfu_top_kit_eco_5``, third round): the kit's cells hold each pin to 320 ps, while the partition's views and the top's SDC set no limit on a partition's input.
+
+Round 4, tried in a scratch session
+-----------------------------------
+
+The fourth round's two clock edits, ``eco/kit_late.tcl`` and then ``eco/kit_early.tcl``, were run in a scratch session on the second round's routed database with the tables and extraction that the third round read (not a stage, not saved; commit 5514f1d):
+
+.. code-block:: text
+
+   kit_late: 19 endpoints under 15 ps of setup
+   kit_late: u_part_7/prm_valid: not a register of the top, left alone
+   kit_late: stats_eval.row_token[42]$_DFFE_PP_/D: setup -7.8 to 36.8 ps, 2 stages, launched paths 524.6 ps, hold in the tables after it 68.0 (data) / -1.9 (scan) ps; target met
+   kit_late: cfg_port.core.access_rdata[21]$_DFFE_PP_/D: setup -7.7 to 36.8 ps, 2 stages, launched paths 538.8 ps, hold in the tables after it 34.9 (data) / -0.9 (scan) ps; target met
+   kit_late: 19 endpoints under 15 ps, 18 registers took 20 stages, 0 stages undone
+   kit_early: 1 partition input pins under 10 ps of setup
+   kit_early: u_part_7/prm_valid: prm_valid_q\[7\]$_SDFF_PN0_ from clknet_leaf_115_clktop_group5_out (1074.0 ps) to clknet_leaf_20_clktop_group4_out (1032.9 ps), 32.2 um away: setup -21.9 to 20.6 ps, own inputs 253.4 ps, hold of the launched endpoints 44.6 ps in the tables, worst setup -21.9 to 15.1 ps
+   worst slack max 15.09
+   worst slack min -4.36
+
+The session read setup +15.1 ps at SS after both edits; the scan inputs that ``eco/kit_late.tcl`` lets fall to -10 ps are left to the round's hold repair, which runs after them. The stage itself starts from the third round's routed database.
+Round 4
+-------
+
+The fourth round as a stage, with ``eco/kit_early.tcl`` (commit 5514f1d), from the third round's routed database, from 19:07:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -17.11
+   worst slack min 8.53
+   kit_late: cfg_port.core.access_rdata[27]$_DFFE_PP_/D: setup -17.1 to 0.5 ps, 1 stages, launched paths 525.0 ps, hold in the tables after it 19.5 (data) / 10.1 (scan) ps; a stage undone (setup 23.0 ps, launched 525.1 ps, worst -14. ...
+   kit_late: cfg_port.core.access_rdata[18]$_DFFE_PP_/D: setup -13.1 to 9.0 ps, 1 stages, ...; a stage undone (setup 31.6 ps, launched 529.4 ps, worst -8.2 ...
+   kit_late: cfg_port.core.access_rdata[24]$_DFFE_PP_/D: setup -7.1 to 14.1 ps, 1 stages, ...; a stage undone (setup 36.7 ps, launched 525.3 ps, worst -3.7 ...
+   kit_late: u_part_7/prm_valid: not a register of the top, left alone
+   kit_late: 25 endpoints under 15 ps, 24 registers took 26 stages, 3 stages undone
+   kit_early: 1 partition input pins under 10 ps of setup
+   kit_early: u_part_7/prm_valid: prm_valid_q\[7\]$_SDFF_PN0_ from clknet_leaf_115_clktop_group5_out (1086.4 ps) to clknet_leaf_116_clktop_group5_out (1069.6 ps), 5.2 um away: setup -3.7 to 14.2 ps, own inputs 293.5 ps, hold of the launched endpoints 67.9 ps in the tables, worst setup -3.7 to 0.1 ps
+   hold_fix: 6 tables, 15192 endpoints read, 3 under 5 ps given 4 buffers
+   eco: 1319 nets changed, 1289 routed nets to route again
+
+``eco/kit_late.tcl`` undid three second stages on the hold of the register's data input, which the tables would then read at 4.8, -1.4 and 9.4 ps against the 10 ps it keeps (``access_rdata[27]``, ``[18]`` and ``[24]``), so those registers stay at +0.5, +9.0 and +14.1 ps in the session. ``eco/kit_early.tcl`` needed 13.7 ps this time, not 31.9 as in the scratch session on the second round's database, so the nearest leaf early enough was another group-5 leaf 5.2 um away, not the group-4 leaf. The session's worst setup after both edits was +0.1 ps.
+
+Its detailed routing began at 19:41 with 3,954 violations after the first iteration. It had not ended when the chain was stopped at the end of the build session; the round's routed result, the trunk stage, GDS, views, the whole run, flat timing and ``make check-eco`` wait for the next build.
+
+Left open
+---------
+
+- The fourth round's result, then the trunk stage (``eco/trunk_vt.tcl`` and ``eco/trunk_corners.tcl``), GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. The first three rounds' results are kept under their own names, so ``make top-kit-eco`` starts again from the fourth round.
+- ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
+- ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.

@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The RTL changed at commit 8560b1f (see the RTL freeze below). On the current RTL both levels are signed off. The partition, whose RTL is unchanged, gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, rebuilt from an empty build folder on the current machine, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`). The top, laid out again from the current RTL (`runs/sfu_top_eco_6`), gives SIGNOFF PASS, 29 checks passed (whole run with `--record` of the layout built by the flow of commit dc6e615, run at commit 9690ecc, which changed only the kit-update ECO's recipe), and flat timing across the hierarchy passes in both modes at SS and FF. Its layout came through the repair round on the routed database (commit d87ff93), the trunk stage, a mend on the routed database (`make top-mend`: two repeaters, one of them on the long M2 wire into `u_part_0/rst_core_n` that had set a 9.0 ps setup miss and a 326.9 ps edge, and one more trunk buffer for `u_part_0`) and an alignment of the partitions' clock pins at SS and FF together (`make top-align`), which flat timing asked for: with the trunk stage's SS alignment alone the port registers stood 31.7 ps from their mean at FF (limit 30). The top's kit-update ECO has not yet been built on the current RTL (`signoff/pending`, row `top_kit_eco`), so release 1.0 is not declared. The last top kit-update ECO signed off is of the RTL of commit 0c791ec (`runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
+The RTL changed at commit 8560b1f (see the RTL freeze below). On the current RTL both levels are signed off. The partition, whose RTL is unchanged, gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, rebuilt from an empty build folder on the current machine, whole run at commit 353db65), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`). The top, laid out again from the current RTL (`runs/sfu_top_eco_6`), gives SIGNOFF PASS, 29 checks passed (whole run with `--record` of the layout built by the flow of commit dc6e615, run at commit 9690ecc, which changed only the kit-update ECO's recipe), and flat timing across the hierarchy passes in both modes at SS and FF. Its layout came through the repair round on the routed database (commit d87ff93), the trunk stage, a mend on the routed database (`make top-mend`: two repeaters, one of them on the long M2 wire into `u_part_0/rst_core_n` that had set a 9.0 ps setup miss and a 326.9 ps edge, and one more trunk buffer for `u_part_0`) and an alignment of the partitions' clock pins at SS and FF together (`make top-align`), which flat timing asked for: with the trunk stage's SS alignment alone the port registers stood 31.7 ps from their mean at FF (limit 30). The top's kit-update ECO on the current RTL has run three of its four rounds and is not signed off (`runs/sfu_top_kit_eco_6`; `signoff/pending`, row `top_kit_eco`), so release 1.0 is not declared. The last top kit-update ECO signed off is of the RTL of commit 0c791ec (`runs/sfu_top_kit_eco_5`), and its figures below are marked as such.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,11 +18,11 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of the current RTL (`runs/sfu_top_eco_6`), flat timing passes in both modes at SS and FF (setup +1.9 ps at SS, hold +2.9 ps at FF, partitions' port registers within 27.2 ps of their mean at SS and 27.1 ps at FF, limit 30; `runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,187 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains on the final netlists (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`; its first tries are in `runs/sfu_top_eco_6`), and then its whole run, flat timing, `make check-eco` and its hand-off views. A first try of its first round, started from the mend's database before the alignment existed, stopped in `eco/hold_fix.tcl` on two inputs of the sequencer's row queue (hold 4.67 and 4.19 ps against the 5 ps margin at the update's capacitance, setup 61.7 and 56.8 ps, which one buffer at its most setup delay of 35 ps would leave under the 30 ps that the edit keeps). The top's kit-update rounds now let a hold buffer leave 20 ps of setup (`ECO_HOLD_KEEP`); a second try then passed the hold repair (14 buffers) and was stopped by hand in detailed routing, since its start was to change. The kit-update ECO's trunk stage now also sets the clock pins at SS and FF together (`eco/trunk_corners.tcl`), as the top's `make top-align` does, and the ECO starts from the alignment's database. None of these rounds has run to its end on the current RTL.
+- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`), then its whole run, flat timing, `make check-eco` and its hand-off views. Started from the alignment's database, its first three rounds ran to their ends (the second after a DRT-1231 stop, routed again in a fresh session) and left setup at -51.6, -22.0, -21.9 and -17.1 ps at SS (before the rounds and after each, in their own view), hold +4.7 ps or better. After the second round the worst path was the parameter request's valid into `u_part_7/prm_valid` (-21.9 ps): its register `prm_valid_q[7]` stands about 355 um west of the partition's pin on one of the latest leaves of clock group 5. The fourth round now also moves such a register's clock pin to an earlier leaf nearby (`eco/kit_early.tcl`); in a scratch session on the second round's database, the fourth round's two clock edits left setup at +15.1 ps. After the third round the worst path is the control port's read path into `cfg_port.core.access_rdata[27]` (-17.1 ps). The fourth round as a stage was stopped in its detailed routing (after its edits, the session read setup +0.1 ps); it, the trunk stage, GDS, views, whole run, flat timing and `make check-eco` have not yet run to an end on this top.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
 - Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round). The top of the current RTL has the same kind of wires: after its mend, the round's own view read `u_part_0/bcast_data[23]`, `[28]` and `[22]` at 417.6, 412.9 and 355.7 ps at SS, and the mend's first half of the `rst_core_n` wire had been routed 147.9 um on M2 (`runs/sfu_top_eco_6`). Flat timing of that layout passes, but nothing in the flow keeps such a wire off M2.
-- Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The top's repair round now has the same fallback (not yet run); the first kit-update round still has none, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fit.tcl` repeats the settings and the table reading of `eco/hold_fix.tcl`, since a change to `eco/hold_fix.tcl` would rebuild the partition's layout from its repair on; they are to be folded when that repair next runs. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master. `eco/trunk_corners.tcl` repeats the chain, twin, swap and hold-projection procedures of `eco/trunk_vt.tcl`, and the mend's recipe repeats the fallback lines of `make top-eco`'s, since a change to `eco/trunk_vt.tcl` or to the round's stage would route the repair round or the mend again; they are to be folded when those stages next run. `eco/trunk_delay.tcl` reads the pins' arrivals at their drivers, not at the partitions' port registers, and the alignment's hold guard reads the partitions' views, as the trunk stage's does; flat timing is what judged the result (+2.9 ps of hold at FF, on a scan input of `u_part_3`). The partitions that arrive late at FF (`u_part_4`, `u_part_5`) have only LVT trunk buffers of their own and no faster Vt is allowed, so the alignment can only move the early ones later. Flat setup at SS is +1.9 ps, on `prm_valid_q[7]` into `u_part_7` behind a slow input edge inside the partition, thinner than sign-off's +3.2 ps.
+- Weaknesses of the repair on the routed database: `eco/route_resume.tcl` runs the rest of `eco/round.tcl` by reading that file's text from its write before detailed routing on; it stops if that line is not found exactly once, but a change to the lines before it that the rest depends on would not be seen. A DRT-1231 stop costs the detailed routing up to it (about 35 minutes in the second round), since no check before routing finds such a pin. The top's repair round now has the same fallback (not yet run); the first kit-update round still has none, since changing its stage's files would rebuild the whole chain behind `eco/round.tcl`. Wire landings off their access points farther than 1.5 um from new cells are found by no check, and the pin-access check's branch for a pin without an access point has not been seen to fail. `eco/kit_skew.tcl` guards the hold of a register's data input, not of its scan input, so a clock stage can leave a scan path under the margin for `eco/hold_fix.tcl` to mend; `eco/kit_late.tcl` allows that on purpose down to -10 ps (one buffer went in on the fourth round). Up to the layouts of `runs/sfu_top_kit_eco_4`, both files' guard that the session's worst setup does not fall read the first path that `find_timing_paths` returns, unsorted; in a trial such a call returned `clk_cfg`'s worst path (+76.0 ps) and not the design's, so the guard may have compared one path group only. It undid no stage in that fourth round, whose worst setup rose from -9.0 to +13.5 ps. The call is now sorted (`-sort_by_slack`) in those files, in `eco/pin_path.tcl` and in `eco/kit_clock.tcl`, which takes effect when their rounds next run. The round times its edits on the parasitics it starts from, so it cannot see what routing the changed nets and their neighbours again costs (up to 44 ps on one spine path in `runs/sfu_top_kit_eco_1`; slew rose above the limit on two pins in the first build of `runs/sfu_top_eco_5`, hence the slew margin). `eco/slew_fix.tcl` keeps a driver's Vt, so a driver already at the strongest allowed RVT buffer stays over 300 ps in the round (`place11264/A`, 341.9 ps before the round; under 320 ps after routing in the second build). The trunk stage's hold guard reads the partitions' views: at the inputs of `u_part_0` it read 10.6 ps where flat timing reads 3.3 ps at FF. `eco/slew_fix.tcl` keeps its own violators' report parser, and `eco/common.tcl` has the same for `eco/trunk_vt.tcl`; they are to be folded when the round next changes. `eco/kit_repeat.tcl` assumes that halving a wire takes about half its delay: that held for the slow wires of the second round and not for wires of 45 to 90 ps from a strong driver, where a repeater on the path into `prm_wdata_q[235]` made it 8.8 ps slower. A net that an edit splits loses its extracted parasitics in the round's session, so every later figure of that session on it is optimistic; the repeaters therefore run last. `eco/kit_clock.tcl` predicts the partitions' flat port-register spread from their clock pins before routing (26.9 ps), and routing the resized trunk buffers' nets again left 32.5 ps. The hold tables' reading, the session's worst setup and the data input ports, which `eco/kit_late.tcl`, `eco/kit_skew.tcl`, `eco/pin_path.tcl`, `eco/kit_input_hold.tcl` and `eco/port_hold.tcl` each repeated, are now procedures of `eco/common.tcl`, and `eco/kit_clock.tcl` makes and undoes its edits through one procedure each; `eco/kit_skew.tcl` now stops on a table slack that is not a number where it skipped it. `eco/hold_fit.tcl` repeats the settings and the table reading of `eco/hold_fix.tcl`, since a change to `eco/hold_fix.tcl` would rebuild the partition's layout from its repair on; they are to be folded when that repair next runs. `eco/hold_fix.tcl` and `eco/clock_skew.tcl` keep their own table reading, since they read the setup column too and the partition's repair runs the first. `eco/repair_setup.tcl`, in the partition's kit-update round, sets no barred list. It changed nothing in the round of record, and `make check-eco-part` fails on any banned master. `eco/trunk_corners.tcl` repeats the chain, twin, swap and hold-projection procedures of `eco/trunk_vt.tcl`, and the mend's recipe repeats the fallback lines of `make top-eco`'s, since a change to `eco/trunk_vt.tcl` or to the round's stage would route the repair round or the mend again; they are to be folded when those stages next run. `eco/kit_early.tcl` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it), and the fourth round's routing then routes that branch; it has run only in a scratch session. `prm_valid_q[7]`, which the RTL puts beside `u_part_7`, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it. `eco/trunk_delay.tcl` reads the pins' arrivals at their drivers, not at the partitions' port registers, and the alignment's hold guard reads the partitions' views, as the trunk stage's does; flat timing is what judged the result (+2.9 ps of hold at FF, on a scan input of `u_part_3`). The partitions that arrive late at FF (`u_part_4`, `u_part_5`) have only LVT trunk buffers of their own and no faster Vt is allowed, so the alignment can only move the early ones later. Flat setup at SS is +1.9 ps, on `prm_valid_q[7]` into `u_part_7` behind a slow input edge inside the partition, thinner than sign-off's +3.2 ps.
 - Size: the first estimate of 204,000 cells did not hold. The floating-point adders, multipliers and the exp2 polynomial of the planned function take about 2,300 cells each. The plan was therefore corrected to the first synthesis: about 84,000 cells a partition and 23,000 at the top, about 757,000 placed in all. The locked cell ceilings (168,000 and 46,000) are twice those figures.
 - Release 1.0 waits for the top's kit-update ECO on the current RTL and then for one `make signoff` that runs every level in one piece. Two earlier attempts at it, on the RTL of commit 0c791ec, stopped in the top's second kit-update round: under `make -j 3` the round was stopped out of memory beside two whole runs, and under `make -j 2` it stopped with DRT-1231 before the fresh-session routing existed (`runs/sfu_top_kit_eco_5`).
 - A gap in the layer-norm accuracy rule: rows whose squares (x - K)^2 fall partly below 2^-126, under a small epsilon, give outputs outside the rule, which neither the NaN case of a zero FP32 var + epsilon nor the free range covers. Example: K = 2^-60, 254 elements with x - K = 2^-64, one with 2^-60, and epsilon 2^-126: every output misses (the bit-accurate model gives 0xBCE0 where the interval is about 0xBCCA to 0xBCCB); with epsilon 2^-100 or 2^-64 none does. The rule needs a decision, either a free clause for such rows or a wider interval.
@@ -70,14 +70,14 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. At commit d87ff93, with the new bench runs and nothing beside it, it passed in 887 s (14 min 47 s), and the top's benches, coverage and mutants set the time. At commit 9690ecc, beside the top's mend routing on 6 threads, it passed in 935 s (15 min 35 s). At commit 57e227f, with nothing beside it, it passed in 849 s (14 min 9 s). CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. At commit d87ff93, with the new bench runs and nothing beside it, it passed in 887 s (14 min 47 s), and the top's benches, coverage and mutants set the time. At commit 9690ecc, beside the top's mend routing on 6 threads, it passed in 935 s (15 min 35 s). At commit 57e227f, with nothing beside it, it passed in 849 s (14 min 9 s). At commit ad444b3 with the one row of `signoff/pending` taken out in the clone, beside the top's kit-update second round, it passed in 1,061 s (17 min 41 s), and at commit 4ac04d1, beside the third round, in 866 s (14 min 26 s). CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet run in one piece. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), mended by one more round on the routed database (`make top-mend`: repeaters on the wires over 310 ps of slew or on the worst paths under 10 ps of setup, `eco/top_mend.tcl`, and a trunk buffer for a partition whose pin is over 10 ps early at FF, `eco/trunk_delay.tcl`; 47 to 51 minutes on six threads), with the pins then set for SS and FF together by Vt swaps (`make top-align`, `eco/trunk_corners.tcl`), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 44 minutes on six threads on the current build machine, 33 of them detailed routing at up to 16.0 GB (`runs/sfu_top_eco_5`, second build; 1 h 25 min on the older machine, `runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) (1 h 17 min, 1 h 7 min, 34 min and 32 min on six threads on the current build machine, the second with a DRT-1231 stop), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs four rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) with an earlier leaf for a register that launches into a partition pin under 10 ps (`eco/kit_early.tcl`) (1 h 17 min, 1 h 7 min, 34 min and 32 min on six threads on the current build machine for the frozen top of the RTL of commit 0c791ec, the second with a DRT-1231 stop; 1 h 37 min, 1 h 53 min and 1 h 8 min for the first three on the top of the current RTL, the second again with a DRT-1231 stop, `runs/sfu_top_kit_eco_6`), then the partitions' clock pins aligned on the fourth round's routed and filled result as at `make top-trunk`. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
