@@ -7,7 +7,7 @@ Kit-update ECO on the new frozen top
 
 The picture is drawn from the ECO's final database (after the fourth round and the trunk stage) by ``flow/common/layout_boxes.tcl`` and ``flow/common/layout_image.py``, with the groups and width of ``make image-top`` and ``IMAGE_ODB`` set to ``build/sfu_top_eco/results/asap7/sfu_top/base/6_final.odb``. The rounds' new cells do not show at this scale.
 
-The kit-update ECO of ``make top-kit-eco`` on the top of ``runs/sfu_top_eco_5`` (second build), the frozen top that gives SIGNOFF PASS with flat timing passing. The rounds are those of ``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``, unchanged, with the partitions' clock pins aligned after the fourth round by ``eco/trunk_vt.tcl`` as at ``make top-trunk``. Threads: 6. Times are on the current build machine.
+The kit-update ECO of ``make top-kit-eco`` on the top of ``runs/sfu_top_eco_5`` (second build), the frozen top that gives SIGNOFF PASS with flat timing passing. The rounds are those of ``runs/sfu_top_kit_eco_1`` to ``runs/sfu_top_kit_eco_4``, unchanged, with the partitions' clock pins aligned after the fourth round by ``eco/trunk_vt.tcl`` as at ``make top-trunk``. Threads: 6. Times are on the build machine then in use (15 cores, 47 GB), not the one of 2026-12-26.
 
 ``make signoff`` in one piece
 -----------------------------

@@ -7,7 +7,7 @@ Kit-update ECO on the top of the current RTL
 
 The picture is drawn from the third round's routed database (``build/sfu_top_eco/results/asap7/sfu_top/base/5_4_eco_round3.odb``) by ``flow/common/layout_boxes.tcl`` and ``flow/common/layout_image.py``, with the groups and width of ``make image-top``. The rounds' new cells do not show at this scale. ``u_part_7`` is the easternmost partition (x 867.0 to 975.8 um); ``prm_valid_q[7]`` stands in the north strip at x 612.4 um, above the gap beside the evaluator.
 
-The kit-update ECO of ``make top-kit-eco`` on the top's layout of record on the RTL of commit 8560b1f (``runs/sfu_top_eco_6``: the repair round, the trunk stage, the mend and the alignment at SS and FF), started from the alignment's routed database (``5_8_align_routed.odb``), with the partition's kit-update ECO of record (``runs/sfu_part_kit_eco_2``) as its views. The rounds are those of ``runs/sfu_top_kit_eco_5``, with the top's kit-update rounds keeping 20 ps of setup after a hold buffer (``ECO_HOLD_KEEP=20``) and the trunk stage setting the partitions' clock pins at SS and then at SS and FF together (``eco/trunk_vt.tcl``, then ``eco/trunk_corners.tcl``). Built by the flow of commit ad444b3 (unchanged since 9690ecc), six threads, on the current build machine, from 14:28 (2026-12-25), with a continuous-integration trial beside the second round.
+The kit-update ECO of ``make top-kit-eco`` on the top's layout of record on the RTL of commit 8560b1f (``runs/sfu_top_eco_6``: the repair round, the trunk stage, the mend and the alignment at SS and FF), started from the alignment's routed database (``5_8_align_routed.odb``), with the partition's kit-update ECO of record (``runs/sfu_part_kit_eco_2``) as its views. The rounds are those of ``runs/sfu_top_kit_eco_5``, with the top's kit-update rounds keeping 20 ps of setup after a hold buffer (``ECO_HOLD_KEEP=20``) and the trunk stage setting the partitions' clock pins at SS and then at SS and FF together (``eco/trunk_vt.tcl``, then ``eco/trunk_corners.tcl``). Built by the flow of commit ad444b3 (unchanged since 9690ecc), six threads, on the build machine of 2026-12-24, from 14:28 (2026-12-25), with a continuous-integration trial beside the second round.
 
 Round 1
 -------
@@ -150,9 +150,49 @@ The fourth round as a stage, with ``eco/kit_early.tcl`` (commit 5514f1d), from t
 
 Its detailed routing began at 19:41 with 3,954 violations after the first iteration. It had not ended when the chain was stopped at the end of the build session; the round's routed result, the trunk stage, GDS, views, the whole run, flat timing and ``make check-eco`` wait for the next build.
 
+Rebuilt from an empty build folder
+----------------------------------
+
+The build machine was replaced before the next build session, and its build folder was empty, so the databases above, the fourth round's start among them, were gone. ``make -j 2 top-kit-eco`` at commit 82406e5 rebuilt the whole chain from committed files on the new machine (15 cores, 47 GB) from 00:20 (2026-12-26), the partition on 8 threads and the top on 6, as the records were built. Every figure that the chain printed and that a record of this layout gives came out the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end)
+     - Read in this rebuild
+     - Record
+   * - partition route (01:35, 50 min)
+     - 851,288 vias
+     - 851,288 (``runs/sfu_part_eco_2``)
+   * - partition repair (02:12), final and views (02:20)
+     - ``eco: after`` +16.14 / +5.14 ps
+     - +16.14 / +5.14 ps (``runs/sfu_part_eco_2``)
+   * - partition kit-update round (02:26), final and views (02:33)
+     - ``eco: after`` +0.16 / +5.82 ps, 0 hold buffers
+     - +0.16 / +5.82 ps (``runs/sfu_part_kit_eco_2``)
+   * - top route (02:00; synthesis from 00:40, after the partition's clock-tree views)
+     - ``eco: before`` -40.31 / -15.81 ps
+     - -40.3 / -15.8 ps (``runs/sfu_top_eco_6``)
+   * - top repair round (02:20 to 03:05)
+     - 4,952 nets changed; ``eco: after`` -25.36 / +8.39 ps, ``eco_pin_120915/A`` 326.90 ps
+     - the same (``runs/sfu_top_eco_6``, round with the buffers halfway)
+   * - trunk stage (03:08), mend (03:37)
+     - mend ``eco: before`` -8.96 / +8.37 ps, 2 repeaters, 81 nets changed, ``eco: after`` +3.19 / +7.95 ps
+     - the same (``runs/sfu_top_eco_6``, mend of commit dc6e615)
+   * - alignment (03:41), final (03:44)
+     - ``trunk_corners`` after 2 swaps: worst setup 3.19 ps, hold 7.97 ps
+     - the same (``runs/sfu_top_eco_6``)
+   * - kit-update round 1, from 03:45
+     - ``eco: before`` -51.65 / +1.77 ps
+     - the same (above)
+
+The partition took 2 h from an empty folder to its views after the hold repair, and the top 3 h 24 min to its final layout, with the partition's chain beside it until 02:33. Memory peaked at 43.7 GB in use of 47 (01:59), while the partition's detailed routing (28.4 GB) ran beside the top's (14.0 GB). A continuous-integration trial from a clean clone of commit 82406e5 with an empty HOME passed in 892 s beside the top's repair round.
+
+The first kit-update round ran from 03:45 to 04:51 (1 h 6 min with nothing beside it, against 1 h 37 min beside other work on the earlier machine) and printed the same lines as above: 310 resized instances, 46 of 55 slew pins mended, 16 hold buffers, 8,180 nets changed, the same nine detailed-routing iterations from 12,756 violations to none, and ``eco: after`` -21.95 / +4.67 ps with ``place10877/A`` at 321.32 ps. Its result is kept as ``5_4_eco_round1.odb``. The second round started at 04:51; it was still running at the time of this record, and it, the third and fourth rounds and all that follows them wait for the next build session.
+
 Left open
 ---------
 
-- The fourth round's result, then the trunk stage (``eco/trunk_vt.tcl`` and ``eco/trunk_corners.tcl``), GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. The first three rounds' results are kept under their own names, so ``make top-kit-eco`` starts again from the fourth round.
+- The second to fourth rounds on the rebuilt databases, then the trunk stage (``eco/trunk_vt.tcl`` and ``eco/trunk_corners.tcl``), GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain takes about 3 h 25 min to the first round on this machine.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
