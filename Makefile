@@ -554,12 +554,13 @@ KIT2_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_clock.tcl eco/kit_input_hold.tcl 
   eco/hold_fix.tcl \
   eco/kit_repeat.tcl \
   eco/unchanged.tcl
-# a later round of the top: $(1) its number, $(2) the routed database it starts from, $(3) its edits
+# a later round of the top: $(1) its number, $(2) the routed database it starts from, $(3) its edits,
+# $(4) non-empty for a round whose edits read no hold table, which then times none
 kit_round = $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) RUN_SCRIPT=$(CURDIR)/eco/extract.tcl \
   RUN_LOG_NAME_STEM=5_5_eco$(1)_extract run) && \
-  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2)),$(call kit_objects,sfu_top),KIT_TOP_HOLD) \
+  $(if $(4),,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2)),$(call kit_objects,sfu_top),KIT_TOP_HOLD)) \
   rm -f $(KIT_RETRY_NETS) && ( $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(2) ECO_REPAIR=0 $(KIT_TOP_HOLD_KEEP) \
-  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(3))' 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
+  'ECO_EDITS_TCL=$(addprefix $(CURDIR)/,$(3))' $(if $(4),,'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))') \
   ECO_ROUTE_RETRY_NETS=$(KIT_RETRY_NETS) $(KIT_LATER_HOOKS) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_5_eco$(1) run) || \
   eco/route_again.sh $(KIT_RETRY_NETS) $(call kit_objects,sfu_top)/5_4_eco_pre_drt.odb $(call kit_results,sfu_top)/5_4_eco_resume.odb \
   3 5_5_eco$(1) $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=5_4_eco_resume.odb ECO_ROUTE_RETRY_NETS=$(KIT_RETRY_NETS) \
@@ -578,13 +579,19 @@ KIT3_TOP_EDITS = eco/hold_snapshot.tcl eco/hold_shift.tcl eco/port_hold.tcl eco/
 KIT_ROUND3_START := 5_4_eco_round3.odb
 KIT4_TOP_EDITS = eco/hold_snapshot.tcl eco/kit_late.tcl eco/kit_early.tcl eco/hold_shift.tcl eco/port_hold.tcl \
   eco/part_hold.tcl eco/hold_fix.tcl eco/unchanged.tcl
-# The fourth round's routed and filled result is kept under its own name; the partitions' clock pins are
-# then aligned on it by Vt swaps of their own trunk buffers, as at top-trunk (eco/trunk_vt.tcl), since
-# trunk buffers resized inside a round moved with the wires routed again (runs/sfu_top_kit_eco_4), and
-# then at SS and FF together, as at top-align (eco/trunk_corners.tcl, with hold tables timed again on
+# The fourth and fifth rounds' routed and filled results are kept under their own names; the partitions'
+# clock pins are then aligned on the fifth's by Vt swaps of their own trunk buffers, as at top-trunk
+# (eco/trunk_vt.tcl), since trunk buffers resized inside a round moved with the wires routed again
+# (runs/sfu_top_kit_eco_4), and then at SS and FF together, as at top-align (eco/trunk_corners.tcl, with hold tables timed again on
 # the swapped database), since the SS alignment alone left the port registers 31.7 ps from their mean at
 # FF on the top of commit fc7e2bc.
 KIT_ROUND4_RESULT := 5_5_round4.odb
+# The fifth round starts from the fourth's result and mends the pins that its routing left over the slew
+# bound (eco/kit_mend.tcl, with the repeaters of eco/kit_repeat.tcl and the driver sizing of
+# eco/slew_fix.tcl), since the fourth round's routing leaves _11624_/A1 at 320.8 ps at SS against 320 ps
+# (runs/sfu_top_kit_eco_6).
+KIT5_TOP_EDITS = eco/kit_mend.tcl eco/unchanged.tcl
+KIT_ROUND5_RESULT := 5_5_round5.odb
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
@@ -623,9 +630,13 @@ top-kit-eco: part-kit-eco top-final
 	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND4_RESULT),$(eco_files) \
 	  $(KIT4_TOP_EDITS) eco/port_path.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl eco/route_again.sh \
 	  $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,trunk,route,round4,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
-	  ECO_START=$(KIT_ROUND4_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
-	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND4_RESULT) ECO_SPEF=$(call kit_objects,sfu_top)/eco_after.spef \
+	$(call kit_stage,sfu_top,round5,route,round4,$(KIT_ROUND5_RESULT),$(call kit_round,5,$(KIT_ROUND4_RESULT),$(KIT5_TOP_EDITS),untimed) && \
+	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND5_RESULT),$(eco_files) \
+	  $(KIT5_TOP_EDITS) eco/kit_repeat.tcl eco/slew_fix.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl \
+	  eco/route_again.sh $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,trunk,route,round5,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	  ECO_START=$(KIT_ROUND5_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
+	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND5_RESULT) ECO_SPEF=$(call kit_objects,sfu_top)/eco_after.spef \
 	  ECO_RESULT=5_6_trunk.odb 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
 	  RUN_SCRIPT=$(CURDIR)/eco/trunk_vt.tcl RUN_LOG_NAME_STEM=5_6_trunk_vt run) && \
 	  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=5_6_trunk.odb),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \

@@ -190,9 +190,62 @@ The partition took 2 h from an empty folder to its views after the hold repair, 
 
 The first kit-update round ran from 03:45 to 04:51 (1 h 6 min with nothing beside it, against 1 h 37 min beside other work on the earlier machine) and printed the same lines as above: 310 resized instances, 46 of 55 slew pins mended, 16 hold buffers, 8,180 nets changed, the same nine detailed-routing iterations from 12,756 violations to none, and ``eco: after`` -21.95 / +4.67 ps with ``place10877/A`` at 321.32 ps. Its result is kept as ``5_4_eco_round1.odb``. The second round started at 04:51; it was still running at the time of this record, and it, the third and fourth rounds and all that follows them wait for the next build session.
 
+Rounds 2 to 4, trunk stage and views on the rebuilt databases
+-------------------------------------------------------------
+
+The same ``make -j 2 top-kit-eco`` went on after the first round, with nothing beside it but a continuous-integration trial in the second round (2026-12-26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (times)
+     - Read
+   * - round 2 (04:51 to 06:03)
+     - 124 input-hold buffers, 6 hold buffers, 26 repeaters, 3,134 nets changed; DRT-1231 on ``seq.result_valid_delay[0]``'s scan enable after two iterations, then the fresh-session routing of ``eco/route_again.sh`` with no violation; ``eco: after`` -21.89 / +9.15 ps, as above
+   * - round 3 (06:03 to 06:46)
+     - 12 repeaters, 458 nets changed, no DRT-1231, no violation; ``eco: after`` -17.11 / +8.53 ps, as above
+   * - round 4 (06:46 to 07:29)
+     - the same edits as above (26 clock stages on 24 registers, 3 undone; ``prm_valid_q[7]`` to a group-5 leaf 5.2 um away, -3.7 to +14.2 ps; 4 hold buffers; 1,319 nets changed); no DRT-1231; detailed routing 3,954, 307, 166, 8, 0 violations
+   * - trunk stage (07:37), GDS and views (07:43)
+     - ``trunk_corners``: 2 swaps, worst setup 4.85 ps, hold 6.47 ps; ``make top-kit-eco`` ended with exit 0
+
+The fourth round's own view after routing:
+
+.. code-block:: text
+
+   eco: after
+   worst slack max 4.85
+   worst slack min 6.47
+
+Its slew report listed one pin over the kit's 320 ps at SS, ``_11624_/A1`` at 320.80 ps.
+
+The partitions' clock pins after the trunk stage, at SS and FF: ``u_part_0`` 731.4 / 418.2 ps, ``u_part_1`` 721.7 / 417.4, ``u_part_2`` 730.4 / 421.3, ``u_part_3`` 724.6 / 420.7, ``u_part_4`` 734.6 / 443.0, ``u_part_5`` 730.8 / 440.1, ``u_part_6`` 726.7 / 432.4, ``u_part_7`` 727.3 / 432.6 ps.
+
+Partial sign-off run, flat timing and the ECO's targets
+--------------------------------------------------------
+
+``signoff run -j 6 signoff/sfu_top_eco.toml --only parasitics,slack,electrical`` on that layout (own ``--out``, not recorded): ``parasitics`` and ``slack`` passed (setup +0.004854 ns, hold +0.006469 ns), and ``electrical`` failed on two items:
+
+.. code-block:: text
+
+   sfu_top_eco:electrical:slew/func/SS: 1 pins over; worst _11624_/A1 0.3208 ns (at most 0.32)
+   sfu_top_eco:electrical:slew/shift/SS: 1 pins over; worst _11624_/A1 0.3208 ns (at most 0.32)
+
+The pin's net ``net10236`` has one driver, ``place10241`` (``BUFx6f_ASAP7_75t_L``), and one load, the AO21x1 ``_11624_``. After the third round the round's view listed no pin of the top's cells over 320 ps, so the edge rose over the limit in the fourth round, most likely where its routing of the changed nets and their neighbours moved this wire; the wire's length and layers have not been read. ``make signoff`` at commit f4a4578 from a clean checkout failed on the same two items, with the same figure, on two build machines.
+
+The partition ECO's ``--only parasitics`` run passed (304 s), and ``make check-eco-top`` passed: 585 of 37,187 instances changed (1.57%), no banned master, the eight partitions and the outline unchanged.
+
+Flat timing (``make flat-sta`` with the partial run's outputs; ``make flat-sta-eco`` reads those of the whole run, which has not run): ``func`` at SS failed, setup -42.4 ps (8 endpoints under zero, -227.7 ps in all), hold +18.4 ps, the port registers 31.6 ps from their mean (limit 30); ``func`` at FF failed, hold -1.9 ps, the port registers 33.1 ps from their mean, with ``u_part_4`` and ``u_part_5`` late (their port registers 638.6 to 676.3 and 635.1 to 672.8 ps, the others from about 615 to 665 ps). The ``shift`` sessions were stopped before their end. The failing paths have not been read, so their cause is open.
+
+Round 5: the slew mend
+----------------------
+
+``make top-kit-eco`` now runs a fifth round on the fourth's routed result before the trunk stage (``eco/kit_mend.tcl``): each pin of the top's cells over 310 ps at SS takes a repeater halfway along its wire (``eco/kit_repeat.tcl``, with its hold guard of 50 ps at the loads the repeater takes over), and a pin that the guard leaves has its driver sized up (``eco/slew_fix.tcl``, to the same bound). Its result is kept as ``5_5_round5.odb``, where the trunk stage now starts. It has not yet run on the fourth round's database: the build folder was empty again at the start of the next build session, and the chain from an empty folder to the fourth round's end takes about 7 h 10 min on the machine of 2026-12-26.
+
 Left open
 ---------
 
-- The second to fourth rounds on the rebuilt databases, then the trunk stage (``eco/trunk_vt.tcl`` and ``eco/trunk_corners.tcl``), GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain takes about 3 h 25 min to the first round on this machine.
+- The fifth round on the fourth round's routed result, then the trunk stage, GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain takes about 7 h 10 min to the fourth round's end on the machine of 2026-12-26.
+- Flat timing of the fourth round's layout misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
