@@ -240,7 +240,7 @@ Flat timing (``make flat-sta`` with the partial run's outputs; ``make flat-sta-e
 Round 5: the slew mend
 ----------------------
 
-``make top-kit-eco`` now runs a fifth round on the fourth's routed result before the trunk stage (``eco/kit_mend.tcl``): each pin of the top's cells over 310 ps at SS takes a repeater halfway along its wire (``eco/kit_repeat.tcl``, with its hold guard of 50 ps at the loads the repeater takes over), and if the guard leaves a pin, ``eco/slew_fix.tcl`` sizes up the drivers of the pins over the same bound. Its result is kept as ``5_5_round5.odb``, where the trunk stage now starts. The round's recipe was run in scratch build folders (not stages, with the Makefile's ``kit_round`` recipe) on the top's routed layout before its repair (``5_route.odb`` of ``make top-route``, built from an empty build folder on 2026-12-27), at the update's rules, with the partition's clock-tree views, stopped after the edits:
+``make top-kit-eco`` now runs a fifth round on the fourth's routed result before the trunk stage (``eco/kit_mend.tcl``): each pin of the top's cells over 310 ps at SS takes a repeater halfway along its wire (``eco/kit_repeat.tcl``, with its hold guard of 50 ps at the loads the repeater takes over), and if the guard leaves a pin, ``eco/slew_fix.tcl`` sizes up the drivers of the pins over the same bound. Its result is kept as ``5_5_round5.odb``, where the trunk stage now starts. The round's recipe was run in scratch build folders (not stages, with the Makefile's ``kit_round`` recipe) on the top's routed layout before its repair (``5_route.odb`` of ``make top-route``, built from an empty build folder on 2026-12-27), at the update's rules, with the partition's clock-tree views, the first run stopped after the edits:
 
 .. code-block:: text
 
@@ -259,6 +259,10 @@ With ``ECO_REPEAT_HOLD=0`` the guard left nothing, and ``kit_mend`` sized nothin
    kit_repeat: 85 repeaters
    kit_mend: 0 of 42 pins over 310 ps left by the repeaters
    eco: 2314 nets changed, 2229 routed nets to route again
+   pin_check: 7070 cell pins on 2314 nets, 0 without an access point, pin access 179 s
+   [INFO DRT-0199]   Number of violations = 10418.
+
+The first run was stopped after the edits by a scratch place hook; the second went on to detailed routing on 4 threads and was stopped by hand in its second iteration, since its result would say nothing of the fifth round's and it slowed the chain beside it.
 
 That layout, before its repair round, has far more to mend than the fourth round's result (setup at SS is under zero on 135 endpoints there), so the counts say nothing of the fifth round's; they show both branches of the edit. The round has not yet run on the fourth round's database: the build folder was empty again at the start of the next build session, and the chain from an empty folder to the fourth round's end takes about 7 h 10 min on the machine of 2026-12-26.
 
