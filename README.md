@@ -70,7 +70,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. At commit d87ff93, with the new bench runs and nothing beside it, it passed in 887 s (14 min 47 s), and the top's benches, coverage and mutants set the time. At commit 9690ecc, beside the top's mend routing on 6 threads, it passed in 935 s (15 min 35 s). At commit 57e227f, with nothing beside it, it passed in 849 s (14 min 9 s). At commit ad444b3 with the one row of `signoff/pending` taken out in the clone, beside the top's kit-update second round, it passed in 1,061 s (17 min 41 s), and at commit 4ac04d1, beside the third round, in 866 s (14 min 26 s). On the build machine of 2026-12-26, at commit 82406e5 beside the top's repair round, it passed in 892 s (14 min 52 s), and at commit 962675a beside the top's second kit-update round in 859 s (14 min 19 s). CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. At commit d87ff93, with the new bench runs and nothing beside it, it passed in 887 s (14 min 47 s), and the top's benches, coverage and mutants set the time. At commit 9690ecc, beside the top's mend routing on 6 threads, it passed in 935 s (15 min 35 s). At commit 57e227f, with nothing beside it, it passed in 849 s (14 min 9 s). At commit ad444b3 with the one row of `signoff/pending` taken out in the clone, beside the top's kit-update second round, it passed in 1,061 s (17 min 41 s), and at commit 4ac04d1, beside the third round, in 866 s (14 min 26 s). On the build machine of 2026-12-26, at commit 82406e5 beside the top's repair round, it passed in 892 s (14 min 52 s), and at commit 962675a beside the top's second kit-update round in 859 s (14 min 19 s). On the build machine of 2026-12-27, at commit c920f45 beside the partition's layout it passed in 662 s (11 min 2 s), and at commit be7da8b beside the top's first kit-update round in 624 s (10 min 24 s). CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not yet passed: at commit f4a4578, from a clean checkout, it fails in the top ECO's whole run on `electrical` (one slew pin, `_11624_/A1`, 0.8 ps over at SS), before the project's own checks of the ECO. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), mended by one more round on the routed database (`make top-mend`: repeaters on the wires over 310 ps of slew or on the worst paths under 10 ps of setup, `eco/top_mend.tcl`, and a trunk buffer for a partition whose pin is over 10 ps early at FF, `eco/trunk_delay.tcl`; 47 to 51 minutes on six threads), with the pins then set for SS and FF together by Vt swaps (`make top-align`, `eco/trunk_corners.tcl`), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
