@@ -68,7 +68,7 @@ The second top run (guides for the sequencer and the control port) reached -96.1
 
 :doc:`check_floorplan` shows the floorplan check failing on a wrong pin side.
 
-:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree, and :doc:`sfu_top_grt_4` its fourth build, with clock groups of their own for the stream registers, stopped at global routing, and the synthesis trials that followed; :doc:`sfu_top_grt_5` the fifth, with the evaluator's units kept as modules, stopped in the repair after global routing on the control port's answer registers, and the sixth, with those registers placed beside their partitions, routed with no violation; :doc:`sfu_top_eco_1` its final stage, sign-off with the routed partition's views, the causes of its misses and its repair on the routed database. :doc:`sfu_top_eco_2` records the next repair round, stopped in detailed routing with DRT-1231, and the fix for it. :doc:`sfu_top_eco_3` records the round after it, with room around the new cells and a pin-access check, stopped again with DRT-1231 on the same pin, and the next fix. :doc:`sfu_top_eco_4` records the round with that fix, which routed with no violation, its timing run, in which the port registers stand inside their window at every corner, and its whole run, the top's first SIGNOFF PASS. :doc:`sfu_top_eco_5` records the top rebuilt from an empty build folder with the two edits for the flat-timing misses in its repair round and a trunk stage that aligns the partitions' clock pins, whose flat timing passes and whose whole run failed on two slew pins, and its second build with the slew edit's margin, SIGNOFF PASS with flat timing passing, the top's layout of record. :doc:`sfu_top_kit_eco_1` records the top's kit-update round, its first try stopped in the setup repair, and the routed second try, which misses setup, slew and the port registers' window. :doc:`sfu_top_kit_eco_2` records a second round on its routed database, with clock edits, input hold buffers and repeaters, after which the port registers' window and slew pass, and :doc:`sfu_top_kit_eco_3` a third, with repeaters only, after which setup still misses by 9.0 ps. :doc:`sfu_top_kit_eco_4` records a fourth, with clock stages of their own for 13 spine registers, and its whole run, the top ECO's SIGNOFF PASS, with flat timing of its layout. :doc:`sfu_top_kit_eco_5` records the kit-update ECO on the new frozen top, the attempts at one ``make signoff``, and the second round's DRT-1231 stop with the fresh-session routing that answers it. :doc:`sfu_top_eco_6` records the top laid out again from the RTL of commit 8560b1f, whose repair round stopped with DRT-1231 and left one partition pin short of setup, the placement guide that answers the second, the second build with the guide, whose whole run failed on two buffers that the repair round had put at a partition's pins, the round run again with those buffers halfway along their wires, 9.0 ps of setup and 6.9 ps of slew short on one net, the mend on the routed database that answers it (SIGNOFF PASS, with flat timing missing the port registers' window at FF by 1.7 ps), the trunk buffer and the alignment at both corners that answer that, SIGNOFF PASS with flat timing passing, the top's layout of record, and the first tries of its kit-update ECO. :doc:`sfu_top_kit_eco_6` records the kit-update ECO on that top: its first three rounds, the setup path into ``u_part_7`` that they leave short, the fourth round's clock edit for it, tried in a scratch session, and the fourth round as a stage, stopped in detailed routing; then the whole chain rebuilt from an empty build folder on a replaced build machine, with the same figures at every stage, through the fourth round and the trunk stage; the partial sign-off run, flat timing and the ECO's targets of that layout; and the fifth round for the slew pin that the fourth leaves, not yet run.
+:doc:`sfu_part_eco_1` records the repair on the routed partition that could not be routed, its cause and its fix. :doc:`kit_update` records the kit update's derivation and its check on the routed partition, and :doc:`sfu_part_kit_eco_1` the kit-update ECO tried on it. :doc:`sfu_top_cts_3` records the top of the current RTL, stopped twice at the clock tree, and :doc:`sfu_top_grt_4` its fourth build, with clock groups of their own for the stream registers, stopped at global routing, and the synthesis trials that followed; :doc:`sfu_top_grt_5` the fifth, with the evaluator's units kept as modules, stopped in the repair after global routing on the control port's answer registers, and the sixth, with those registers placed beside their partitions, routed with no violation; :doc:`sfu_top_eco_1` its final stage, sign-off with the routed partition's views, the causes of its misses and its repair on the routed database. :doc:`sfu_top_eco_2` records the next repair round, stopped in detailed routing with DRT-1231, and the fix for it. :doc:`sfu_top_eco_3` records the round after it, with room around the new cells and a pin-access check, stopped again with DRT-1231 on the same pin, and the next fix. :doc:`sfu_top_eco_4` records the round with that fix, which routed with no violation, its timing run, in which the port registers stand inside their window at every corner, and its whole run, the top's first SIGNOFF PASS. :doc:`sfu_top_eco_5` records the top rebuilt from an empty build folder with the two edits for the flat-timing misses in its repair round and a trunk stage that aligns the partitions' clock pins, whose flat timing passes and whose whole run failed on two slew pins, and its second build with the slew edit's margin, SIGNOFF PASS with flat timing passing, the top's layout of record. :doc:`sfu_top_kit_eco_1` records the top's kit-update round, its first try stopped in the setup repair, and the routed second try, which misses setup, slew and the port registers' window. :doc:`sfu_top_kit_eco_2` records a second round on its routed database, with clock edits, input hold buffers and repeaters, after which the port registers' window and slew pass, and :doc:`sfu_top_kit_eco_3` a third, with repeaters only, after which setup still misses by 9.0 ps. :doc:`sfu_top_kit_eco_4` records a fourth, with clock stages of their own for 13 spine registers, and its whole run, the top ECO's SIGNOFF PASS, with flat timing of its layout. :doc:`sfu_top_kit_eco_5` records the kit-update ECO on the new frozen top, the attempts at one ``make signoff``, and the second round's DRT-1231 stop with the fresh-session routing that answers it. :doc:`sfu_top_eco_6` records the top laid out again from the RTL of commit 8560b1f, whose repair round stopped with DRT-1231 and left one partition pin short of setup, the placement guide that answers the second, the second build with the guide, whose whole run failed on two buffers that the repair round had put at a partition's pins, the round run again with those buffers halfway along their wires, 9.0 ps of setup and 6.9 ps of slew short on one net, the mend on the routed database that answers it (SIGNOFF PASS, with flat timing missing the port registers' window at FF by 1.7 ps), the trunk buffer and the alignment at both corners that answer that, SIGNOFF PASS with flat timing passing, the top's layout of record, and the first tries of its kit-update ECO. :doc:`sfu_top_kit_eco_6` records the kit-update ECO on that top: its first three rounds, the setup path into ``u_part_7`` that they leave short, the fourth round's clock edit for it, tried in a scratch session, and the fourth round as a stage, stopped in detailed routing; then the whole chain rebuilt from an empty build folder on a replaced build machine, with the same figures at every stage, through the fourth round and the trunk stage; the partial sign-off run, flat timing and the ECO's targets of that layout; and the fifth round for the slew pin that the fourth leaves, run on the chain rebuilt once more.
 
 Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for the partition RTL):
 
@@ -194,7 +194,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - +6.47 (partial run)
      - 37,187 at the top
      - not counted
-     - no sign-off: four kit-update rounds and the trunk stage on the top of ``sfu_top_eco_6``, rebuilt from an empty build folder on a new machine with the same figures as the earlier records; a partial run (``--only parasitics,slack,electrical``) fails ``electrical`` on one slew pin, ``_11624_/A1`` 320.8 ps at SS (limit 320); flat timing fails in ``func`` (setup -42.4 ps at SS, hold -1.9 ps at FF, port registers 31.6 / 33.1 ps); 1.57% of instances changed; a fifth round for the slew pin (``eco/kit_mend.tcl``) not yet run
+     - no sign-off: four kit-update rounds and the trunk stage on the top of ``sfu_top_eco_6``, rebuilt from an empty build folder on a new machine with the same figures as the earlier records; a partial run (``--only parasitics,slack,electrical``) fails ``electrical`` on one slew pin, ``_11624_/A1`` 320.8 ps at SS (limit 320); flat timing fails in ``func`` (setup -42.4 ps at SS, hold -1.9 ps at FF, port registers 31.6 / 33.1 ps); 1.57% of instances changed; a fifth round for the slew pin (``eco/kit_mend.tcl``, one repeater) leaves no pin of the top's cells over 320 ps in its own view (setup +5.36 ps, hold +6.47 ps), its whole run not yet run
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

@@ -264,12 +264,36 @@ With ``ECO_REPEAT_HOLD=0`` the guard left nothing, and ``kit_mend`` sized nothin
 
 The first run was stopped after the edits by a scratch place hook; the second went on to detailed routing on 4 threads and was stopped by hand in its second iteration, since its result would say nothing of the fifth round's and it slowed the chain beside it.
 
-That layout, before its repair round, has far more to mend than the fourth round's result (setup at SS is under zero on 135 endpoints there), so the counts say nothing of the fifth round's; they show both branches of the edit. The round has not yet run on the fourth round's database: the build folder was empty again at the start of the next build session, and the chain from an empty folder to the fourth round's end takes about 7 h 10 min on the machine of 2026-12-26.
+That layout, before its repair round, has far more to mend than the fourth round's result (setup at SS is under zero on 135 endpoints there), so the counts say nothing of the fifth round's; they show both branches of the edit. On the fourth round's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was empty again at the start of the next build session (2026-12-27), so ``make -j 2 part-kit-eco top-final`` and then ``make -j 2 top-kit-eco`` rebuilt the chain from committed files (commit 24a15f4 for the kit-update rounds), from 21:54, the partition on 8 threads and the top on 6. Every figure the chain printed matched the records: partition route 851,288 vias, partition repair +16.14 / +5.14 ps, top -40.31 / -15.81 ps before its repair and -25.36 / +8.39 ps after it, mend +3.19 / +7.95 ps, alignment 3.19 / 7.97 ps (top final at 01:06), and ``eco: after`` of the kit-update rounds -21.95 / +4.67 (02:07), -21.89 / +9.15 (03:12, again after a DRT-1231 stop on ``seq.result_valid_delay[0]``'s scan enable), -17.11 / +8.53 (03:55) and +4.85 / +6.47 ps (04:25), the fourth again with ``_11624_/A1`` at 320.80 ps.
+
+The fifth round ran from 04:25 to 04:52 (27 minutes, 6 threads):
+
+.. code-block:: text
+
+   eco: before
+   worst slack max 4.85
+   worst slack min 6.47
+   kit_repeat: 1 pins over 310 ps, 0 endpoints under 0 ps at the slow corner
+   kit_repeat: _11624_/A1, slew 320.8 ps: net net10236 from place10241 (BUFx6f_ASAP7_75t_L), 240.0 um: a repeater halfway for 1 of its 1 loads
+   kit_repeat: 1 repeaters
+   kit_mend: 0 of 1 pins over 310 ps left by the repeaters
+   eco: 23 nets changed, 22 routed nets to route again
+   pin_check: 68 cell pins on 23 nets, 0 without an access point, pin access 96 s
+   [INFO DRT-0199]   Number of violations = 333.  43.  41.  3.  3.  0.
+   eco: 0 routing violations after detailed routing
+   eco: after
+   worst slack max 5.36
+   worst slack min 6.47
+
+The wire from ``place10241`` to ``_11624_`` spans 240 um between the pins' centres. The repeater went in (its loads had the hold slack the guard asks for), so ``eco/slew_fix.tcl`` did not run. In the round's own view after routing, at the update's extraction rules, no pin of the top's cells is over 320 ps at SS; the view lists only the four ``u_part_0`` input pins of the north-strip wires (``bcast_data[28]`` 457.5 ps, ``bcast_data[22]`` 393.2, ``seq_row[4]`` 330.9, ``seq_valid`` 322.5 ps), as after the third round, which the partition's views and the top's SDC leave without a limit (the README's weakness of M2 wires into ``u_part_0``). The fourth round's view did not list them, since only an edit that sets the design's slew limit, as ``eco/kit_repeat.tcl`` does, brings them into the report.
 
 Left open
 ---------
 
-- The fifth round on the fourth round's routed result, then the trunk stage, GDS and views, ``make signoff-top-eco`` (the whole run), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain takes about 7 h 10 min to the fourth round's end on the machine of 2026-12-26.
-- Flat timing of the fourth round's layout misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read.
+- The whole run of the fifth round's layout after the trunk stage (``make signoff-top-eco``), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain took 6 h 58 min to the fifth round's end on 2026-12-27 (21:54 to 04:52).
+- Flat timing of the fourth round's layout after the trunk stage misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read, and flat timing of the fifth round's layout has not run.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
