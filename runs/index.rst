@@ -194,7 +194,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - +6.47 (partial run)
      - 37,187 at the top
      - not counted
-     - no sign-off: four kit-update rounds and the trunk stage on the top of ``sfu_top_eco_6``, rebuilt from an empty build folder on a new machine with the same figures as the earlier records; a partial run (``--only parasitics,slack,electrical``) fails ``electrical`` on one slew pin, ``_11624_/A1`` 320.8 ps at SS (limit 320); flat timing fails in ``func`` (setup -42.4 ps at SS, hold -1.9 ps at FF, port registers 31.6 / 33.1 ps); 1.57% of instances changed; a fifth round for the slew pin (``eco/kit_mend.tcl``, one repeater) leaves no pin of the top's cells over 320 ps in its own view (setup +5.36 ps, hold +6.47 ps), its whole run not yet run
+     - no sign-off: four kit-update rounds and the trunk stage on the top of ``sfu_top_eco_6``, rebuilt from an empty build folder on a new machine with the same figures as the earlier records; a partial run (``--only parasitics,slack,electrical``) fails ``electrical`` on one slew pin, ``_11624_/A1`` 320.8 ps at SS (limit 320); flat timing fails in ``func`` (setup -42.4 ps at SS, hold -1.9 ps at FF, port registers 31.6 / 33.1 ps); 1.57% of instances changed; a fifth round for the slew pin (``eco/kit_mend.tcl``, one repeater) leaves no pin of the top's cells over 320 ps; a partial run of its layout passes ``electrical``, ``slack`` and ``parasitics`` (setup +5.36 ps, hold +6.47 ps, worst slew 309 ps), 1.58% of instances changed; its whole run not yet run
 
 The project's own checks, each seen to fail on a bad input: :doc:`scan_flush`, :doc:`fourstate`,
 :doc:`check_targets` and :doc:`flat_sta`.

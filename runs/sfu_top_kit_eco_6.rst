@@ -290,10 +290,21 @@ The fifth round ran from 04:25 to 04:52 (27 minutes, 6 threads):
 
 The wire from ``place10241`` to ``_11624_`` spans 240 um between the pins' centres. The repeater went in (its loads had the hold slack the guard asks for), so ``eco/slew_fix.tcl`` did not run. In the round's own view after routing, at the update's extraction rules, no pin of the top's cells is over 320 ps at SS; the view lists only the four ``u_part_0`` input pins of the north-strip wires (``bcast_data[28]`` 457.5 ps, ``bcast_data[22]`` 393.2, ``seq_row[4]`` 330.9, ``seq_valid`` 322.5 ps), as after the third round, which the partition's views and the top's SDC leave without a limit (the README's weakness of M2 wires into ``u_part_0``). The fourth round's view did not list them, since only an edit that sets the design's slew limit, as ``eco/kit_repeat.tcl`` does, brings them into the report.
 
+The trunk stage then made three Vt swaps at SS and two at SS and FF together (``trunk_corners``: worst setup 5.36 ps, worst hold 6.47 ps), and GDS and views followed; ``make top-kit-eco`` ended with exit 0 at 05:02. A partial sign-off run of that layout, ``signoff run -j 8 signoff/sfu_top_eco.toml --only parasitics,slack,electrical`` (own ``--out``, not recorded), passed all three checks:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 67 s
+   PASS  parasitics   3 of 3 items passed, 67 s
+   PASS  slack        30 of 30 items passed, 67 s
+   figures: period_ns=0.937 setup_slack_ns=0.005356 hold_slack_ns=0.006469
+
+Its report gives ``slew/func/SS`` and ``slew/shift/SS`` as "0 pins over; worst spine_beat[4]$_DFF_P_/D 0.309 ns (at most 0.32)". ``make check-eco-top`` passed on it: 586 of 37,187 instances changed (1.58%, limit 5%; 228 added, 303 resized, 71 moved), no banned master, the eight macros and the outline unchanged.
+
 Left open
 ---------
 
-- The whole run of the fifth round's layout after the trunk stage (``make signoff-top-eco``), ``make flat-sta-eco`` and ``make check-eco-top``. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain took 6 h 58 min to the fifth round's end on 2026-12-27 (21:54 to 04:52).
+- The whole run of the fifth round's layout after the trunk stage (``make signoff-top-eco``, with ``--record``) and ``make flat-sta-eco`` on its outputs. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain took 6 h 58 min to the fifth round's end on 2026-12-27 (21:54 to 04:52).
 - Flat timing of the fourth round's layout after the trunk stage misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read, and flat timing of the fifth round's layout has not run.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
