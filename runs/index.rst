@@ -190,7 +190,7 @@ Routed runs, signed off whole at the slow corner with 5% OCV (commit af48109 for
      - 412,710
      - SIGNOFF PASS (``signoff/sfu_top_eco.toml``), 30 checks passed (``drc`` on the windows the tool draws): four kit-update rounds and the trunk stage on the frozen top of ``sfu_top_eco_5`` (second build); the second round's DRT-1231 stop routed again in a fresh session; flat timing passes in both modes, partitions' port registers 28.8 ps at SS (limit 30); 2.22% of instances changed
    * - :doc:`sfu_top_kit_eco_6`
-     - +4.85 (-51.6 before the rounds; partial run)
+     - +5.36 (+4.85 after the fourth round, -51.6 before the rounds; partial run)
      - +6.47 (partial run)
      - 37,187 at the top
      - not counted
