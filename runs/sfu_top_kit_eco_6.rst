@@ -305,6 +305,6 @@ Left open
 ---------
 
 - The whole run of the fifth round's layout after the trunk stage (``make signoff-top-eco``, with ``--record``) and ``make flat-sta-eco`` on its outputs. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain took 6 h 58 min to the fifth round's end on 2026-12-27 (21:54 to 04:52).
-- Flat timing of the fourth round's layout after the trunk stage misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read, and flat timing of the fifth round's layout has not run.
+- Flat timing of the fourth round's layout after the trunk stage misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read. Flat timing of the fifth round's layout in ``func`` (``make flat-sta`` on the partial runs' outputs, 2026-12-28) fails the same way: setup -42.6 ps and hold +17.4 ps at SS, hold -1.8 ps at FF, port registers within 31.6 ps (SS) and 33.1 ps (FF) of their mean; its ``shift`` sessions have not run.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.

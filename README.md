@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of the current RTL (`runs/sfu_top_eco_6`), flat timing passes in both modes at SS and FF (setup +1.9 ps at SS, hold +2.9 ps at FF, partitions' port registers within 27.2 ps of their mean at SS and 27.1 ps at FF, limit 30; `runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,187 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains on the final netlists (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). On the build machine of 2026-12-26 the chain was rebuilt from an empty build folder at commit 82406e5 and printed the same figures as the records at every stage, so the layouts of record repeat exactly at their thread counts. Started from the alignment's database, the first three rounds left setup at -51.6, -22.0, -21.9 and -17.1 ps at SS (before the rounds and after each, in their own view), hold +4.7 ps or better; the fourth (clock stages of their own for the spine registers still short, `eco/kit_late.tcl`, and an earlier leaf for `prm_valid_q[7]`, which launches into `u_part_7/prm_valid`, `eco/kit_early.tcl`) and the trunk stage left setup +4.85 ps and hold +6.47 ps. A partial sign-off run of that layout (`--only parasitics,slack,electrical`) passed `parasitics` and `slack` and failed `electrical` on one pin at SS in both modes: `_11624_/A1` at 0.3208 ns against 0.32 ns, at the end of `net10236` from the BUFx6f `place10241`, which rose over the limit in the fourth round (after the third, the round's view listed no pin of the top's cells over 320 ps). `make signoff` at commit f4a4578 from a clean checkout fails on the same two items (`sfu_top_eco:electrical:slew/func/SS` and `slew/shift/SS`). `make top-kit-eco` now runs a fifth round on the fourth's routed result before the trunk stage (`eco/kit_mend.tcl`): a repeater halfway along the wire of each top pin over 310 ps at SS and, if the repeaters' hold guard leaves a pin, stronger drivers for the pins over that bound (`eco/slew_fix.tcl`). On 2026-12-27 the chain was rebuilt again from an empty build folder, with the same figures through the fourth round, and the fifth round put one repeater halfway along the 240 um wire of `net10236` (23 nets changed, routed with no violation): in its own view after routing, at the update's rules, no pin of the top's cells is over 320 ps at SS, setup is +5.36 ps and hold +6.47 ps (`runs/sfu_top_kit_eco_6`). After the trunk stage, a partial sign-off run of that layout (`--only parasitics,slack,electrical`) passed all three checks: `slew/func/SS` and `slew/shift/SS` 0 pins over, the worst `spine_beat[4]$_DFF_P_/D` at 0.309 ns; setup +5.356 ps, hold +6.469 ps. `make check-eco-top` passed on it (586 of 37,187 instances changed, 1.58%). The whole run with `--record` and flat timing of that layout have not yet run. Flat timing of the fourth round's layout after the trunk stage fails in `func`: setup -42.4 ps at SS (8 endpoints under zero), hold -1.9 ps at FF, and the port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps, with `u_part_4` and `u_part_5` late at FF; the `shift` sessions did not run to an end, and the failing paths have not been read. `make check-eco-top` passed on that layout (585 of 37,187 instances changed, 1.57%, no banned master). The whole run, `make flat-sta-eco` and the hand-off views of the ECO have not run.
+- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). On the build machine of 2026-12-26 the chain was rebuilt from an empty build folder at commit 82406e5 and printed the same figures as the records at every stage, so the layouts of record repeat exactly at their thread counts. Started from the alignment's database, the first three rounds left setup at -51.6, -22.0, -21.9 and -17.1 ps at SS (before the rounds and after each, in their own view), hold +4.7 ps or better; the fourth (clock stages of their own for the spine registers still short, `eco/kit_late.tcl`, and an earlier leaf for `prm_valid_q[7]`, which launches into `u_part_7/prm_valid`, `eco/kit_early.tcl`) and the trunk stage left setup +4.85 ps and hold +6.47 ps. A partial sign-off run of that layout (`--only parasitics,slack,electrical`) passed `parasitics` and `slack` and failed `electrical` on one pin at SS in both modes: `_11624_/A1` at 0.3208 ns against 0.32 ns, at the end of `net10236` from the BUFx6f `place10241`, which rose over the limit in the fourth round (after the third, the round's view listed no pin of the top's cells over 320 ps). `make signoff` at commit f4a4578 from a clean checkout fails on the same two items (`sfu_top_eco:electrical:slew/func/SS` and `slew/shift/SS`). `make top-kit-eco` now runs a fifth round on the fourth's routed result before the trunk stage (`eco/kit_mend.tcl`): a repeater halfway along the wire of each top pin over 310 ps at SS and, if the repeaters' hold guard leaves a pin, stronger drivers for the pins over that bound (`eco/slew_fix.tcl`). On 2026-12-27 the chain was rebuilt again from an empty build folder, with the same figures through the fourth round, and the fifth round put one repeater halfway along the 240 um wire of `net10236` (23 nets changed, routed with no violation): in its own view after routing, at the update's rules, no pin of the top's cells is over 320 ps at SS, setup is +5.36 ps and hold +6.47 ps (`runs/sfu_top_kit_eco_6`). After the trunk stage, a partial sign-off run of that layout (`--only parasitics,slack,electrical`) passed all three checks: `slew/func/SS` and `slew/shift/SS` 0 pins over, the worst `spine_beat[4]$_DFF_P_/D` at 0.309 ns; setup +5.356 ps, hold +6.469 ps. `make check-eco-top` passed on it (586 of 37,187 instances changed, 1.58%). The whole run with `--record` and flat timing of that layout have not yet run. Flat timing of the fourth round's layout after the trunk stage fails in `func`: setup -42.4 ps at SS (8 endpoints under zero), hold -1.9 ps at FF, and the port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps, with `u_part_4` and `u_part_5` late at FF; the `shift` sessions did not run to an end, and the failing paths have not been read. Flat timing of the fifth round's layout fails the same way in `func` (setup -42.6 ps at SS, hold -1.8 ps at FF, 31.6 / 33.1 ps), so `make signoff` can still fail in its flat timing of the ECO. `make check-eco-top` passed on that layout (585 of 37,187 instances changed, 1.57%, no banned master). The whole run, `make flat-sta-eco` and the hand-off views of the ECO have not run.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
 - Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round). The top of the current RTL has the same kind of wires: after its mend, the round's own view read `u_part_0/bcast_data[23]`, `[28]` and `[22]` at 417.6, 412.9 and 355.7 ps at SS, and the mend's first half of the `rst_core_n` wire had been routed 147.9 um on M2 (`runs/sfu_top_eco_6`). Flat timing of that layout passes, but nothing in the flow keeps such a wire off M2.
