@@ -301,6 +301,26 @@ The trunk stage then made three Vt swaps at SS and two at SS and FF together (``
 
 Its report gives ``slew/func/SS`` and ``slew/shift/SS`` as "0 pins over; worst spine_beat[4]$_DFF_P_/D 0.309 ns (at most 0.32)". ``make check-eco-top`` passed on it: 586 of 37,187 instances changed (1.58%, limit 5%; 228 added, 303 resized, 71 moved), no banned master, the eight macros and the outline unchanged.
 
+The trunk stage's log gave the partitions' clock pins, read at their drivers, at ``u_part_0`` 731.1 / 418.0 ps, ``u_part_4`` 734.3 / 442.8 ps and ``u_part_5`` 730.4 / 439.8 ps (SS / FF); the other five were not copied before the build folder was lost.
+
+Flat timing of that layout (``make flat-sta`` with ``FLAT_TOP_OUT`` and ``FLAT_PART_OUT`` naming the partial run's outputs and the partition ECO's ``--only parasitics`` run, 2026-12-28), ``func`` only:
+
+.. code-block:: text
+
+   func slow: setup -42.6 ps, hold +17.4 ps, port registers within 31.6 ps of their mean   FAIL
+   func fast: hold -1.8 ps, port registers within 33.1 ps of their mean                    FAIL
+
+The figures are those of the fourth round's layout within 0.2 ps, so the fifth round's repeater changed none of the misses. The sessions' reports were not read before the build folder was lost, so the failing paths are not known. The ``shift`` sessions did not run.
+
+Rebuilt on the build machine of 2026-12-28
+-----------------------------------------
+
+The build folder was empty again at the start of the next build session, on a build machine with 15 cores of an Intel Xeon at 2.0 GHz and 47 GB. ``make -j 2 top-kit-eco`` at commit b34409d rebuilt the chain from committed files from 06:10, the partition on 8 threads and the top on 6. The figures it printed matched the records: partition route 851,288 vias, partition repair ``eco: after`` +16.14 / +5.14 ps, partition kit-update round +0.16 / +5.82 ps, top ``eco: before`` -40.31 / -15.81 ps, top repair round 4,952 nets changed and ``eco: after`` -25.36 / +8.39 ps. The partition ECO's ``--only parasitics`` run passed in 489 s (293 s on 2026-12-27).
+
+Stage ends (2026-12-28): partition route 08:12, its repair 09:14, views 09:22, its kit-update round 09:31 and views 09:40; top synthesis from 06:39 (after the partition's clock-tree views), route 08:48, repair round 09:27 (after the partition's views) to 10:44, trunk stage 10:50.
+
+Stage by stage this machine took 1.6 to 1.7 times as long as that of 2026-12-26: the partition's route 2 h 2 min from the empty folder against 1 h 15 min, its repair 62 minutes against 37, the top's repair round 77 minutes against 45. At that rate the chain from an empty folder to the ECO's views takes about 11 to 12 hours, more than a build session, so it finishes only where the build folder is kept between sessions.
+
 Left open
 ---------
 
