@@ -414,6 +414,15 @@ flat-sta-eco:
 	$(MAKE) --no-print-directory -k -j 2 flat-sta FLAT_TOP_OUT=$(BUILD)/signoff/sfu_top_eco \
 	  FLAT_PART_OUT=$(BUILD)/signoff/sfu_part_eco FLAT_DIR=$(BUILD)/flat_sta_eco
 
+# setup lost inside the partition behind a slow edge at each input (a report, not a check), on the
+# partition's kit-update ECO at the update's rules: scripts/pin_edge.tcl
+.PHONY: pin-edge
+PIN_EDGE_OUT ?= $(BUILD)/pin_edge/sfu_part_eco_ss.txt
+pin-edge: part-kit-eco
+	@mkdir -p $(dir $(PIN_EDGE_OUT))
+	$(call kit_orfs,sfu_part,PIN_EDGE_OUT=$(abspath $(PIN_EDGE_OUT)) RUN_SCRIPT=$(CURDIR)/scripts/pin_edge.tcl \
+	  RUN_LOG_NAME_STEM=pin_edge run)
+
 # clock arrival at the top at each corner for the integration notes (a measurement, not a check), from
 # the top's sign-off outputs with the partition's views, one corner a session
 .PHONY: clock-arrival

@@ -321,6 +321,33 @@ Stage ends (2026-12-28): partition route 08:12, its repair 09:14, views 09:22, i
 
 Stage by stage this machine took 1.6 to 1.7 times as long as that of 2026-12-26: the partition's route 2 h 2 min from the empty folder against 1 h 15 min, its repair 62 minutes against 37, the top's repair round 77 minutes against 45. At that rate the chain from an empty folder to the ECO's views takes about 11 to 12 hours, more than a build session, so it finishes only where the build folder is kept between sessions.
 
+Setup lost inside the partition behind a slow input edge
+--------------------------------------------------------
+
+The partition's timing views are written without a driving cell, so each input's setup constraint in them is one number for a sharp edge at the pin, while flat timing puts the top's real edge on the partition's input buffer. ``make pin-edge`` (``scripts/pin_edge.tcl``) times the partition's kit-update ECO at SS, in the views' constraints and its routed parasitics at the update's rules, with each input's transition set to 0, 100, 200, 300 and 450 ps, and writes the worst setup slack of the paths from each input at each edge. Run on 2026-12-29 on the partition rebuilt from an empty build folder (below), it timed all 255 inputs other than the clock:
+
+.. code-block:: text
+
+   setup lost against a sharp edge (ps), over the 255 inputs: least / median / most
+   edge 100 ps:  19.7 / 30.2 /  34.5
+   edge 200 ps:  33.2 / 47.7 /  56.8
+   edge 300 ps:  46.7 / 61.4 /  74.6
+   edge 450 ps:  67.0 / 81.6 / 101.2 (scan_en)
+
+   port            endpoint at 0 ps              slack at 0 ps   loss 100 / 200 / 300 / 450
+   prm_valid       prm_wdata_q[30]$_DFFE_PP_/D   363.9           28.8 / 45.1 / 58.1 / 77.8
+   seq_valid       seq_valid_q$_SDFF_PN0_/D      611.3           30.2 / 47.6 / 61.5 / 82.3
+   seq_row[4]      seq_row_q[4]$_DFF_P_/D        576.2           30.1 / 47.4 / 61.0 / 81.3
+   bcast_data[22]  bcast_data_q[22]$_DFF_P_/D    737.6           30.0 / 47.3 / 61.2 / 82.1
+   bcast_data[28]  bcast_data_q[28]$_DFF_P_/D    748.8           31.4 / 49.1 / 62.4 / 82.3
+
+The slacks count from the partition's own input budget, so only the losses carry over to the top. ``prm_valid`` has the least slack inside the partition of all inputs other than ``scan_en`` (it enables the 43 request registers), and it is the pin of the frozen top's worst flat setup path (``prm_valid_q[7]`` into ``u_part_7/prm_wdata_q[30]``, +1.9 ps, ``runs/flat_sta``). After the fourth round ``eco/kit_early.tcl`` brought that pin to +14.2 ps in the round's session, against its target of 10 ps, which counts no edge; the rounds after the first do not run the edge budget of ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` (half the edge plus 20 ps). An edge of 100 to 200 ps at that pin costs 29 to 45 ps that the top's own timing does not see, of the order of the flat miss at SS (-42.6 ps with the top's own view at +5.36 ps). The four ``u_part_0`` inputs on the north-strip wires (322.5 to 457.5 ps) lose 61 to 82 ps each in the partition. These are leads for the flat miss at SS, not its cause: the flat failing paths of the ECO's layout have still not been read, since the build folder was empty again and the chain did not reach the kit-update rounds in this build session.
+
+Rebuilt on the build machine of 2026-12-29
+------------------------------------------
+
+The build folder was empty again at the start of the next build session, on a build machine of the same kind as that of 2026-12-28 (15 cores of an Intel Xeon at 2.0 GHz, 47 GB). ``make -j 2 top-kit-eco`` at commit b34409d (the Makefile's stages unchanged since) rebuilt the chain from committed files from 02:03: partition synthesis 02:11, clock-tree views 02:33, route 04:17 (851,288 vias, as recorded), repair 05:15 (``eco: after`` +16.14 / +5.14 ps), views 05:26, its kit-update round 05:33, final 05:39 and views 05:42; top synthesis 02:34, route 04:51 (``eco: before`` -40.31 / -15.81 ps), then its repair round, which had started only after the partition's views. At that rate, and with the kit-update rounds of the top still ahead (about 6 h 40 min on this machine at the ratio measured on 2026-12-28), the chain from an empty build folder to the ECO's views takes about 13 hours.
+
 Left open
 ---------
 
