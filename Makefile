@@ -601,6 +601,20 @@ KIT_ROUND4_RESULT := 5_5_round4.odb
 # (runs/sfu_top_kit_eco_6).
 KIT5_TOP_EDITS = eco/kit_mend.tcl eco/unchanged.tcl
 KIT_ROUND5_RESULT := 5_5_round5.odb
+# The sixth round starts from the fifth's result and gives the partition input pins the margins that flat
+# timing reads and the partitions' views do not show: setup of half the pin's edge plus 25 ps, by
+# stronger drivers and path cells (eco/pin_slew.tcl without its buffer, whose split net this session
+# cannot time, and eco/pin_path.tcl) and by an earlier clock leaf for the launching register
+# (eco/kit_early.tcl with the edge in its target, taking the earliest leaf within reach where none is
+# early enough), and 17.3 ps more hold on the paths from registers (eco/pin_hold.tcl); the settings are
+# in eco/kit_round6.tcl. Flat timing of the kit-update chain's start, read pin by pin against the top's
+# own view, read a partition input's setup at SS worse by at most 22.7 ps plus half its edge and its hold
+# at FF up to 15.8 ps worse, while the fourth round left u_part_7/prm_valid at +14.2 ps in its view
+# (runs/sfu_top_kit_eco_6).
+KIT6_TOP_EDITS = eco/kit_round6.tcl eco/hold_snapshot.tcl eco/pin_slew.tcl eco/pin_path.tcl eco/kit_early.tcl eco/slew_fix.tcl \
+  eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/pin_hold.tcl eco/hold_fit.tcl eco/hold_fix.tcl \
+  eco/unchanged.tcl
+KIT_ROUND6_RESULT := 5_5_round6.odb
 
 eco_check = ECO_FROZEN_ODB=$(call results,$(1))/6_final.odb ECO_RESULT_ODB=$(BUILD)/$(1)_eco/results/asap7/$(1)/base/6_final.odb \
   KIT_BANNED=$(KIT_UPDATE)/banned.txt openroad -exit -no_init -no_splash -threads 1 eco/check_eco.tcl
@@ -643,9 +657,13 @@ top-kit-eco: part-kit-eco top-final
 	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND5_RESULT),$(eco_files) \
 	  $(KIT5_TOP_EDITS) eco/kit_repeat.tcl eco/slew_fix.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl \
 	  eco/route_again.sh $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
-	$(call kit_stage,sfu_top,trunk,route,round5,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
-	  ECO_START=$(KIT_ROUND5_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
-	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND5_RESULT) ECO_SPEF=$(call kit_objects,sfu_top)/eco_after.spef \
+	$(call kit_stage,sfu_top,round6,route,round5,$(KIT_ROUND6_RESULT),$(call kit_round,6,$(KIT_ROUND5_RESULT),$(KIT6_TOP_EDITS)) && \
+	  cp $(call kit_results,sfu_top)/5_route.odb $(call kit_results,sfu_top)/$(KIT_ROUND6_RESULT),$(eco_files) \
+	  $(KIT6_TOP_EDITS) eco/port_path.tcl eco/pin_room.tcl eco/pin_check.tcl eco/route_retry.tcl eco/route_resume.tcl \
+	  eco/route_again.sh $(BUILD)/sfu_part_eco/results/asap7/sfu_part/base/sfu_part_slow.lib)
+	$(call kit_stage,sfu_top,trunk,route,round6,5_route.odb,$(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) \
+	  ECO_START=$(KIT_ROUND6_RESULT)),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \
+	  $(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=$(KIT_ROUND6_RESULT) ECO_SPEF=$(call kit_objects,sfu_top)/eco_after.spef \
 	  ECO_RESULT=5_6_trunk.odb 'ECO_HOLD_ENDS=$(call eco_hold_tables,$(call kit_objects,sfu_top))' \
 	  RUN_SCRIPT=$(CURDIR)/eco/trunk_vt.tcl RUN_LOG_NAME_STEM=5_6_trunk_vt run) && \
 	  $(call eco_hold_ends,$(call kit_orfs,sfu_top,$(KIT_PART_VIEWS) ECO_START=5_6_trunk.odb),$(call kit_objects,sfu_top),KIT_TOP_HOLD,eco_after.spef) \

@@ -16,6 +16,15 @@
 # on the second round's routed database with its extraction (runs/sfu_top_kit_eco_6). eco/kit_late.tcl
 # only delays clocks, and it leaves partition pins alone.
 #
+# In the round after the slew mend (ECO_EARLY_SHARE over 0), a pin's target also counts its edge: the
+# target is ECO_EARLY_TARGET plus ECO_EARLY_SHARE of the pin's slew at SS, the budget of eco/pin_path.tcl,
+# and where no leaf within reach arrives early enough for all of it, the earliest leaf that gains at
+# least ECO_EARLY_PARTIAL is taken (ECO_EARLY_PARTIAL over 0), under the same guards. Why: flat timing of
+# the kit-update chain's start (runs/sfu_top_kit_eco_6) reads a partition input's setup 18 to 41 ps worse
+# than the top's own view behind a sharp edge and 72.5 to 100.5 ps behind an edge over 300 ps, while the
+# fourth round left u_part_7/prm_valid at +14.2 ps in the view; with the defaults (0 and 0) the edit
+# is the fourth round's.
+#
 # Left alone: registers of the top's port paths (other than scan ports), whose clock arrival sign-off
 # holds inside a window about the mean; leaves behind a clock gate; SRAMs and partitions.
 set settings {
@@ -25,6 +34,8 @@ set settings {
   ECO_EARLY_WIRE 3
   ECO_EARLY_KEEP 60
   ECO_EARLY_HOLD_EXTRA 10
+  ECO_EARLY_SHARE 0
+  ECO_EARLY_PARTIAL 0
 }
 # ECO_EARLY_TARGET     the setup slack that a partition input pin is brought to (ps)
 # ECO_EARLY_REACH      the farthest leaf buffer taken, from the register (um, Manhattan)
@@ -32,6 +43,8 @@ set settings {
 # ECO_EARLY_KEEP       setup slack that the register's own inputs keep after the move (ps)
 # ECO_EARLY_HOLD_EXTRA hold kept above ECO_HOLD_MARGIN at each endpoint that the register launches into
 #                      (ps), for the mode and corners that this session does not load
+# ECO_EARLY_SHARE      the share of the pin's slew at SS added to ECO_EARLY_TARGET (0: none)
+# ECO_EARLY_PARTIAL    the least gain of a leaf that does not reach the target (ps; 0: no such move)
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
@@ -135,16 +148,25 @@ proc kit_early_leaves {x y reach units} {
   return $leaves
 }
 
+# the setup slack that a pin is brought to (ps)
+proc kit_early_target {pin} {
+  if {$::env(ECO_EARLY_SHARE) == 0} { return $::env(ECO_EARLY_TARGET) }
+  set slew [kit_early_number [get_property $pin slew_max] "slew at [get_full_name $pin]"]
+  return [expr {$::env(ECO_EARLY_TARGET) + $::env(ECO_EARLY_SHARE) * $slew}]
+}
+# the pins are searched up to the largest target that an edge of 1 ns would give
+set search [expr {$::env(ECO_EARLY_TARGET) + 1000.0 * $::env(ECO_EARLY_SHARE)}]
 set ends {}
-foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_EARLY_TARGET) \
+foreach path [find_timing_paths -path_delay max -slack_max $search \
     -group_path_count 100000 -endpoint_path_count 1] {
   set end [$path pin]
   set iterm [sta::sta_to_db_pin $end]
   if {$iterm eq "NULL" || $iterm eq ""} { continue }
   if {![[[$iterm getInst] getMaster] isBlock]} { continue }
+  if {$::env(ECO_EARLY_SHARE) != 0 && [$path slack] * 1e12 >= [kit_early_target $end]} { continue }
   lappend ends [list [get_full_name $end] [get_full_name [get_property $path startpoint]]]
 }
-puts "kit_early: [llength $ends] partition input pins under $::env(ECO_EARLY_TARGET) ps of setup"
+puts "kit_early: [llength $ends] partition input pins under [expr {$::env(ECO_EARLY_SHARE) == 0 ? "$::env(ECO_EARLY_TARGET) ps" : "$::env(ECO_EARLY_TARGET) ps plus $::env(ECO_EARLY_SHARE) of their slew"}] of setup"
 
 set moved 0
 foreach pair $ends {
@@ -166,18 +188,37 @@ foreach pair $ends {
   set old_net [$clock_iterm getNet]
   set slack [kit_early_number [get_property $pin slack_max] "setup slack at $end"]
   set arrival [kit_early_number [get_property $clock arrival_max_rise] "clock arrival at $cell"]
-  set wanted [expr {$arrival - ($::env(ECO_EARLY_TARGET) - $slack) - $::env(ECO_EARLY_WIRE)}]
+  set pin_target [kit_early_target $pin]
+  set wanted [expr {$arrival - ($pin_target - $slack) - $::env(ECO_EARLY_WIRE)}]
   lassign [$inst getLocation] rx ry
   set best ""
   set best_distance ""
-  dict for {name leaf} [kit_early_leaves $rx $ry $::env(ECO_EARLY_REACH) $units] {
+  # the earliest leaf that gains ECO_EARLY_PARTIAL, for a pin that no leaf brings to its target
+  set partial ""
+  set partial_latest ""
+  set leaves [kit_early_leaves $rx $ry $::env(ECO_EARLY_REACH) $units]
+  dict for {name leaf} $leaves {
     lassign $leaf driver latest
-    if {$name eq [$old_net getName] || $latest > $wanted} { continue }
+    if {$name eq [$old_net getName]} { continue }
+    set short [expr {$latest > $wanted}]
+    if {$short && ($::env(ECO_EARLY_PARTIAL) <= 0 ||
+        $latest > $arrival - $::env(ECO_EARLY_PARTIAL) - $::env(ECO_EARLY_WIRE))} { continue }
     set driver_input [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]
     if {$driver_input eq "" || [kit_early_gated $driver_input]} { continue }
     lassign [$driver getLocation] dx dy
     set distance [expr {(abs($dx - $rx) + abs($dy - $ry)) / $units}]
+    if {$short} {
+      if {$partial eq "" || $latest < $partial_latest} {
+        set partial $name; set partial_latest $latest; set partial_distance $distance
+      }
+      continue
+    }
     if {$best eq "" || $distance < $best_distance} { set best $name; set best_distance $distance; set best_latest $latest }
+  }
+  if {$best eq "" && $partial ne ""} {
+    puts [format "kit_early: %s: setup %.1f ps against %.1f ps; no leaf within %s um arrives by %.1f ps, the earliest taken" \
+      $end $slack $pin_target $::env(ECO_EARLY_REACH) $wanted]
+    set best $partial; set best_distance $partial_distance; set best_latest $partial_latest
   }
   if {$best eq ""} {
     puts [format "kit_early: %s: setup %.1f ps; no leaf within %s um of %s arrives by %.1f ps, left alone" \
@@ -209,4 +250,4 @@ foreach pair $ends {
     $end $cell [$old_net getName] $arrival $best $best_latest $best_distance $verdict]
   incr moved
 }
-puts "kit_early: [llength $ends] partition input pins under $::env(ECO_EARLY_TARGET) ps, $moved registers moved to an earlier leaf"
+puts "kit_early: [llength $ends] partition input pins under their target, $moved registers moved to an earlier leaf"

@@ -313,7 +313,7 @@ Flat timing of that layout (``make flat-sta`` with ``FLAT_TOP_OUT`` and ``FLAT_P
 The figures are those of the fourth round's layout within 0.2 ps, so the fifth round's repeater changed none of the misses. The sessions' reports were not read before the build folder was lost, so the failing paths are not known. The ``shift`` sessions did not run.
 
 Rebuilt on the build machine of 2026-12-28
------------------------------------------
+------------------------------------------
 
 The build folder was empty again at the start of the next build session, on a build machine with 15 cores of an Intel Xeon at 2.0 GHz and 47 GB. ``make -j 2 top-kit-eco`` at commit b34409d rebuilt the chain from committed files from 06:10, the partition on 8 threads and the top on 6. The figures it printed matched the records: partition route 851,288 vias, partition repair ``eco: after`` +16.14 / +5.14 ps, partition kit-update round +0.16 / +5.82 ps, top ``eco: before`` -40.31 / -15.81 ps, top repair round 4,952 nets changed and ``eco: after`` -25.36 / +8.39 ps. The partition ECO's ``--only parasitics`` run passed in 489 s (293 s on 2026-12-27).
 
@@ -348,10 +348,87 @@ Rebuilt on the build machine of 2026-12-29
 
 The build folder was empty again at the start of the next build session, on a build machine of the same kind as that of 2026-12-28 (15 cores of an Intel Xeon at 2.0 GHz, 47 GB). ``make -j 2 top-kit-eco`` at commit b34409d (the Makefile's stages unchanged since) rebuilt the chain from committed files from 02:03: partition synthesis 02:11, clock-tree views 02:33, route 04:17 (851,288 vias, as recorded), repair 05:15 (``eco: after`` +16.14 / +5.14 ps), views 05:26, its kit-update round 05:33, final 05:39 and views 05:42; top synthesis 02:34, route 04:51 (``eco: before`` -40.31 / -15.81 ps), then its repair round, which had started only after the partition's views. At that rate, and with the kit-update rounds of the top still ahead (about 6 h 40 min on this machine at the ratio measured on 2026-12-28), the chain from an empty build folder to the ECO's views takes about 13 hours.
 
+Rebuilt on the build machine of 2027-01-01
+------------------------------------------
+
+The build folder was empty again at the start of the next build session, on a build machine with 15 cores of an AMD EPYC and 47 GB. ``make -j 2 top-kit-eco`` at commit ffed85c (the Makefile's stages as at commit b34409d) rebuilt the chain from committed files from 06:37, the partition on 8 threads and the top on 6. Stage ends: partition synthesis 06:40, clock-tree views 06:53, route 07:37, repair 08:04, views 08:09, its kit-update round 08:13 and views 08:18; top synthesis 06:53, route 07:54, repair round 08:46, trunk stage 08:49, mend 09:15, alignment 09:19, final 09:21; the top's first kit-update round 09:21 to 10:15 (54 minutes). Every figure that the chain printed and that the records give came out the same (partition route repair ``eco: after`` +16.14 / +5.14 ps, top mend +3.19 / +7.95 ps, first kit-update round -21.95 / +4.67 ps). This machine took about 0.8 times as long as that of 2026-12-26 stage by stage, so the chain to the fifth round's end takes about 5 h 50 min from an empty folder here.
+
+Flat timing read pin by pin at the chain's start
+------------------------------------------------
+
+Flat timing of the layout that the kit-update rounds start from (the aligned top ``5_8_align_routed.odb`` at the update's rules) was run in scratch sessions, not stages: its netlist written with the physical-only cells removed, as the flow's final report writes ``6_final.v``, and its parasitics from the first round's extraction (``eco_before.spef``, the update's rules, the same for every corner as in the ECO's sign-off); the partition from the ECO partition's ``signoff run --only parasitics`` (PASS, 240 s). ``scripts/flat_sta.tcl`` read these in ``func`` at FF, and a copy of its loading part then timed, for each of the 2,040 partition input pins other than the clock, the worst path through the pin (setup at SS, hold at FF), set against the pin's slack in the top's own view (a session with the partition ECO's views and the same parasitics for setup and its slew at SS; the first round's hold tables at FF in ``func`` for hold). The view's slack at a pin less the flat slack through it is the pin's loss.
+
+.. code-block:: text
+
+   setup at SS, 1,969 pins with a path in both: loss (ps) by the pin's edge in the view
+   edge    0-50 ps: 1,322 pins, least / median / most  18.0 / 26.2 /  41.0
+   edge  50-100 ps:   340 pins                          27.8 / 38.3 /  54.3
+   edge 100-150 ps:   121 pins                          31.4 / 47.4 /  58.2
+   edge 150-200 ps:    88 pins                          25.8 / 51.0 /  66.3
+   edge 200-300 ps:    52 pins                          36.4 / 65.0 /  79.3
+   edge 300-500 ps:    14 pins                          72.5 / 80.5 / 100.5
+   largest loss less half the edge: 22.7 ps (u_part_3/prm_valid, 35.1 ps behind a 24.8 ps edge)
+
+   pin                   view     flat    edge
+   u_part_7/prm_valid    +33.9   -51.4   309.6    into u_part_7/prm_wdata_q[30]
+   u_part_0/rst_core_n   +25.1   -29.2   132.1    into u_part_0/rst_n
+   u_part_0/prm_valid    +92.6   +39.8    90.4
+
+   hold at FF: loss (ps) by pin group (pins with a table value)
+   in_data          256 pins   4.1 / 10.9 / 15.0
+   prm_addr, prm_wdata, prm_valid   352 pins  -10.4 / 10.6 / 15.8
+   seq_*            288 pins  -22.1 /  9.4 / 14.2
+   bcast_*          576 pins  -26.4 /  9.8 / 13.8
+   rst_core_n         8 pins   -0.6 / 10.2 / 11.8
+   chain_in_*       457 pins  -13.2 / 20.0 / 22.7   (from the partition before)
+   scan_in           32 pins   29.7 / 31.8 / 35.2   (from the top's ports)
+
+``scripts/flat_sta.tcl`` itself at FF on the same layout: setup +251.5 ps, hold -8.4 ps (12 endpoints, all ``stream_data`` registers into the partitions' ``in_q``: ``stream_data[176]`` into ``u_part_5/in_q[16]``, +1.8 ps in the view), and the port registers 30.2 ps from their mean (``u_part_1`` 609.5 to 647.2 ps against a mean of 639.7 ps; each partition's port registers lie 20 ps before to 17.5 ps after their own mean, so no partition may stand more than about 10 ps before the common mean at FF).
+
+Behind a sharp edge flat timing still reads 18 to 41 ps less setup than the top's own view, so the edge budget of ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` (half the edge plus 20 ps, for pins over 100 ps of edge only) does not cover every pin: a pin under 100 ps of edge has no budget at all. At the chain's start two pins fail flat on setup and the stream inputs fail on hold, before any round.
+
+Flat timing of the first round's result
+---------------------------------------
+
+The same scratch sessions on the first round's routed result (``5_4_eco_round1.odb`` with the second round's extraction of it), ``scripts/flat_sta.tcl`` in ``func``:
+
+.. code-block:: text
+
+   flat_sta func slow: setup -60.1 ps, hold 21.7 ps, port registers within 28.8 ps of their mean, 1 checks failed
+   -60.1 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_    (10 more endpoints behind u_part_7/prm_valid)
+   -22.0 cfg_port.core.prm_rdata_q[242]$_DFF_P_ cfg_port.core.access_rdata[18]$_DFFE_PP_
+    -9.5 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_
+
+The pin ``u_part_7/prm_valid`` read -7.0 ps in the top's own view there with a 91.5 ps edge (the first round's buffer halfway along its wire), so it lost 53 ps flat; ``u_part_0/rst_core_n`` read +41.6 ps with a 116.4 ps edge and lost 51 ps. The control port's paths are the top's own misses that the later rounds mend. The fourth round's ``eco/kit_early.tcl`` later brings ``u_part_7/prm_valid`` to +14.2 ps in the view, against a flat loss of about 50 ps at such an edge: this fits the ECO layout's flat setup miss of -42.6 ps, which is therefore most likely on this path (not yet read on that layout). The path of ``rst_core_n`` starts at ``part_rst_n[0]``, whose clock comes through the six delay stages of clock group 4 (1,076.8 ps at SS, 144 ps after the capturing register's), and enters ``u_part_0`` through its input buffer ``input5557`` (BUFx2, 128 ps behind a 77.7 ps edge).
+
+A sixth round for the partition pins' flat margins
+--------------------------------------------------
+
+``make top-kit-eco`` now runs a sixth round on the fifth's result before the trunk stage (``KIT6_TOP_EDITS``; result ``5_5_round6.odb``). Its first edit, ``eco/kit_round6.tcl``, sets the others: ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` with a margin of 25 ps on half the edge and no buffer in front of a pin (in the first round the buffer's split net had no parasitics in the session, and the path read +69.7 ps before routing and -21.9 ps after it); ``eco/kit_early.tcl`` with the pin's target at 25 ps plus half its edge, over every partition input pin, and where no leaf within reach is early enough the earliest one that gains 5 ps (new settings ``ECO_EARLY_SHARE`` and ``ECO_EARLY_PARTIAL``, which leave the fourth round's edit as it was at their defaults); ``eco/slew_fix.tcl``; and the hold edits, with a new one, ``eco/pin_hold.tcl``: every partition input pin whose worst hold path starts at a register takes 17.3 ps more hold margin (the largest loss on paths from the top's registers above, 15.8 ps, with 1.5 ps to spare). The 25 ps covers the largest setup loss less half the edge above (22.7 ps) with 2.3 ps to spare.
+
+The round's edits were run in a scratch session (``eco/round.tcl`` in a scratch work folder, stopped after the edits by a scratch edit, not routed) on the first round's result with the second round's extraction and hold tables:
+
+.. code-block:: text
+
+   kit_round6: ECO_PIN_BUFFER 100000, ECO_PIN_MARGIN 25, ECO_EARLY_TARGET 25, ECO_EARLY_SHARE 0.5, ECO_EARLY_PARTIAL 5
+   pin_slew: u_part_0/rst_core_n: edge 116.4 ps, setup 41.6 ps; driver BUFx6f_ASAP7_75t_R: 116.4 ps, 41.6 ps
+   pin_path: u_part_0/rst_core_n: edge 116.4 ps, setup 41.6 ps to 41.6 ps (wanted 83.2); no step kept
+   kit_early: 2 partition input pins under 25 ps plus 0.5 of their slew of setup
+   kit_early: u_part_7/prm_valid: setup -7.0 ps against 70.8 ps; no leaf within 60 um arrives by 991.5 ps, the earliest taken
+   kit_early: u_part_7/prm_valid: prm_valid_q\[7\]$_SDFF_PN0_ from clknet_leaf_115_clktop_group5_out (1072.3 ps) to clknet_leaf_14_clktop_group4_out (1025.1 ps), 44.7 um away: setup -7.0 to 42.6 ps, own inputs 245.8 ps, hold of the launched endpoints 39.4 ps in the tables, worst setup -22.0 to -22.0 ps
+   kit_early: u_part_0/rst_core_n: part_rst_n\[0\]$_DFF_P_ to clknet_leaf_45_clktop_group5_out (28.0 um) undone: setup 41.6 to 91.5 ps, own inputs 300.7 ps, hold of the launched endpoints -29.9 ps in the tables, worst setup -22.0 to -22.0 ps
+   slew_fix: 8 of 17 pins over 300 ps mended, 9 resizes
+   pin_hold: 2040 partition input pins, 1937 with hold paths from registers given 17.3 ps more margin; 6 tables written
+   hold_fix: 6 tables, 15192 endpoints read, 86 under 5 ps given 106 buffers
+
+So on that database the round's edits would gain about 50 ps at ``u_part_7/prm_valid`` (short of its 70.8 ps target; the new branch of the leaf net has no parasitics in the session) and nothing at ``u_part_0/rst_core_n``, whose only clock move fails the hold guard at another endpoint of ``part_rst_n[0]`` (the pin's own hold is 392 ps at FF). The round has not run as a stage: the chain of this build session, started before it was written, runs the five rounds.
+
 Left open
 ---------
 
-- The whole run of the fifth round's layout after the trunk stage (``make signoff-top-eco``, with ``--record``) and ``make flat-sta-eco`` on its outputs. Each round's result is kept under its own name, so ``make top-kit-eco`` goes on from the first round not yet stamped, provided the build folder is kept; from an empty folder the chain took 6 h 58 min to the fifth round's end on 2026-12-27 (21:54 to 04:52).
-- Flat timing of the fourth round's layout after the trunk stage misses setup by 42.4 ps at SS and hold by 1.9 ps at FF, and the port registers' window (31.6 and 33.1 ps against 30); the failing paths have not been read. Flat timing of the fifth round's layout in ``func`` (``make flat-sta`` on the partial runs' outputs, 2026-12-28) fails the same way: setup -42.6 ps and hold +17.4 ps at SS, hold -1.8 ps at FF, port registers within 31.6 ps (SS) and 33.1 ps (FF) of their mean; its ``shift`` sessions have not run.
+- The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 6 h 40 min on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
+- The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first round's result.
+- ``u_part_0/rst_core_n`` read -9.5 ps flat on the first round's result, and the sixth round's edits found no mend for it on that database (the clock move of ``part_rst_n[0]`` fails the hold guard at another endpoint; the driver is the strongest allowed and the path's cells took no step). Whether it still misses after the fifth round has not been read.
+- The partitions' port registers at FF: each partition's registers span about 37.5 ps around their own mean, so the partitions' clock pins must stand within about 10 ps before and 12 ps after the common mean at FF; ``eco/trunk_corners.tcl`` aligns the pins to their median within 4 ps, which does not hold them to that window. The trunk stage has not been changed.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.

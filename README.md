@@ -6,7 +6,7 @@ Colville-SFU is the 16-lane softmax and layer-norm unit of a tensor streaming in
 
 ## Status
 
-The RTL changed at commit 8560b1f (see the RTL freeze below). On the current RTL both levels are signed off. The partition, whose RTL is unchanged, gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, rebuilt from an empty build folder on the build machine of 2026-12-24, whole run at commit 353db65, and again on 2026-12-26, whose flow printed the same figures; the whole run was not repeated there), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`). The top, laid out again from the current RTL (`runs/sfu_top_eco_6`), gives SIGNOFF PASS, 29 checks passed (whole run with `--record` of the layout built by the flow of commit dc6e615, run at commit 9690ecc, which changed only the kit-update ECO's recipe), and flat timing across the hierarchy passes in both modes at SS and FF. Its layout came through the repair round on the routed database (commit d87ff93), the trunk stage, a mend on the routed database (`make top-mend`: two repeaters, one of them on the long M2 wire into `u_part_0/rst_core_n` that had set a 9.0 ps setup miss and a 326.9 ps edge, and one more trunk buffer for `u_part_0`) and an alignment of the partitions' clock pins at SS and FF together (`make top-align`), which flat timing asked for: with the trunk stage's SS alignment alone the port registers stood 31.7 ps from their mean at FF (limit 30). The top's kit-update ECO on the current RTL is not signed off (`runs/sfu_top_kit_eco_6`; `signoff/pending`, row `top_kit_eco`): its layout passes the top's own `slack`, `electrical` and `parasitics` checks in a partial sign-off run, but flat timing of it fails in `func`, and its whole run has not run. So release 1.0 is not declared, and `make signoff` does not pass. The last top kit-update ECO that was finished and signed off is of the RTL of commit 0c791ec (`runs/sfu_top_kit_eco_5`), and it carries both faults that commit 8560b1f mends (after a core reset of one or two `clk_core` cycles later rows take other rows' statistics, and a layer-norm row whose var + epsilon is zero gives infinities where every output must be NaN); its figures below are marked as such.
+The RTL changed at commit 8560b1f (see the RTL freeze below). On the current RTL both levels are signed off. The partition, whose RTL is unchanged, gives SIGNOFF PASS in both modes (`func` and `shift`), 28 checks passed (`runs/sfu_part_eco_2`, rebuilt from an empty build folder on the build machine of 2026-12-24, whole run at commit 353db65, and again on 2026-12-26, whose flow printed the same figures; the whole run was not repeated there), and so does its kit-update ECO, 29 checks passed (`runs/sfu_part_kit_eco_2`). The top, laid out again from the current RTL (`runs/sfu_top_eco_6`), gives SIGNOFF PASS, 29 checks passed (whole run with `--record` of the layout built by the flow of commit dc6e615, run at commit 9690ecc, which changed only the kit-update ECO's recipe), and flat timing across the hierarchy passes in both modes at SS and FF. Its layout came through the repair round on the routed database (commit d87ff93), the trunk stage, a mend on the routed database (`make top-mend`: two repeaters, one of them on the long M2 wire into `u_part_0/rst_core_n` that had set a 9.0 ps setup miss and a 326.9 ps edge, and one more trunk buffer for `u_part_0`) and an alignment of the partitions' clock pins at SS and FF together (`make top-align`), which flat timing asked for: with the trunk stage's SS alignment alone the port registers stood 31.7 ps from their mean at FF (limit 30). The top's kit-update ECO on the current RTL is not signed off (`runs/sfu_top_kit_eco_6`; `signoff/pending`, row `top_kit_eco`): the layout of its first five rounds passes the top's own `slack`, `electrical` and `parasitics` checks in a partial sign-off run, but flat timing of it fails in `func`; the sixth round added for that has not run as a stage, and the whole run has not run. So release 1.0 is not declared, and `make signoff` does not pass. The last top kit-update ECO that was finished and signed off is of the RTL of commit 0c791ec (`runs/sfu_top_kit_eco_5`), and it carries both faults that commit 8560b1f mends (after a core reset of one or two `clk_core` cycles later rows take other rows' statistics, and a layer-norm row whose var + epsilon is zero gives infinities where every output must be NaN); its figures below are marked as such.
 
 Closed so far:
 - The specification, the interface description, the review table, the double-precision reference model and a bit-accurate model of the whole datapath.
@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of the current RTL (`runs/sfu_top_eco_6`), flat timing passes in both modes at SS and FF (setup +1.9 ps at SS, hold +2.9 ps at FF, partitions' port registers within 27.2 ps of their mean at SS and 27.1 ps at FF, limit 30; `runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,187 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains on the final netlists (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). `make top-kit-eco` runs five rounds on the alignment's routed database and then the trunk stage; the layouts repeat exactly at their pinned thread counts (each rebuild from an empty build folder has printed the records' figures at every stage). In the fifth round's own view after routing, at the update's rules, setup is +5.36 ps and hold +6.47 ps at the top, with no pin of the top's cells over 320 ps at SS. After the trunk stage, a partial sign-off run of that layout (`--only parasitics,slack,electrical`, built on 2026-12-27 at commit 24a15f4) passes all three checks: setup +5.356 ps, hold +6.469 ps, the worst slew 0.309 ns at SS (`spine_beat[4]$_DFF_P_/D`). `make check-eco-top` passes on it: 586 of 37,187 instances changed (1.58%), no banned master. Flat timing of that layout (`make flat-sta` on the partial runs' outputs) fails in `func`: setup -42.6 ps at SS, hold -1.8 ps at FF, and the partitions' port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps, with `u_part_4` and `u_part_5` the latest at FF. Its failing paths have not been read, and its `shift` sessions have not run. The ECO's whole sign-off run, `make flat-sta-eco` and its hand-off views have not run. A lead, not shown to be the cause: `make pin-edge` finds that behind a 100 to 200 ps edge the partition's kit-update ECO loses 29 to 45 ps of setup from `prm_valid`, the pin of the frozen top's worst flat path, which the top's own timing does not see, since the partition's views hold one setup figure per input for a sharp edge. From an empty build folder the chain to the ECO's views took 7 h 8 min on the build machine of 2026-12-27 and would take about 13 hours at the rate of 2026-12-29, so the chain and the whole `make signoff` are longer than one build session.
+- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). The layout of five rounds and the trunk stage (built at commit 24a15f4; every rebuild from an empty build folder since has printed the same figures at each stage it reached) passes a partial sign-off run (`--only parasitics,slack,electrical`: setup +5.356 ps, hold +6.469 ps, the worst slew 0.309 ns at SS) and `make check-eco-top` (586 of 37,187 instances changed, 1.58%, no banned master), but flat timing of it fails in `func`: setup -42.6 ps at SS, hold -1.8 ps at FF, and the partitions' port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps. Its own failing paths have not been read and its `shift` sessions have not run. Flat timing read pin by pin in scratch sessions at the chain's start and on the first round's result shows what the top's own view misses: a partition input's setup at SS 18 to 41 ps behind a sharp edge and up to 100.5 ps behind an edge over 300 ps, and its hold at FF up to 15.8 ps on the paths from the top's registers. There `u_part_7/prm_valid` (left at +14.2 ps in the fourth round's view) and `u_part_0/rst_core_n` miss flat setup, and the stream inputs `in_data` flat hold. `make top-kit-eco` now runs a sixth round that gives the partition input pins those margins (`eco/kit_round6.tcl`, `eco/kit_early.tcl`, `eco/pin_hold.tcl`). Its edits, run on the first round's result in a scratch session, gained about 50 ps at `u_part_7/prm_valid` and nothing at `u_part_0/rst_core_n`, and gave 106 hold buffers; the round has not run as a stage, and it does not address the port registers' window at FF. The ECO's whole sign-off run, `make flat-sta-eco` and its hand-off views have not run. From an empty build folder the chain to the sixth round takes about 7 hours on the build machine of 2027-01-01, so the chain and the whole `make signoff` are longer than one build session.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
 - Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round). The top of the current RTL has the same kind of wires: after its mend, the round's own view read `u_part_0/bcast_data[23]`, `[28]` and `[22]` at 417.6, 412.9 and 355.7 ps at SS, and the mend's first half of the `rst_core_n` wire had been routed 147.9 um on M2 (`runs/sfu_top_eco_6`). Flat timing of that layout passes, but nothing in the flow keeps such a wire off M2.
@@ -70,14 +70,14 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit b2d90ff, with the top's global route on 6 threads beside it, it passed in 770 s (12 min 50 s): the partition's synthesis 5 min 35 s, then floorplan, placement and checks, while the top's benches, coverage and mutants, at nice 10, now set the time. At commit d87ff93, with the new bench runs and nothing beside it, it passed in 887 s (14 min 47 s), and the top's benches, coverage and mutants set the time. At commit 9690ecc, beside the top's mend routing on 6 threads, it passed in 935 s (15 min 35 s). At commit 57e227f, with nothing beside it, it passed in 849 s (14 min 9 s). At commit ad444b3 with the one row of `signoff/pending` taken out in the clone, beside the top's kit-update second round, it passed in 1,061 s (17 min 41 s), and at commit 4ac04d1, beside the third round, in 866 s (14 min 26 s). On the build machine of 2026-12-26, at commit 82406e5 beside the top's repair round, it passed in 892 s (14 min 52 s), and at commit 962675a beside the top's second kit-update round in 859 s (14 min 19 s). On the build machine of 2026-12-27, at commit c920f45 beside the partition's layout it passed in 662 s (11 min 2 s), and at commit be7da8b beside the top's first kit-update round in 624 s (10 min 24 s). CI's landing at commit 50d48c3, which still ran the whole global placement, took 1,326 s. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit f497653, beside the top's repair round on six threads, it passed in 753 s (12 min 33 s). |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not passed: flat timing of the top's kit-update ECO fails in `func` (see Open), and its whole run has not run. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), mended by one more round on the routed database (`make top-mend`: repeaters on the wires over 310 ps of slew or on the worst paths under 10 ps of setup, `eco/top_mend.tcl`, and a trunk buffer for a partition whose pin is over 10 ps early at FF, `eco/trunk_delay.tcl`; 47 to 51 minutes on six threads), with the pins then set for SS and FF together by Vt swaps (`make top-align`, `eco/trunk_corners.tcl`), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
 | `make top-eco` | The top's repair on its routed database, timed with the routed partition's views: extraction, hold timed one mode and corner a session, then one round of group clock stages (`eco/clock_skew.tcl`), a late port register's clock from a nearby leaf (`eco/port_clock.tcl`), setup sizing (`eco/setup_sizing.tcl`), partition pin edges (`eco/pin_slew.tcl`), the cells of a slow-edged partition input's path (`eco/pin_path.tcl`), slew (`eco/slew_fix.tcl`), more hold margin on input paths (`eco/port_hold.tcl`) and on paths from partition outputs (`eco/part_hold.tcl`), and hold buffers (`eco/hold_fix.tcl`), with a free site beside each new cell (`eco/pin_room.tcl`) and a pin-access check (`eco/pin_check.tcl`). Only the changed nets are routed again, with those of the cells within 1.5 um of a new one. It took 44 minutes on six threads on an earlier build machine (15 cores, 47 GB), 33 of them detailed routing at up to 16.0 GB (`runs/sfu_top_eco_5`, second build; 1 h 25 min on the older machine, `runs/sfu_top_eco_4`). |
 | `make part-eco` | The partition's hold repair on its routed database, part of the chain before `part-final`: extraction in a session of its own, hold timed one mode and corner a session (`eco/hold_ends.tcl`), delay buffers in front of the endpoints under 5 ps (`eco/hold_fix.tcl`), and only the changed nets routed again, every other net keeping its wires and guides (`eco/round.tcl`). It took about an hour, 40 minutes of it detailed routing in 28 GB (`runs/sfu_part_eco_2`). |
 | `make kit-update`, `make kit-update-check` | Derive the kit update from the installed platform under `build/kit_update` (banned masters, scaled layer estimates and extraction rules), and check the scaled rules on one M2 and one M5 net of the routed partition. |
-| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs five rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`, `5_5_round4.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) with an earlier leaf for a register that launches into a partition pin under 10 ps (`eco/kit_early.tcl`) (1 h 17 min, 1 h 7 min, 34 min and 32 min on six threads on an earlier build machine for the frozen top of the RTL of commit 0c791ec, the second with a DRT-1231 stop; 1 h 37 min, 1 h 53 min and 1 h 8 min for the first three on the top of the current RTL, the second again with a DRT-1231 stop, `runs/sfu_top_kit_eco_6`), then a fifth round on the fourth's routed result for the pins that its routing left over the slew bound (`eco/kit_mend.tcl`: a repeater halfway along each wire over 310 ps at SS and, if the repeaters' hold guard leaves a pin, stronger drivers; kept as `5_5_round5.odb`; 27 minutes on 2026-12-27), then the partitions' clock pins aligned on the fifth round's routed and filled result as at `make top-trunk`. On the build machine of 2026-12-26 the first four rounds took 1 h 6 min, 1 h 12 min, 43 min and 43 min from the rebuilt databases, and the trunk stage, GDS and views 14 minutes. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
+| `make part-kit-eco`, `make top-kit-eco`, `make check-eco` | The kit-update ECO on the frozen routed databases, each level in a build folder of its own (`build/sfu_part_eco`, `build/sfu_top_eco`), and its own targets: instances changed, banned instances, SRAM placement and outline (`make check-eco-part`, `make check-eco-top`). At the top, `make top-kit-eco` runs six rounds on the routed database, each from the last one's routed result kept under its own name (`5_4_eco_round1.odb` to `5_4_eco_round3.odb`, `5_5_round4.odb`): the first round's sizing and hold repair, the second's clock, input-hold and repeater edits, the third's repeaters, and the fourth's clock stages for the spine registers still short (`eco/kit_late.tcl`) with an earlier leaf for a register that launches into a partition pin under 10 ps (`eco/kit_early.tcl`) (1 h 17 min, 1 h 7 min, 34 min and 32 min on six threads on an earlier build machine for the frozen top of the RTL of commit 0c791ec, the second with a DRT-1231 stop; 1 h 37 min, 1 h 53 min and 1 h 8 min for the first three on the top of the current RTL, the second again with a DRT-1231 stop, `runs/sfu_top_kit_eco_6`), then a fifth round on the fourth's routed result for the pins that its routing left over the slew bound (`eco/kit_mend.tcl`: a repeater halfway along each wire over 310 ps at SS and, if the repeaters' hold guard leaves a pin, stronger drivers; kept as `5_5_round5.odb`; 27 minutes on 2026-12-27), then a sixth round for the margins that flat timing reads at the partition input pins and the partitions' views do not show (`eco/kit_round6.tcl`: setup of 25 ps plus half the pin's edge by sizing and an earlier clock leaf, and 17.3 ps more hold on the paths from registers, `eco/pin_hold.tcl`; kept as `5_5_round6.odb`; not yet run as a stage), then the partitions' clock pins aligned on the sixth round's routed and filled result as at `make top-trunk`. On the build machine of 2026-12-26 the first four rounds took 1 h 6 min, 1 h 12 min, 43 min and 43 min from the rebuilt databases, and the trunk stage, GDS and views 14 minutes. A later round that stops in detailed routing with DRT-1231 lists the pin's net (`eco/route_retry.tcl`) and is routed again in a fresh session from its database before detailed routing, with that net's wire taken off (`eco/route_again.sh`, `eco/route_resume.tcl`, at most three times). `make signoff-part-eco` and `make signoff-top-eco` run the ECO's whole sign-off; `make handoff-part-eco` and `make handoff-top-eco` write the ECO's views. |
 | `make handoff` | The hand-off views of both levels under `build/handoff` (see below). `make handoff-part` builds the partition's alone. |
 | `make scan-flush` | Shift through every chain and four captures, in Verilator, on the final netlists of both levels. |
 | `make fourstate` | Four-state simulation of the top in Icarus: no control output is unknown after reset. |
