@@ -606,11 +606,11 @@ KIT_ROUND5_RESULT := 5_5_round5.odb
 # stronger drivers and path cells (eco/pin_slew.tcl without its buffer, whose split net this session
 # cannot time, and eco/pin_path.tcl) and by an earlier clock leaf for the launching register
 # (eco/kit_early.tcl with the edge in its target, taking the earliest leaf within reach where none is
-# early enough), and 17.3 ps more hold on the paths from registers (eco/pin_hold.tcl); the settings are
-# in eco/kit_round6.tcl. Flat timing of the kit-update chain's start, read pin by pin against the top's
-# own view, read a partition input's setup at SS worse by at most 22.7 ps plus half its edge and its hold
-# at FF up to 15.8 ps worse, while the fourth round left u_part_7/prm_valid at +14.2 ps in its view
-# (runs/sfu_top_kit_eco_6).
+# early enough, and leaving launched endpoints with 60 ps of setup to the hold repair), and 17.3 ps more
+# hold on the paths from registers (eco/pin_hold.tcl); the settings are in eco/kit_round6.tcl. Flat
+# timing of the kit-update chain's start, read pin by pin against the top's own view, read a partition
+# input's setup at SS worse by at most 22.7 ps plus half its edge and its hold at FF up to 15.8 ps worse,
+# while the fourth round left u_part_7/prm_valid at +14.2 ps in its view (runs/sfu_top_kit_eco_6).
 KIT6_TOP_EDITS = eco/kit_round6.tcl eco/hold_snapshot.tcl eco/pin_slew.tcl eco/pin_path.tcl eco/kit_early.tcl eco/slew_fix.tcl \
   eco/hold_shift.tcl eco/port_hold.tcl eco/part_hold.tcl eco/pin_hold.tcl eco/hold_fit.tcl eco/hold_fix.tcl \
   eco/unchanged.tcl

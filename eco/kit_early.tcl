@@ -36,6 +36,7 @@ set settings {
   ECO_EARLY_HOLD_EXTRA 10
   ECO_EARLY_SHARE 0
   ECO_EARLY_PARTIAL 0
+  ECO_EARLY_HOLD_SETUP 0
 }
 # ECO_EARLY_TARGET     the setup slack that a partition input pin is brought to (ps)
 # ECO_EARLY_REACH      the farthest leaf buffer taken, from the register (um, Manhattan)
@@ -45,6 +46,9 @@ set settings {
 #                      (ps), for the mode and corners that this session does not load
 # ECO_EARLY_SHARE      the share of the pin's slew at SS added to ECO_EARLY_TARGET (0: none)
 # ECO_EARLY_PARTIAL    the least gain of a leaf that does not reach the target (ps; 0: no such move)
+# ECO_EARLY_HOLD_SETUP a move that leaves launched endpoints under the hold guard is kept if each of them
+#                      has this much setup in the session after it, for eco/hold_fix.tcl later in the
+#                      round to take up (ps; 0: such a move is undone)
 dict for {name value} $settings {
   if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
@@ -108,6 +112,22 @@ proc kit_early_projected {ends hold before} {
     if {$start eq "" || $now eq ""} { continue }
     set base [expr {[dict exists $hold $name] ? [dict get $hold $name] : $start}]
     set least [expr {min($least, $base + $now - $start)}]
+  }
+  return $least
+}
+# the least setup slack in this session of the endpoints that the tables would read under the guard after
+# the move (ps; 1e6 where there is none, -1e6 where such an endpoint has no setup slack)
+proc kit_early_short_setup {ends hold before guard} {
+  set least 1e6
+  foreach name $ends start $before now [kit_early_session_hold $ends] {
+    if {$start eq "" || $now eq ""} { continue }
+    set base [expr {[dict exists $hold $name] ? [dict get $hold $name] : $start}]
+    if {$base + $now - $start >= $guard} { continue }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    set value [get_property $object slack_max]
+    if {![string is double -strict $value]} { return -1e6 }
+    set least [expr {min($least, $value)}]
   }
   return $least
 }
@@ -238,8 +258,16 @@ foreach pair $ends {
   set worst_after [eco_worst_setup kit_early]
   set verdict [format "setup %.1f to %.1f ps, own inputs %.1f ps, hold of the launched endpoints %.1f ps in the tables, worst setup %.1f to %.1f ps" \
     $slack $after $own $projected $worst_before $worst_after]
-  if {$after <= $slack || $own < $::env(ECO_EARLY_KEEP) || $worst_after < min($worst_before, 0) ||
-      $projected < $::env(ECO_HOLD_MARGIN) + $::env(ECO_EARLY_HOLD_EXTRA)} {
+  set guard [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_EARLY_HOLD_EXTRA)}]
+  set hold_kept [expr {$projected >= $guard}]
+  if {!$hold_kept && $::env(ECO_EARLY_HOLD_SETUP) > 0} {
+    set short [kit_early_short_setup $ends_launched $hold $hold_before $guard]
+    if {$short >= $::env(ECO_EARLY_HOLD_SETUP)} {
+      set hold_kept 1
+      append verdict [format ", the endpoints under the hold guard keep %.1f ps of setup for eco/hold_fix.tcl" $short]
+    }
+  }
+  if {$after <= $slack || $own < $::env(ECO_EARLY_KEEP) || $worst_after < min($worst_before, 0) || !$hold_kept} {
     $clock_iterm disconnect
     $clock_iterm connect $old_net
     if {[$clock_iterm getNet] ne $old_net} { error "kit_early: the undo at $cell did not restore its clock net" }

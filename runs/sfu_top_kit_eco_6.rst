@@ -404,31 +404,33 @@ The pin ``u_part_7/prm_valid`` read -7.0 ps in the top's own view there with a 9
 A sixth round for the partition pins' flat margins
 --------------------------------------------------
 
-``make top-kit-eco`` now runs a sixth round on the fifth's result before the trunk stage (``KIT6_TOP_EDITS``; result ``5_5_round6.odb``). Its first edit, ``eco/kit_round6.tcl``, sets the others: ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` with a margin of 25 ps on half the edge and no buffer in front of a pin (in the first round the buffer's split net had no parasitics in the session, and the path read +69.7 ps before routing and -21.9 ps after it); ``eco/kit_early.tcl`` with the pin's target at 25 ps plus half its edge, over every partition input pin, and where no leaf within reach is early enough the earliest one that gains 5 ps (new settings ``ECO_EARLY_SHARE`` and ``ECO_EARLY_PARTIAL``, which leave the fourth round's edit as it was at their defaults); ``eco/slew_fix.tcl``; and the hold edits, with a new one, ``eco/pin_hold.tcl``: every partition input pin whose worst hold path starts at a register takes 17.3 ps more hold margin (the largest loss on paths from the top's registers above, 15.8 ps, with 1.5 ps to spare). The 25 ps covers the largest setup loss less half the edge above (22.7 ps) with 2.3 ps to spare.
+``make top-kit-eco`` now runs a sixth round on the fifth's result before the trunk stage (``KIT6_TOP_EDITS``; result ``5_5_round6.odb``). Its first edit, ``eco/kit_round6.tcl``, sets the others: ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` with a margin of 25 ps on half the edge and no buffer in front of a pin (in the first round the buffer's split net had no parasitics in the session, and the path read +69.7 ps before routing and -21.9 ps after it); ``eco/kit_early.tcl`` with the pin's target at 25 ps plus half its edge, over every partition input pin, where no leaf within reach is early enough the earliest one that gains 5 ps, and a move that leaves launched endpoints under its hold guard kept if each of them has 60 ps of setup, for ``eco/hold_fix.tcl`` to take up later in the round (new settings ``ECO_EARLY_SHARE``, ``ECO_EARLY_PARTIAL`` and ``ECO_EARLY_HOLD_SETUP``, which leave the fourth round's edit as it was at their defaults); ``eco/slew_fix.tcl``; and the hold edits, with a new one, ``eco/pin_hold.tcl``: every partition input pin whose worst hold path starts at a register takes 17.3 ps more hold margin (the largest loss on paths from the top's registers above, 15.8 ps, with 1.5 ps to spare). The 25 ps covers the largest setup loss less half the edge above (22.7 ps) with 2.3 ps to spare.
 
-The round's edits were run in a scratch session (``eco/round.tcl`` in a scratch work folder, stopped after the edits by a scratch edit, not routed) on the first round's result with the second round's extraction and hold tables:
+The round's edits were run in scratch sessions (``eco/round.tcl`` in a scratch work folder, stopped after the edits by a scratch edit, not routed) on the first round's result with the second round's extraction and hold tables. Without ``ECO_EARLY_HOLD_SETUP`` the move of ``part_rst_n[0]`` was undone on its hold guard (``hold of the launched endpoints -29.9 ps in the tables``), at endpoints other than the pin (``token_valid``, ``part_lag_n[1]``, a scan input and the parameter answers, with 81.8 to 748 ps of setup in the session; the pin's own hold is 392 ps at FF), and ``hold_fix`` gave 106 buffers. With it, as committed:
 
 .. code-block:: text
 
-   kit_round6: ECO_PIN_BUFFER 100000, ECO_PIN_MARGIN 25, ECO_EARLY_TARGET 25, ECO_EARLY_SHARE 0.5, ECO_EARLY_PARTIAL 5
+   kit_round6: ECO_PIN_BUFFER 100000, ECO_PIN_MARGIN 25, ECO_EARLY_TARGET 25, ECO_EARLY_SHARE 0.5, ECO_EARLY_PARTIAL 5, ECO_EARLY_HOLD_SETUP 60
    pin_slew: u_part_0/rst_core_n: edge 116.4 ps, setup 41.6 ps; driver BUFx6f_ASAP7_75t_R: 116.4 ps, 41.6 ps
    pin_path: u_part_0/rst_core_n: edge 116.4 ps, setup 41.6 ps to 41.6 ps (wanted 83.2); no step kept
    kit_early: 2 partition input pins under 25 ps plus 0.5 of their slew of setup
    kit_early: u_part_7/prm_valid: setup -7.0 ps against 70.8 ps; no leaf within 60 um arrives by 991.5 ps, the earliest taken
    kit_early: u_part_7/prm_valid: prm_valid_q\[7\]$_SDFF_PN0_ from clknet_leaf_115_clktop_group5_out (1072.3 ps) to clknet_leaf_14_clktop_group4_out (1025.1 ps), 44.7 um away: setup -7.0 to 42.6 ps, own inputs 245.8 ps, hold of the launched endpoints 39.4 ps in the tables, worst setup -22.0 to -22.0 ps
-   kit_early: u_part_0/rst_core_n: part_rst_n\[0\]$_DFF_P_ to clknet_leaf_45_clktop_group5_out (28.0 um) undone: setup 41.6 to 91.5 ps, own inputs 300.7 ps, hold of the launched endpoints -29.9 ps in the tables, worst setup -22.0 to -22.0 ps
+   kit_early: u_part_0/rst_core_n: part_rst_n\[0\]$_DFF_P_ from clknet_leaf_29_clktop_group4_out (1076.8 ps) to clknet_leaf_45_clktop_group5_out (1029.6 ps), 28.0 um away: setup 41.6 to 91.5 ps, own inputs 300.7 ps, hold of the launched endpoints -29.9 ps in the tables, worst setup -22.0 to -22.0 ps, the endpoints under the hold guard keep 750.1 ps of setup for eco/hold_fix.tcl
    slew_fix: 8 of 17 pins over 300 ps mended, 9 resizes
    pin_hold: 2040 partition input pins, 1937 with hold paths from registers given 17.3 ps more margin; 6 tables written
-   hold_fix: 6 tables, 15192 endpoints read, 86 under 5 ps given 106 buffers
+   hold_fix: 6 tables, 15192 endpoints read, 88 under 5 ps given 115 buffers
+   scratch_stop: u_part_7/prm_valid setup 42.606918 slew 91.539978
+   scratch_stop: u_part_0/rst_core_n setup 92.615692 slew 116.407791
 
-So on that database the round's edits would gain about 50 ps at ``u_part_7/prm_valid`` (short of its 70.8 ps target; the new branch of the leaf net has no parasitics in the session) and nothing at ``u_part_0/rst_core_n``, whose only clock move fails the hold guard at another endpoint of ``part_rst_n[0]`` (the pin's own hold is 392 ps at FF). The round has not run as a stage: the chain of this build session, started before it was written, runs the five rounds.
+So on that database the round's edits gain about 50 ps at each of the two pins in the session, before routing (``u_part_7/prm_valid`` stays short of its 70.8 ps target; the new branch of each leaf net has no parasitics in the session). The round has not run as a stage: the chain of this build session, started before it was written, runs the five rounds.
 
 Left open
 ---------
 
 - The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 6 h 40 min on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
 - The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first round's result.
-- ``u_part_0/rst_core_n`` read -9.5 ps flat on the first round's result, and the sixth round's edits found no mend for it on that database (the clock move of ``part_rst_n[0]`` fails the hold guard at another endpoint; the driver is the strongest allowed and the path's cells took no step). Whether it still misses after the fifth round has not been read.
+- ``u_part_0/rst_core_n`` read -9.5 ps flat on the first round's result; whether it still misses after the fifth round has not been read.
 - The partitions' port registers at FF: each partition's registers span about 37.5 ps around their own mean, so the partitions' clock pins must stand within about 10 ps before and 12 ps after the common mean at FF; ``eco/trunk_corners.tcl`` aligns the pins to their median within 4 ps, which does not hold them to that window. The trunk stage has not been changed.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
