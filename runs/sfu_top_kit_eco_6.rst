@@ -431,6 +431,6 @@ Left open
 - The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 6 h 40 min on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
 - The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first round's result.
 - ``u_part_0/rst_core_n`` read -9.5 ps flat on the first round's result; whether it still misses after the fifth round has not been read.
-- The partitions' port registers at FF: each partition's registers span about 37.5 ps around their own mean, so the partitions' clock pins must stand within about 10 ps before and 12 ps after the common mean at FF; ``eco/trunk_corners.tcl`` aligns the pins to their median within 4 ps, which does not hold them to that window. The trunk stage has not been changed.
+- The partitions' port registers. In flat timing each partition's port registers lie about 25.3 ps before to 18.5 ps after their own mean at SS (first round's result) and 21.0 ps before to 16.7 ps after it at FF (chain's start), so the 30 ps window holds only while no partition's registers stand on average more than about 4.7 ps before the common mean at SS (9.0 ps at FF) or more than 11.5 ps (13.3 ps) after it. ``eco/trunk_corners.tcl`` aligns the partitions' clock pins to their median within 4 ps at each corner, which treats early and late alike and does not hold them to that window. The trunk stage has not been changed.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.
