@@ -70,7 +70,7 @@ The test command is `make ci`. It runs the reference model's self-test and the c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit f497653, beside the top's repair round on six threads, it passed in 753 s (12 min 33 s); at commit 5a9f3ee, beside two detailed-routing runs of six threads each and two flat timing sessions, it passed in 1,275 s (21 min 15 s), over the 20 minutes that CI allows, so CI is run with no layout beside it. |
+| `make ci` | The checks above, as CI runs them (`.ci/run`). CI's global placement of the partition leaves out the timing- and routability-driven iterations, which judge no constraint, macro or supply, so that the step takes about a minute where the layout runs take 7 min 28 s. From a clean clone with an empty HOME at commit f497653, beside the top's repair round on six threads, it passed in 753 s (12 min 33 s); at commit 5a9f3ee, beside two detailed-routing runs of six threads each and scratch timing sessions, it passed in 1,275 s (21 min 15 s), over the 20 minutes that CI allows, so CI is run with no layout beside it. |
 | `make -j 2 signoff` | Every level from RTL to GDS, the whole `signoff` run of each with `--record` (writes `runs/signoff.csv`), the kit-update ECO of each level with its own whole run, then the project's own checks below; with no row left in `signoff/pending`, every whole run also applies the release bars (`--release`). Threads are pinned per level (`PART_CORES=8`, `TOP_CORES=6`), as the layouts of record were built. The top's kit-update chain comes first, and `-j 2` runs the other whole runs one at a time beside it: under `-j 3` a kit-update round (up to 12.4 GB) was stopped out of memory beside two whole runs. It has not passed: flat timing of the top's kit-update ECO fails in `func` (see Open), and its whole run has not run. |
 | `make part-final`, `make part-abstract` | `sfu_part` through the clock tree, routing, fill and GDS, then its LEF and Liberty views at SS, TT and FF, one corner a session. |
 | `make top-final` | `sfu_top` to GDS, built from views of the partition with its clock tree, repaired on the routed database by `make top-eco`, with the partitions' clock pins aligned by RVT swaps of their own trunk buffers on the routed and filled database (`make top-trunk`, `eco/trunk_vt.tcl`, which changes no wire), mended by one more round on the routed database (`make top-mend`: repeaters on the wires over 310 ps of slew or on the worst paths under 10 ps of setup, `eco/top_mend.tcl`, and a trunk buffer for a partition whose pin is over 10 ps early at FF, `eco/trunk_delay.tcl`; 47 to 51 minutes on six threads), with the pins then set for SS and FF together by Vt swaps (`make top-align`, `eco/trunk_corners.tcl`), and the routed partition's GDS merged in. `PART_VIEWS_TARGET=` takes the partition views as they are. |
