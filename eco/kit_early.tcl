@@ -157,7 +157,8 @@ proc kit_early_leaves {x y reach units} {
       foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
         set load_iterm [sta::sta_to_db_pin $load]
         if {[[$load_iterm getMTerm] getSigType] ne "CLOCK"} { continue }
-        if {![[[$load_iterm getInst] getMaster] isSequential]} { continue }
+        set load_master [[$load_iterm getInst] getMaster]
+        if {![$load_master isSequential] || [$load_master isBlock]} { continue }
         set value [get_property $load arrival_max_rise]
         if {![string is double -strict $value]} { continue }
         if {$latest eq "" || $value > $latest} { set latest $value }
