@@ -395,11 +395,11 @@ The same scratch sessions on the first round's routed result (``5_4_eco_round1.o
 .. code-block:: text
 
    flat_sta func slow: setup -60.1 ps, hold 21.7 ps, port registers within 28.8 ps of their mean, 1 checks failed
-   -60.1 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_    (10 more endpoints behind u_part_7/prm_valid)
+   -60.1 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_
    -22.0 cfg_port.core.prm_rdata_q[242]$_DFF_P_ cfg_port.core.access_rdata[18]$_DFFE_PP_
     -9.5 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_
 
-The pin ``u_part_7/prm_valid`` read -7.0 ps in the top's own view there with a 91.5 ps edge (the first round's buffer halfway along its wire), so it lost 53 ps flat; ``u_part_0/rst_core_n`` read +41.6 ps with a 116.4 ps edge and lost 51 ps. The control port's paths are the top's own misses that the later rounds mend. The fourth round's ``eco/kit_early.tcl`` later brings ``u_part_7/prm_valid`` to +14.2 ps in the view, against a flat loss of about 50 ps at such an edge: this fits the ECO layout's flat setup miss of -42.6 ps, which is therefore most likely on this path (not yet read on that layout). The path of ``rst_core_n`` starts at ``part_rst_n[0]``, whose clock comes through the six delay stages of clock group 4 (1,076.8 ps at SS, 144 ps after the capturing register's), and enters ``u_part_0`` through its input buffer ``input5557`` (BUFx2, 128 ps behind a 77.7 ps edge).
+Ten more of the 15 endpoints under zero lie behind ``u_part_7/prm_valid``. The pin read -7.0 ps in the top's own view there with a 91.5 ps edge (the first round's buffer halfway along its wire), so it lost 53 ps flat; ``u_part_0/rst_core_n`` read +41.6 ps with a 116.4 ps edge and lost 51 ps. The control port's paths are the top's own misses that the later rounds mend. The fourth round's ``eco/kit_early.tcl`` later brings ``u_part_7/prm_valid`` to +14.2 ps in the view, against a flat loss of about 50 ps at such an edge: this fits the ECO layout's flat setup miss of -42.6 ps, which is therefore most likely on this path (not yet read on that layout). The path of ``rst_core_n`` starts at ``part_rst_n[0]``, whose clock comes through the six delay stages of clock group 4 (1,076.8 ps at SS, 144 ps after the capturing register's), and enters ``u_part_0`` through its input buffer ``input5557`` (BUFx2, 128 ps behind a 77.7 ps edge).
 
 A sixth round for the partition pins' flat margins
 --------------------------------------------------
@@ -433,21 +433,20 @@ The round was also run through placement and routing in a scratch work folder on
    eco: 1644 nets changed, 1538 routed nets to route again
    eco: 0 routing violations after detailed routing
    eco: after
-   worst slack max -22.57          (the control port's paths, as in the first round's result)
+   worst slack max -22.57
    worst slack min 8.26
-   view after routing: u_part_7/prm_valid +27.2 ps (+42.6 in the session before routing, -7.0 before the edits)
    flat_sta func slow: setup -25.9 ps, hold 22.9 ps, port registers within 28.1 ps of their mean, 1 checks failed
    -25.9 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_
-   -15.0 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_        (view +36.2 ps)
+   -15.0 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_
 
-After routing, the move to the group-4 leaf 44.7 um away kept 34 of its 50 ps, and flat timing at ``u_part_7/prm_valid`` went from -60.1 to -25.9 ps; the pin still loses 53 ps flat. The second round's result (the chain's own, read the same way) reads -75.3 ps flat at that pin (-21.9 ps in its view) and -17.8 ps at ``u_part_0/rst_n`` (+33.9 ps in its view). So the sixth round alone is not expected to close ``u_part_7/prm_valid``: from the fourth round's +14.2 ps, a move of the same size would leave it about 10 ps short flat. Two more settings were tried in scratch sessions on the same database, stopped after the edits: ``ECO_PIN_SLEW`` 50, so that ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` take the pin's 91.5 ps edge, found no step (its driver is already the strongest buffer the flow allows, BUFx10); ``ECO_EARLY_REACH`` 120 took as the earliest "leaf" the trunk net that clocks ``u_part_5`` and undid the move on its guards, which showed that ``eco/kit_early.tcl`` counted a net whose load is a partition's clock pin as a leaf. It now counts only nets that clock registers of the top; in the fourth round, whose nearest early-enough net was a leaf of clock group 5, this changes nothing. With that change and ``ECO_EARLY_REACH`` 150 the earliest leaf within reach was again ``clknet_leaf_14_clktop_group4_out`` (1,025.1 ps): no earlier leaf of the top stands within 150 um of ``prm_valid_q[7]``, so no clock move gains more there. What is left for that pin is the register's place, 355 um from the partition's pin.
+The round's own worst setup after routing is on the control port's paths, as in the first round's result. In the top's own view after routing ``u_part_7/prm_valid`` reads +27.2 ps (+42.6 ps in the session before routing, -7.0 ps before the edits) and ``u_part_0/rst_core_n`` +36.2 ps. After routing, the move to the group-4 leaf 44.7 um away kept 34 of its 50 ps, and flat timing at ``u_part_7/prm_valid`` went from -60.1 to -25.9 ps; the pin still loses 53 ps flat. The second round's result (the chain's own, read the same way) reads -75.3 ps flat at that pin (-21.9 ps in its view) and -17.8 ps at ``u_part_0/rst_n`` (+33.9 ps in its view). So the sixth round alone is not expected to close ``u_part_7/prm_valid``: from the fourth round's +14.2 ps, a move of the same size would leave it about 10 ps short flat. Two more settings were tried in scratch sessions on the same database, stopped after the edits: ``ECO_PIN_SLEW`` 50, so that ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` take the pin's 91.5 ps edge, found no step (its driver is already the strongest buffer the flow allows, BUFx10); ``ECO_EARLY_REACH`` 120 took as the earliest "leaf" the trunk net that clocks ``u_part_5`` and undid the move on its guards, which showed that ``eco/kit_early.tcl`` counted a net whose load is a partition's clock pin as a leaf. It now counts only nets that clock registers of the top; in the fourth round, whose nearest early-enough net was a leaf of clock group 5, this changes nothing. With that change and ``ECO_EARLY_REACH`` 150 the earliest leaf within reach was again ``clknet_leaf_14_clktop_group4_out`` (1,025.1 ps): no earlier leaf of the top stands within 150 um of ``prm_valid_q[7]``, so no clock move gains more there. What is left for that pin is the register's place, 355 um from the partition's pin.
 
 The round has not run as a stage: the chain of this build session, started before it was written, runs the five rounds.
 
 Left open
 ---------
 
-- The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 6 h 40 min on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
+- The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 7 hours on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
 - The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first and second rounds' results.
 - ``u_part_7/prm_valid``: the sixth round's clock move is expected to leave it about 10 ps short in flat timing, and no clock leaf within 150 um is earlier; the register ``prm_valid_q[7]`` stands 355 um from the pin, and no round moves a register.
 - ``u_part_0/rst_core_n`` read -9.5 ps flat on the first round's result and -17.8 ps on the second's; the sixth round's move of ``part_rst_n[0]`` has been run only before placement (+41.6 to +92.6 ps in the session).
