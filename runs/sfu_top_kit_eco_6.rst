@@ -439,7 +439,21 @@ The round was also run through placement and routing in a scratch work folder on
    -25.9 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_
    -15.0 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_
 
-The round's own worst setup after routing is on the control port's paths, as in the first round's result. In the top's own view after routing ``u_part_7/prm_valid`` reads +27.2 ps (+42.6 ps in the session before routing, -7.0 ps before the edits) and ``u_part_0/rst_core_n`` +36.2 ps. After routing, the move to the group-4 leaf 44.7 um away kept 34 of its 50 ps, and flat timing at ``u_part_7/prm_valid`` went from -60.1 to -25.9 ps; the pin still loses 53 ps flat. The chain's own second and third rounds' results, read the same way, give -75.3 and -57.0 ps flat at that pin (-21.9 and -3.7 ps in their views) and -17.8 and -26.5 ps at ``u_part_0/rst_n`` (+33.9 and +25.1 ps in their views); on the third round's result the port registers stand 32.2 ps from their mean at SS, with ``u_part_4`` and ``u_part_5`` late, before the trunk stage aligns the pins. The chain's fourth round, run with the changed ``eco/kit_early.tcl`` at its defaults, printed the recorded lines (``setup -3.7 to 14.2 ps``, the group-5 leaf 5.2 um away). So the sixth round alone is not expected to close ``u_part_7/prm_valid``: from the fourth round's +14.2 ps, a move of the same size would leave it about 10 ps short flat. Two more settings were tried in scratch sessions on the same database, stopped after the edits: ``ECO_PIN_SLEW`` 50, so that ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` take the pin's 91.5 ps edge, found no step (its driver is already the strongest buffer the flow allows, BUFx10); ``ECO_EARLY_REACH`` 120 took as the earliest "leaf" the trunk net that clocks ``u_part_5`` and undid the move on its guards, which showed that ``eco/kit_early.tcl`` counted a net whose load is a partition's clock pin as a leaf. It now counts only nets that clock registers of the top; in the fourth round, whose nearest early-enough net was a leaf of clock group 5, this changes nothing. With that change and ``ECO_EARLY_REACH`` 150 the earliest leaf within reach was again ``clknet_leaf_14_clktop_group4_out`` (1,025.1 ps): no earlier leaf of the top stands within 150 um of ``prm_valid_q[7]``, so no clock move gains more there. What is left for that pin is the register's place, 355 um from the partition's pin.
+The round's own worst setup after routing is on the control port's paths, as in the first round's result. In the top's own view after routing ``u_part_7/prm_valid`` reads +27.2 ps (+42.6 ps in the session before routing, -7.0 ps before the edits) and ``u_part_0/rst_core_n`` +36.2 ps. After routing, the move to the group-4 leaf 44.7 um away kept 34 of its 50 ps, and flat timing at ``u_part_7/prm_valid`` went from -60.1 to -25.9 ps; the pin still loses 53 ps flat. The chain's own second and third rounds' results, read the same way, give -75.3 and -57.0 ps flat at that pin (-21.9 and -3.7 ps in their views) and -17.8 and -26.5 ps at ``u_part_0/rst_n`` (+33.9 and +25.1 ps in their views); on the third round's result the port registers stand 32.2 ps from their mean at SS, with ``u_part_4`` and ``u_part_5`` late, before the trunk stage aligns the pins. The chain's fourth round, run with the changed ``eco/kit_early.tcl`` at its defaults, printed the recorded lines (``setup -3.7 to 14.2 ps``, the group-5 leaf 5.2 um away). Its result (``5_5_round4.odb``, ``eco: after`` +4.85 / +6.47 ps as recorded), read the same way with its own extraction, before the fifth round and the trunk stage:
+
+.. code-block:: text
+
+   flat_sta func slow: setup -42.4 ps, hold 14.6 ps, port registers within 32.8 ps of their mean, 2 checks failed
+   -42.4 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[30]$_DFFE_PP_
+   -42.3 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[11]$_DFFE_PP_
+   -42.0 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[28]$_DFFE_PP_
+   -41.1 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_wdata_q[25]$_DFFE_PP_
+   -37.4 part_rst_n[0]$_DFF_P_ u_part_0/rst_n$_DFF_P_
+   -17.5 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_addr_q[1]$_DFFE_PP_
+    -9.1 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_addr_q[4]$_DFFE_PP_
+    -8.7 prm_valid_q[7]$_SDFF_PN0_ u_part_7/prm_addr_q[2]$_DFFE_PP_
+
+The five-round layout's flat timing also had eight endpoints under zero (-42.6 ps); this layout lacks only the fifth round's one repeater elsewhere and the trunk stage's Vt swaps, so these are most likely the same paths, though that layout's own were not read. Seven lie behind ``u_part_7/prm_valid`` (+11.5 ps in the view, 95.3 ps edge) and ``u_part_0/rst_n`` behind ``u_part_0/rst_core_n`` (+14.5 ps in the view, 120.3 ps edge). If the sixth round's moves keep after routing what the move at ``u_part_7/prm_valid`` kept on the first round's result (34 ps), both pins stay short in flat timing, by about 9 ps and about 3 ps. So the sixth round alone is not expected to close ``u_part_7/prm_valid``: from the fourth round's +14.2 ps, a move of the same size would leave it about 10 ps short flat. Two more settings were tried in scratch sessions on the same database, stopped after the edits: ``ECO_PIN_SLEW`` 50, so that ``eco/pin_slew.tcl`` and ``eco/pin_path.tcl`` take the pin's 91.5 ps edge, found no step (its driver is already the strongest buffer the flow allows, BUFx10); ``ECO_EARLY_REACH`` 120 took as the earliest "leaf" the trunk net that clocks ``u_part_5`` and undid the move on its guards, which showed that ``eco/kit_early.tcl`` counted a net whose load is a partition's clock pin as a leaf. It now counts only nets that clock registers of the top; in the fourth round, whose nearest early-enough net was a leaf of clock group 5, this changes nothing. With that change and ``ECO_EARLY_REACH`` 150 the earliest leaf within reach was again ``clknet_leaf_14_clktop_group4_out`` (1,025.1 ps): no earlier leaf of the top stands within 150 um of ``prm_valid_q[7]``, so no clock move gains more there. What is left for that pin is the register's place, 355 um from the partition's pin.
 
 The round has not run as a stage: the chain of this build session, started before it was written, runs the five rounds.
 
@@ -447,9 +461,9 @@ Left open
 ---------
 
 - The sixth round as a stage, the trunk stage after it, and flat timing of that layout (``make flat-sta`` on a partial run's outputs, then the whole run with ``--record``, ``make flat-sta-eco``, ``make check-eco-top`` and the hand-off views). From an empty build folder the chain to the sixth round's end takes about 7 hours on the build machine of 2027-01-01, more than a build session leaves once the landing margin is kept.
-- The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first three rounds' results.
-- ``u_part_7/prm_valid``: the sixth round's clock move is expected to leave it about 10 ps short in flat timing, and no clock leaf within 150 um is earlier; the register ``prm_valid_q[7]`` stands 355 um from the pin, and no round moves a register.
-- ``u_part_0/rst_core_n`` read -9.5, -17.8 and -26.5 ps flat on the first three rounds' results; the sixth round's move of ``part_rst_n[0]`` has been run only before placement (+41.6 to +92.6 ps in the session).
+- The failing paths of the five-round ECO layout's own flat timing have not been read; the readings above are of the chain's start and of the first four rounds' results; the fourth's has as many endpoints under zero.
+- ``u_part_7/prm_valid`` and ``u_part_0/rst_core_n``: the sixth round's clock moves are expected to leave them about 9 and 3 ps short in flat timing; at ``prm_valid`` no clock leaf within 150 um is earlier; the register ``prm_valid_q[7]`` stands 355 um from the pin, and no round moves a register.
+- ``u_part_0/rst_core_n`` read -9.5, -17.8, -26.5 and -37.4 ps flat on the first four rounds' results; the sixth round's move of ``part_rst_n[0]`` has been run only before placement (+41.6 to +92.6 ps in the session).
 - The partitions' port registers. In flat timing each partition's port registers lie about 25.3 ps before to 18.5 ps after their own mean at SS (first round's result) and 21.0 ps before to 16.7 ps after it at FF (chain's start), so the 30 ps window holds only while no partition's registers stand on average more than about 4.7 ps before the common mean at SS (9.0 ps at FF) or more than 11.5 ps (13.3 ps) after it. ``eco/trunk_corners.tcl`` aligns the partitions' clock pins to their median within 4 ps at each corner, which treats early and late alike and does not hold them to that window. The trunk stage has not been changed.
 - ``eco/kit_early.tcl`` times the register on its new leaf net without parasitics for the branch that the move adds (it allows 3 ps for it).
 - ``prm_valid_q[7]``, which the RTL puts beside ``u_part_7``, was placed 355 um from it in the top's layout, and no check of the floorplan or the targets measures how far a partition's spine registers stand from it.

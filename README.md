@@ -18,7 +18,7 @@ Closed so far:
 - The project's own checks, each seen to fail on a bad input: the scan flush through all 36 chains, the four-state reset simulation, the targets that `signoff` does not measure, flat timing across the hierarchy, and the ECO's target check (instances changed, banned instances, SRAM placement and outline). On the signed-off top of the current RTL (`runs/sfu_top_eco_6`), flat timing passes in both modes at SS and FF (setup +1.9 ps at SS, hold +2.9 ps at FF, partitions' port registers within 27.2 ps of their mean at SS and 27.1 ps at FF, limit 30; `runs/flat_sta`), `make check-targets` meets every target with no banned master at either level (764,187 placed cells; `runs/check_targets`), the scan flush passes through all 36 chains on the final netlists (`runs/scan_flush`) and the four-state reset simulation passes (`runs/fourstate`).
 
 Open, with the figures in `signoff/pending` and `runs/`:
-- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). The layout of five rounds and the trunk stage (built at commit 24a15f4; every rebuild from an empty build folder since has printed the same figures at each stage it reached) passes a partial sign-off run (`--only parasitics,slack,electrical`: setup +5.356 ps, hold +6.469 ps, the worst slew 0.309 ns at SS) and `make check-eco-top` (586 of 37,187 instances changed, 1.58%, no banned master), but flat timing of it fails in `func`: setup -42.6 ps at SS, hold -1.8 ps at FF, and the partitions' port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps. Its own failing paths have not been read and its `shift` sessions have not run. Flat timing read in scratch sessions at the chain's start (pin by pin) and on the first three rounds' results shows what the top's own view misses: a partition input's setup at SS 18 to 41 ps behind a sharp edge and up to 100.5 ps behind an edge over 300 ps, and its hold at FF up to 15.8 ps on the paths from the top's registers. There `u_part_7/prm_valid` (left at +14.2 ps in the fourth round's view) and `u_part_0/rst_core_n` miss flat setup, and the stream inputs `in_data` flat hold. `make top-kit-eco` now runs a sixth round that gives the partition input pins those margins (`eco/kit_round6.tcl`, `eco/kit_early.tcl`, `eco/pin_hold.tcl`). Run on the first round's result in scratch sessions, its edits gained about 50 ps at each of `u_part_7/prm_valid` and `u_part_0/rst_core_n` before placement (115 hold buffers), and, routed before the `rst_core_n` move was added, they took flat setup at `u_part_7/prm_valid` from -60.1 to -25.9 ps. From the fourth round's +14.2 ps that pin is therefore expected to stay about 10 ps short: no clock leaf within 150 um of its register is earlier, and the register stands 355 um from the pin. The round has not run as a stage, and it does not address the port registers' window. The ECO's whole sign-off run, `make flat-sta-eco` and its hand-off views have not run. From an empty build folder the chain to the sixth round takes about 7 hours on the build machine of 2027-01-01, so the chain and the whole `make signoff` are longer than one build session.
+- The top's kit-update ECO on the current RTL (pending row `top_kit_eco`, `runs/sfu_top_kit_eco_6`). The layout of five rounds and the trunk stage (built at commit 24a15f4; every rebuild from an empty build folder since has printed the same figures at each stage it reached) passes a partial sign-off run (`--only parasitics,slack,electrical`: setup +5.356 ps, hold +6.469 ps, the worst slew 0.309 ns at SS) and `make check-eco-top` (586 of 37,187 instances changed, 1.58%, no banned master), but flat timing of it fails in `func`: setup -42.6 ps at SS, hold -1.8 ps at FF, and the partitions' port registers 31.6 ps (SS) and 33.1 ps (FF) from their mean against 30 ps. Its `shift` sessions have not run. Flat timing read in scratch sessions at the chain's start (pin by pin) and on the first four rounds' results shows what the top's own view misses: a partition input's setup at SS 18 to 41 ps behind a sharp edge and up to 100.5 ps behind an edge over 300 ps, and its hold at FF up to 15.8 ps on the paths from the top's registers. There `u_part_7/prm_valid` and `u_part_0/rst_core_n` miss flat setup, and the stream inputs `in_data` flat hold at the start; on the fourth round's result eight endpoints are under zero (eight on the five-round layout, whose own paths have not been read), seven behind `u_part_7/prm_valid` (-42.4 ps flat, +11.5 ps in the view) and `u_part_0/rst_n` (-37.4 ps, +14.5 ps in the view). `make top-kit-eco` now runs a sixth round that gives the partition input pins those margins (`eco/kit_round6.tcl`, `eco/kit_early.tcl`, `eco/pin_hold.tcl`). Run on the first round's result in scratch sessions, its edits gained about 50 ps at each of `u_part_7/prm_valid` and `u_part_0/rst_core_n` before placement (115 hold buffers), and, routed before the `rst_core_n` move was added, they took flat setup at `u_part_7/prm_valid` from -60.1 to -25.9 ps. If the moves keep that share after routing, both pins stay short, by about 9 and 3 ps: no clock leaf within 150 um of `prm_valid_q[7]` is earlier, and that register stands 355 um from the pin. The round has not run as a stage, and it does not address the port registers' window. The ECO's whole sign-off run, `make flat-sta-eco` and its hand-off views have not run. From an empty build folder the chain to the sixth round takes about 7 hours on the build machine of 2027-01-01, so the chain and the whole `make signoff` are longer than one build session.
 - Weaknesses of the top bench: it checks for quiet outputs from the eighth core edge after a reset takes hold, while the interface allows results only up to the sixth, so edges 7 and 8 are not checked. Its exact comparison ties it to this arithmetic, so any change inside the accuracy rule needs the bit-accurate model and the cases made again. The low-bit probes of `test=low_bits` were widened until they caught two survivors, so a new draw may land on faults next to them that they miss. The mend of the parameter answers (`prm_ack_q`) has no test that fails without it: a probe of the earlier RTL saw it take a stale answer after a one-edge reset at two offsets of the access sweep, but the interface allows the outcome that followed (a read returns the data of either performance), so the bench cannot tell the two apart. `test=short_reset` resets at one point of the tile (row 8 of pass 1) and one clock phase, and the parameter sweep at one phase of the two clocks with the stream idle. The twelve bench runs took 43 s together before the round-bit rows were added to `test=numerics` and 34 s after, each time with a layout running beside them, so they stand near the 40 s that keeps gate simulation and mutants short.
 - Mutant survivors, for which no test is written because, read from the RTL and the mutated netlist, they change no output under inputs that the interfaces allow. `signoff` leaves them as survivors: its search for such differences does not finish on designs of this size, and no run has shown them visible. In the partition's draw, mutant 2 removes the lane combine's overflow flag for a rise of 2 with no shift: at exponent 253 the result is then the same infinity, and at 254 a rise of 2 needs a sum that two FP32 operands cannot make. Mutant 7 changes a trailing-zero count of the S2 adder in the lane combine, which moves only the sticky bit of an operand 25 or 26 places down. That bit lies below the guard bit of a sum, so it acts only in a subtraction, and both S2 operands are sums of squares. In the top's draw, mutant 18 flips a bit of the mean adder's leading-zero count only for a nonzero sum below 2^10 in its 36-bit adder, and no operands give one: operands at most one place apart leave a multiple of 2^10, and a smaller operand two or more places down cannot cancel the top bit. Mutants 21 and 96 hold the broadcast's valid at 1 in every cycle, since synthesis folds the reset into an AND. A broadcast that stays valid only writes the last row again with its own word, and it differs from the RTL only where a core reset dropped that write, in a tile that the reset has also dropped, while the gap rule has every pass-2 read follow its row's broadcast in the same tile. Mutant 24 reads the stats SRAM in every cycle, but the statistics word is taken only at the edge after a pass-2 read. Mutant 99 loads partition 1's `prm_addr_q` in every cycle, which differs from the RTL only while the partition has no request open, when the register drives nothing but the address pins of the idle gamma/beta SRAM. Two of the tests that catch mutants rest on inputs at the edge of the interface: the partition's mutants 5 and 28 are caught only with statistics words that the top's evaluator never writes for a row of finite elements, and the round-bit rows test one bit position of each lane's trailing-zero logic, at four alignment distances of the first merge.
 - A weakness of the top of the RTL of commit 0c791ec's routing: eight nets along the north strip into `u_part_0`'s inputs run mostly on M2 from BUFx2, BUFx3 and INVx4 drivers up to 228 um away (`net10444` into `seq_row_end`: 163 um on M2), and their edges at the update's capacitance reach 326 to 662 ps at SS. Their timing passes (flat timing reads the slow edge into the partition; `seq_row_end` has 322 ps of setup), but the partition's own sign-off assumes far sharper inputs, and no limit applies to a partition's inputs at the top: the partition's views and the top's SDC set none (`runs/sfu_top_kit_eco_5`, third round). The top of the current RTL has the same kind of wires: after its mend, the round's own view read `u_part_0/bcast_data[23]`, `[28]` and `[22]` at 417.6, 412.9 and 355.7 ps at SS, and the mend's first half of the `rst_core_n` wire had been routed 147.9 um on M2 (`runs/sfu_top_eco_6`). Flat timing of that layout passes, but nothing in the flow keeps such a wire off M2.
